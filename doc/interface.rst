@@ -105,7 +105,9 @@ A reference window of a PU of w x h pixels, as the instance sees it, is
 ``(w + 8) x (h + 8)`` pixels. Its top-left pixel is the reference pixel at the PU's
 top-left position plus the start vector's integer part minus 4 in both directions.
 The window is sent row by row in the instance's orientation, 16 consecutive pixels of
-that sequence per beat, so a beat may span two rows. For instances 0 and 1 this is the
+that sequence per beat, so a beat may span two rows. Window pixels that lie outside the
+reference picture are its padded samples, which the integer search supplies as HEVC
+defines them. For instances 0 and 1 this is the
 picture's orientation. For instances 2 and 3 the window is transposed: its rows are the
 picture's columns, and w and h are those of the transposed PU. Window sizes and beat
 counts are given in the following table.
@@ -368,7 +370,8 @@ The cell is available as follows.
 - In the current CTU: when its 16x16 CU has a lower index than the current CU, is
   present, and its result had a shape enabled.
 - In the CTU to the left (cx = -1, cy from 0 to 3): as in the current CTU for that CTU's
-  cell (3, cy), when the header of the current CTU has bit 20 set.
+  cell (3, cy), when the header of the current CTU has bit 20 set and that CTU was
+  processed since the last core reset.
 - In the row above (cy = -1, cx from -1 to 4): when the ``nbr_`` beat for cx has bit 32
   set.
 - Anywhere else (cx = 4 with cy of 0 or more): never.
@@ -383,7 +386,8 @@ The merge list holds the available ones of A, B, C and E in that order, each lef
 when it equals an earlier entry, and then (0, 0) unless already present. It has one to
 five entries, and the merge index is the position in it. Both PUs use the same list.
 When merge is enabled the first ``min(merge limit, length)`` entries are candidates,
-otherwise none.
+otherwise none. A candidate keeps its list position as its merge index when an earlier entry
+is skipped by the rules of section 11.3.
 
 11.3 Search of one PU
 ---------------------
@@ -426,7 +430,7 @@ cv of the vertical phase:
 
 ``T(y') = sum over i of ch[i] * W[y'][x + 4 + (dx >> 2) + i - 3]``
 
-``P(x, y) = clip(((sum over j of cv[j] * T(y + 4 + (dy >> 2) + j - 3)) >> 6) + 32) >> 6``
+``P(x, y) = clip((((sum over j of cv[j] * T(y + 4 + (dy >> 2) + j - 3)) >> 6) + 32) >> 6)``
 
 with ``>>`` an arithmetic shift and clip to 0 to 255. This equals the HEVC 8-bit
 prediction at the position, in either filter order.
@@ -509,7 +513,7 @@ Beat   Bits      Field
 5      [27:0]    Merge candidate 4
 ====== ========= ==================================================================
 
-Unused bits are 0.
+Unused bits are 0, and so are candidate slots beyond the number to consider.
 
 12.3 Result
 -----------
