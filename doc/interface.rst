@@ -161,7 +161,12 @@ pixel beat of CTU n+1 to be taken.
 - a refill beat waits until every present CU of that quadrant of the current CTU has
   had its current block copied to all four instances, until the CTU header has been
   accepted on the cost link, or while the CTU buffer is being read;
-- every beat waits while the core domain is in reset (section 9).
+- every beat waits while the core domain is in reset (section 9);
+- the first beat after the end of a refill, or after the last window of instance 3,
+  waits one cycle while the engine decodes its destination.
+
+``pix_ready`` comes from a flip-flop, so it answers a change of destination one cycle
+late.
 
 A window beat accepted on edge 0 is written into its reference-window memory on edge 5
 in every instance. The four instances have equal latency.
@@ -169,8 +174,8 @@ in every instance. The four instances have equal latency.
 4 Start-vector link
 ===================
 
-For each present CU the engine sends one ``sv_`` beat once the CU's quadrant has been
-ranked (section 5.3). Beats are in CU order, and a CU's beat always precedes the first
+For each present CU the engine sends one ``sv_`` beat once the CU has been ranked
+(section 5.3), which needs every cost beat of its quadrant. Beats are in CU order, and a CU's beat always precedes the first
 window beat of that CU on the pixel link, because the windows are cut around these
 vectors. The beat's fields are given in the following table.
 

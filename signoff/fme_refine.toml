@@ -1,0 +1,88 @@
+# ============================================================================
+# fme_refine.toml   Sign-off configuration of the hardened partition
+# ============================================================================
+
+include = "signoff/fme_refine.limits.toml"
+design  = "designs/fme_refine.json"
+
+[files]
+synth = "build/fme_refine/1_synth.v"
+odb   = "build/fme_refine/9_final.odb"
+gds   = "build/fme_refine/9_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fme_refine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fme_refine.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Partition port budgets
+# ----------------------------------------------------------------------------
+
+# Every partition port is registered at the pin, so 0.6 ns of the period
+# belongs to the top side in both directions, one set for all four copies.
+[[timing.port]]
+name      = ["wr_*", "job_*", "out_*", "buf_*", "rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# The clock comes from the top's tree.
+[[timing.port]]
+name      = "clk"
+driver    = "BUFx2_ASAP7_75t_R"
+
+# Scan pins in func: scan_en holds every flop on its data input, but the scan
+# inputs still reach the first flop of each chain, so they keep a bound.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# Functional ports in shift keep their functional budgets.
+[[timing.port]]
+name      = ["wr_*", "job_*", "out_*", "buf_*", "rst_n"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# Scan data in shift: the top's chains reach these pins through its own wiring.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "scan_en"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after global placement"
