@@ -458,7 +458,8 @@ in the picture's orientation.
 
 The ports of ``fme_refine`` are given in the following table. All four instances have
 the same ports. Every input is registered within two gates of its pin and every output
-comes from a flip-flop.
+comes from a flip-flop, the scan ports aside: ``scan_en`` drives the clock gates' test
+enables directly, and the scan chains are stitched after placement.
 
 =========== ===== ===== ================================================================
 Port        Dir   Width Description
@@ -539,3 +540,10 @@ Bits      Field
 [92]      PU1 merge flag
 [95:93]   PU1 merge index
 ========= ===================================================
+
+12.4 Timing of a result
+-----------------------
+
+``out_valid`` is asserted on the twelfth ``clk`` edge after the edge on which a window
+memory samples the last read address of the CU. With the top's fixed result latency
+this sets the time from the last window read to ``res_valid``.
