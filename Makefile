@@ -1,0 +1,150 @@
+# =============================================================================
+# Makefile   Physical flow of fme_refine and common flow targets
+# =============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# -----------------------------------------------------------------------------
+# Tools and settings
+# -----------------------------------------------------------------------------
+
+FLOW_HOME  ?= /opt/orfs/flow
+THREADS    ?= 4
+PYTHON     ?= python3
+PYTHON_EXE ?= python3
+YOSYS      ?= yosys
+OPENROAD   ?= openroad -no_init -no_splash -exit
+
+STAMP           := flow/common/stamp.sh
+PLATFORM_DIR    := build/platform
+CLOCK_PERIOD_PS := 1000
+
+export FLOW_HOME THREADS PLATFORM_DIR CLOCK_PERIOD_PS
+
+# A stamp target is always visited, but rewrites its file only when the digest
+# of its inputs changes, so stages rerun on content and never on dates.
+.PHONY: FORCE
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Platform
+# -----------------------------------------------------------------------------
+
+PLATFORM_STAMP := $(PLATFORM_DIR)/platform.stamp
+
+$(PLATFORM_DIR)/platform.hash: FORCE
+	@$(STAMP) $@ flow/common/platform.sh flow/common/merge_lib.py
+
+$(PLATFORM_STAMP): $(PLATFORM_DIR)/platform.hash
+	flow/common/platform.sh $(PLATFORM_DIR)
+	cp $< $@
+
+.PHONY: platform
+platform: $(PLATFORM_STAMP)
+
+# -----------------------------------------------------------------------------
+# fme_refine
+# -----------------------------------------------------------------------------
+
+REFINE     := build/fme_refine
+REFINE_RTL ?= rtl/fme_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/refine/*.sv))
+REFINE_SDC := constraints/fme_refine.func.sdc constraints/fme_refine.shift.sdc
+
+COMMON_TCL := flow/common/setup.tcl flow/common/checks.tcl
+
+# Each stage runs in build/fme_refine with its log beside its reports.
+refine_env = LEVEL=fme_refine LEVEL_DIR=$(REFINE) RTL_FILES="$(REFINE_RTL)"
+refine_log = $(REFINE)/logs/$(1).log
+
+# A stage's stamp covers its scripts, constraints and the database before it.
+$(REFINE)/synth.hash: FORCE | $(PLATFORM_STAMP)
+	@$(STAMP) $@ flow/synth.tcl $(REFINE_RTL) $(PLATFORM_STAMP)
+
+$(REFINE)/1_synth.v: $(REFINE)/synth.hash
+	@mkdir -p $(REFINE)/logs $(REFINE)/reports
+	$(refine_env) $(YOSYS) -q -l $(call refine_log,1_synth) -c flow/synth.tcl
+	cp constraints/fme_refine.func.sdc $(REFINE)/1_synth.sdc
+
+$(REFINE)/floorplan.hash: $(REFINE)/1_synth.v FORCE
+	@$(STAMP) $@ flow/refine/floorplan.tcl $(COMMON_TCL) $(REFINE_SDC) $(PLATFORM_STAMP) $<
+
+$(REFINE)/2_floorplan.odb: $(REFINE)/floorplan.hash
+	$(refine_env) $(OPENROAD) flow/refine/floorplan.tcl 2>&1 | tee $(call refine_log,2_floorplan)
+
+$(REFINE)/pdn.hash: $(REFINE)/2_floorplan.odb FORCE
+	@$(STAMP) $@ flow/refine/pdn.tcl $(COMMON_TCL) $<
+
+$(REFINE)/3_pdn.odb: $(REFINE)/pdn.hash
+	$(refine_env) $(OPENROAD) flow/refine/pdn.tcl 2>&1 | tee $(call refine_log,3_pdn)
+
+$(REFINE)/gpl.hash: $(REFINE)/3_pdn.odb FORCE
+	@$(STAMP) $@ flow/refine/gpl.tcl flow/common/scan.tcl flow/common/floorplan_json.tcl \
+	  $(COMMON_TCL) $(REFINE_SDC) $(PLATFORM_STAMP) $<
+
+$(REFINE)/4_gpl.odb: $(REFINE)/gpl.hash
+	$(refine_env) $(OPENROAD) flow/refine/gpl.tcl 2>&1 | tee $(call refine_log,4_gpl)
+
+$(REFINE)/place.hash: $(REFINE)/4_gpl.odb FORCE
+	@$(STAMP) $@ flow/refine/place.tcl flow/common/floorplan_json.tcl flow/common/layout_image.py \
+	  $(COMMON_TCL) $(REFINE_SDC) $(PLATFORM_STAMP) $<
+
+$(REFINE)/5_place.odb: $(REFINE)/place.hash
+	$(refine_env) $(OPENROAD) flow/refine/place.tcl 2>&1 | tee $(call refine_log,5_place)
+	$(PYTHON_EXE) flow/common/layout_image.py $(REFINE)/5_place.def $(REFINE)/reports/place.png \
+	  2>&1 | tee $(call refine_log,5_place_image)
+
+# Views are written one corner a session, because a session with several
+# corners gives the fast view the slow corner's clock-to-output. The SDC copy
+# has no driving cell, which write_timing_model would add to every arc.
+REFINE_VIEWS := $(REFINE)/views
+
+$(REFINE)/abstract.hash: $(REFINE)/5_place.odb FORCE
+	@$(STAMP) $@ flow/refine/abstract.tcl flow/common/setup.tcl $(REFINE_SDC) $(PLATFORM_STAMP) $<
+
+$(REFINE_VIEWS)/fme_refine.lef: $(REFINE)/abstract.hash
+	@mkdir -p $(REFINE_VIEWS)
+	grep -v '^ *set_driving_cell' constraints/fme_refine.func.sdc > $(REFINE_VIEWS)/fme_refine.views.sdc
+	for corner in SS TT FF; do \
+	  $(refine_env) CORNERS=$$corner $(OPENROAD) flow/refine/abstract.tcl 2>&1 \
+	    | tee $(REFINE)/logs/6_abstract_$$corner.log; \
+	done
+
+.PHONY: refine-synth refine-floorplan refine-pdn refine-gpl refine-place refine-abstract
+refine-synth:     $(REFINE)/1_synth.v
+refine-floorplan: $(REFINE)/2_floorplan.odb
+refine-pdn:       $(REFINE)/3_pdn.odb
+refine-gpl:       $(REFINE)/4_gpl.odb
+refine-place:     $(REFINE)/5_place.odb
+refine-abstract:  $(REFINE_VIEWS)/fme_refine.lef
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+.PHONY: check-floorplan-refine check-floorplan-refine-bad ci-flow
+
+check-floorplan-refine: $(REFINE)/4_gpl.odb
+	$(PYTHON) scripts/check_floorplan_refine.py $(REFINE)/reports/floorplan.json
+
+# Passes only when the check rejects the hand-written bad floorplan.
+check-floorplan-refine-bad:
+	@if $(PYTHON) scripts/check_floorplan_refine.py tests/cases/floorplan_bad_fme_refine.json; then \
+	  echo "check_floorplan_refine.py accepted tests/cases/floorplan_bad_fme_refine.json"; exit 1; \
+	else \
+	  echo "check_floorplan_refine.py rejected tests/cases/floorplan_bad_fme_refine.json as expected"; \
+	fi
+
+ci-flow: refine-gpl check-floorplan-refine check-floorplan-refine-bad
+
+# -----------------------------------------------------------------------------
+# Clean
+# -----------------------------------------------------------------------------
+
+.PHONY: clean
+clean:
+	rm -rf build/fme_refine build/fme_top build/platform
+
+-include flow/top/top.mk

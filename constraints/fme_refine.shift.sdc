@@ -1,0 +1,67 @@
+# =============================================================================
+# fme_refine.func.sdc   Scan shift mode constraints of fme_refine
+# =============================================================================
+
+set_units -time ps -capacitance fF
+
+# -----------------------------------------------------------------------------
+# Clock clk
+# -----------------------------------------------------------------------------
+
+set period 10000
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Shift holds every scan flop on its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The register file has only a typical view, so its own arcs get 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# -----------------------------------------------------------------------------
+# Ports
+# -----------------------------------------------------------------------------
+
+set data_inputs  [get_ports {rst_n wr_* job_*}]
+set data_outputs [get_ports {out_* buf_*}]
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $data_inputs $scan_inputs]
+set_load 5 [concat $data_outputs $scan_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Functional ports keep the functional budgets in shift.
+set_input_delay  {*}$outside -max 600 $data_inputs
+set_input_delay  {*}$outside -min 0   $data_inputs
+set_output_delay {*}$outside -max 600 $data_outputs
+set_output_delay {*}$outside -min 0   $data_outputs
+
+# Scan ports have no functional budget. Half the 10 ns shift period goes to
+# the top side, which covers its wiring to the test ports many times over.
+set_input_delay  {*}$outside -max 5000 $scan_inputs
+set_input_delay  {*}$outside -min 0    $scan_inputs
+set_output_delay {*}$outside -max 5000 $scan_outputs
+set_output_delay {*}$outside -min 0    $scan_outputs
