@@ -338,11 +338,12 @@ Offset  Name         Access Reset       Fields
 0x08    CU_COUNT     RO     0           results sent, wraps
 0x0C    CTU_COUNT    RO     0           CTUs whose last result was sent, wraps
 0x10    STALL_COUNT  RO     0           ``clk`` cycles with res_valid high and res_ready low, wraps
-0x14    STATUS       RO                 [3:0] instance busy; [8] core domain in reset
+0x14    STATUS       RO     0           [3:0] instance busy; [8] core domain in reset
 0x18    ID           RO     0x464D4531  Identification
 ======= ============ ====== =========== ================================================
 
-Unused bits read 0 and ignore writes. A merge limit above 5 is taken as 5. A write to a
+Unused bits read 0 and ignore writes. A merge limit above 5 reads back as written and
+is taken as 5. A counter steps within two ``clk_axi`` cycles of its event. A write to a
 read-only register is answered OKAY and changes nothing. An access to any other offset
 is answered SLVERR, reads returning 0. Write strobes select the bytes written.
 
@@ -545,5 +546,8 @@ Bits      Field
 -----------------------
 
 ``out_valid`` is asserted on the twelfth ``clk`` edge after the edge on which a window
-memory samples the last read address of the CU. With the top's fixed result latency
-this sets the time from the last window read to ``res_valid``.
+memory samples the last read address of the CU. The current-block memories are read
+four edges after the window memories, so ``out_valid`` follows the last read of any
+memory of the partition by eight edges. With the top's result latency (section 7) the
+last memory read of the last instance to finish is followed by ``res_valid`` thirteen
+edges later.
