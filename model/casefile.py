@@ -13,6 +13,7 @@ from model.fields import get_field, unpack_vector32
 from model.geometry import cu_size, present_cus
 
 MAX_PICTURE_PIXELS = 131072
+MAX_CTUS = 5
 META_HEADER_WORDS = 8
 
 # Hex digits per line
@@ -161,7 +162,7 @@ def read_case(directory):
     directory = Path(directory)
     meta = read_hex(directory / "meta.hex", META_DIGITS)
     count, width, height = meta[0:3]
-    if not 1 <= count <= 4 or len(meta) != META_HEADER_WORDS + 4 * count:
+    if not 1 <= count <= MAX_CTUS or len(meta) != META_HEADER_WORDS + 4 * count:
         raise ValueError(f"{directory}: meta.hex has {len(meta)} words for {count} CTUs")
 
     reference = read_picture(directory / "ref.hex", width, height)

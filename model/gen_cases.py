@@ -198,26 +198,94 @@ def shaped_costs(rng, size):
     return np.array(costs, dtype=np.int64)
 
 
+class BlockMotion:
+    """Quarter-pel motion per square block of a grid, and another motion elsewhere."""
+
+    def __init__(self, table, block, left, top, outside):
+        self.table = np.asarray(table, dtype=np.int64)
+        self.block = block
+        self.left = left
+        self.top = top
+        self.outside = outside
+
+    def at(self, x, y):
+        rows, columns = self.table.shape[:2]
+        column = (x - self.left) // self.block
+        row = (y - self.top) // self.block
+        if 0 <= row < rows and 0 <= column < columns:
+            return tuple(int(value) for value in self.table[row, column])
+        return self.outside.at(x, y)
+
+    def fields(self, width, height):
+        motion_x, motion_y = self.outside.fields(width, height)
+        motion_x = motion_x.copy()
+        motion_y = motion_y.copy()
+        rows, columns = self.table.shape[:2]
+        for row in range(rows):
+            for column in range(columns):
+                top = self.top + row * self.block
+                left = self.left + column * self.block
+                motion_x[top:top + self.block, left:left + self.block] = self.table[row, column, 0]
+                motion_y[top:top + self.block, left:left + self.block] = self.table[row, column, 1]
+        return motion_x, motion_y
+
+
+# Sub-pel motions of the merge CTUs. All lie inside the window of every start
+# vector in {0, 4} x {0, 4}, and most lie out of the diamonds' reach.
+MERGE_MOTIONS = [(1, 1), (3, 3), (1, 3), (3, 1), (2, 2), (3, 2), (2, 3), (0, 0)]
+
+# Integer vectors in pixels: the cheap ones 0 to 3, and four of the others
+NEAR_PIXELS = [(0, 0), (1, 0), (0, 1), (1, 1)]
+FAR_PIXELS = [(-1, 0), (0, -1), (2, 1), (1, 2), (-1, -1), (2, 2), (-1, 1), (1, -1)]
+
+# LAMBDA and CONTROL per CTU
+PU_VECTOR_SETTINGS = [(0x14, 0x11F), (0x10, 0x512), (0x18, 0x411), (0x0C, 0x21C), (0x20, 0x01F)]
+
+
 def build_pu_vectors():
     # Costs are shaped rather than measured. Vector 0 is cheap in the top
     # quarter of every CU, 1 in the bottom quarter, 2 in the left quarter and
     # 3 in the right quarter, so PU0 and PU1 of every shape rank differently.
     # The high costs come close to 0xFFFF, so the sums use their full width.
+    # CTUs 1 to 4 use vectors 0 to 3 from {0, 4} x {0, 4} and move by 8x8
+    # block among the motions that the row above offers, so long merge lists
+    # lie inside the windows, (0, 0) included, and win at every index. CTUs 1
+    # to 3 enable one or two shapes each, so that every instance's own
+    # outcome reaches the results, and the merge limits give every count.
     rng = np.random.default_rng(1505)
-    motion = ZoneMotion([(6, -7), (-11, 4), (15, 12)], zone_width=48, zone_height=48)
-    reference, current = make_pictures(rng, 192, 192, motion)
+    zones = ZoneMotion([(6, -7), (-11, 4), (15, 12)], zone_width=48, zone_height=48)
+    block = 8
+    merge_left = 64 + CTU_SIZE
+    merge_width = CTU_SIZE * (len(PU_VECTOR_SETTINGS) - 1)
+    table = [[MERGE_MOTIONS[int(rng.integers(0, len(MERGE_MOTIONS)))] for _ in range(merge_width // block)]
+             for _ in range(CTU_SIZE // block)]
+    motion = BlockMotion(table, block, merge_left, 64, zones)
+    reference, current = make_pictures(rng, merge_left + merge_width + 64, 192, motion)
     height, width = current.shape
-    ctu_x, ctu_y = 64, 64
-    vectors = {}
-    costs = {}
-    for cu in present_cus(FULL_MASK):
-        origin = cu_origin(cu, ctu_x, ctu_y)
-        size = cu_size(cu)
-        vectors[cu] = choose_vectors(rng, motion, origin, size, width, height)
-        costs[cu] = shaped_costs(rng, size)
-    ctu = CtuInput(ctu_x, ctu_y, FULL_MASK, False, 0x14, 0x51F, vectors, costs,
-                   above_beats(rng, motion, ctu_x, ctu_y))
-    return finish(reference, current, [ctu])
+
+    ctus = []
+    for index, (lambda_register, control_register) in enumerate(PU_VECTOR_SETTINGS):
+        ctu_x, ctu_y = 64 + CTU_SIZE * index, 64
+        vectors = {}
+        costs = {}
+        for cu in present_cus(FULL_MASK):
+            origin = cu_origin(cu, ctu_x, ctu_y)
+            size = cu_size(cu)
+            if index == 0:
+                vectors[cu] = choose_vectors(rng, zones, origin, size, width, height)
+            else:
+                near = [NEAR_PIXELS[item] for item in rng.permutation(len(NEAR_PIXELS))]
+                far = [FAR_PIXELS[item] for item in rng.permutation(len(FAR_PIXELS))[:4]]
+                vectors[cu] = [(4 * x, 4 * y) for x, y in near + far]
+            costs[cu] = shaped_costs(rng, size)
+        if index == 0:
+            above = above_beats(rng, zones, ctu_x, ctu_y)
+        else:
+            order = rng.permutation(len(MERGE_MOTIONS))
+            above = [NeighbourBeat(True, MERGE_MOTIONS[item]) for item in order[:6]]
+        ctus.append(CtuInput(ctu_x, ctu_y, FULL_MASK, index > 0, lambda_register, control_register,
+                             vectors, costs, above))
+    return finish(reference, current, ctus)
 
 
 def build_small():
@@ -233,11 +301,21 @@ def build_small():
 # ----------------------------------------------------------------------------
 
 def check_pu_vectors(outputs):
-    for trace in outputs[0].traces:
-        for shape in range(SHAPE_COUNT):
-            first, second = trace.start_indices[shape]
-            if first == second:
-                raise CaseError(f"CU {trace.cu} shape {shape}: PU0 and PU1 share vector {first}")
+    for number, output in enumerate(outputs):
+        for trace in output.traces:
+            for shape in range(SHAPE_COUNT):
+                first, second = trace.start_indices[shape]
+                if first == second:
+                    raise CaseError(f"CTU {number} CU {trace.cu} shape {shape}: "
+                                    f"PU0 and PU1 share vector {first}")
+
+    counts = {len(job.candidates) for output in outputs for trace in output.traces for job in trace.jobs}
+    if counts != set(range(6)):
+        raise CaseError(f"jobs consider {sorted(counts)} merge candidates, not each of 0 to 5")
+    won = {index for result in results_of(outputs)
+           for flag, index in zip(result.merge_flags, result.merge_indices) if flag}
+    if won != set(range(5)):
+        raise CaseError(f"decided PUs are won at merge indices {sorted(won)}, not each of 0 to 4")
 
 
 def winner_under(evaluations, replaced, cost):

@@ -8,7 +8,7 @@ package fme_tb_pkg;
   // Sizes and registers
   // ==========================================================================
 
-  localparam int MAX_CTUS       = 4;
+  localparam int MAX_CTUS       = 5;
   localparam int MAX_PIXELS     = 131072;
   localparam int MAX_CUS        = 20 * MAX_CTUS;
   localparam int MAX_COST_BEATS = 553 * MAX_CTUS;
