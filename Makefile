@@ -24,6 +24,9 @@ CLOCK_PERIOD_PS := 1000
 
 export FLOW_HOME THREADS PLATFORM_DIR CLOCK_PERIOD_PS
 
+# Wall time and peak memory of each tool run go to the level's logs/times.txt.
+timer = /usr/bin/time -a -o $(1)/logs/times.txt -f "$(2) %e s %M kB"
+
 # A stamp target is always visited, but rewrites its file only when the digest
 # of its inputs changes, so stages rerun on content and never on dates.
 .PHONY: FORCE
@@ -65,34 +68,34 @@ $(REFINE)/synth.hash: FORCE | $(PLATFORM_STAMP)
 
 $(REFINE)/1_synth.v: $(REFINE)/synth.hash
 	@mkdir -p $(REFINE)/logs $(REFINE)/reports
-	$(refine_env) $(YOSYS) -q -l $(call refine_log,1_synth) -c flow/synth.tcl
+	$(refine_env) $(call timer,$(REFINE),1_synth) $(YOSYS) -q -l $(call refine_log,1_synth) -c flow/synth.tcl
 	cp constraints/fme_refine.func.sdc $(REFINE)/1_synth.sdc
 
 $(REFINE)/floorplan.hash: $(REFINE)/1_synth.v FORCE
 	@$(STAMP) $@ flow/refine/floorplan.tcl $(COMMON_TCL) $(REFINE_SDC) $(PLATFORM_STAMP) $<
 
 $(REFINE)/2_floorplan.odb: $(REFINE)/floorplan.hash
-	$(refine_env) $(OPENROAD) flow/refine/floorplan.tcl 2>&1 | tee $(call refine_log,2_floorplan)
+	$(refine_env) $(call timer,$(REFINE),2_floorplan) $(OPENROAD) flow/refine/floorplan.tcl 2>&1 | tee $(call refine_log,2_floorplan)
 
 $(REFINE)/pdn.hash: $(REFINE)/2_floorplan.odb FORCE
 	@$(STAMP) $@ flow/refine/pdn.tcl $(COMMON_TCL) $<
 
 $(REFINE)/3_pdn.odb: $(REFINE)/pdn.hash
-	$(refine_env) $(OPENROAD) flow/refine/pdn.tcl 2>&1 | tee $(call refine_log,3_pdn)
+	$(refine_env) $(call timer,$(REFINE),3_pdn) $(OPENROAD) flow/refine/pdn.tcl 2>&1 | tee $(call refine_log,3_pdn)
 
 $(REFINE)/gpl.hash: $(REFINE)/3_pdn.odb FORCE
 	@$(STAMP) $@ flow/refine/gpl.tcl flow/common/scan.tcl flow/common/floorplan_json.tcl \
 	  $(COMMON_TCL) $(REFINE_SDC) $(PLATFORM_STAMP) $<
 
 $(REFINE)/4_gpl.odb: $(REFINE)/gpl.hash
-	$(refine_env) $(OPENROAD) flow/refine/gpl.tcl 2>&1 | tee $(call refine_log,4_gpl)
+	$(refine_env) $(call timer,$(REFINE),4_gpl) $(OPENROAD) flow/refine/gpl.tcl 2>&1 | tee $(call refine_log,4_gpl)
 
 $(REFINE)/place.hash: $(REFINE)/4_gpl.odb FORCE
 	@$(STAMP) $@ flow/refine/place.tcl flow/common/floorplan_json.tcl flow/common/layout_image.py \
 	  $(COMMON_TCL) $(REFINE_SDC) $(PLATFORM_STAMP) $<
 
 $(REFINE)/5_place.odb: $(REFINE)/place.hash
-	$(refine_env) $(OPENROAD) flow/refine/place.tcl 2>&1 | tee $(call refine_log,5_place)
+	$(refine_env) $(call timer,$(REFINE),5_place) $(OPENROAD) flow/refine/place.tcl 2>&1 | tee $(call refine_log,5_place)
 	$(PYTHON_EXE) flow/common/layout_image.py $(REFINE)/5_place.def $(REFINE)/reports/place.png \
 	  2>&1 | tee $(call refine_log,5_place_image)
 
@@ -108,7 +111,7 @@ $(REFINE_VIEWS)/fme_refine.lef: $(REFINE)/abstract.hash
 	@mkdir -p $(REFINE_VIEWS)
 	grep -v '^ *set_driving_cell' constraints/fme_refine.func.sdc > $(REFINE_VIEWS)/fme_refine.views.sdc
 	for corner in SS TT FF; do \
-	  $(refine_env) CORNERS=$$corner $(OPENROAD) flow/refine/abstract.tcl 2>&1 \
+	  $(refine_env) CORNERS=$$corner $(call timer,$(REFINE),6_abstract_$$corner) $(OPENROAD) flow/refine/abstract.tcl 2>&1 \
 	    | tee $(REFINE)/logs/6_abstract_$$corner.log; \
 	done
 

@@ -69,20 +69,35 @@ puts "scan: [llength $scan_flops] flops swapped to SDFHx1, $kept synchronizer st
 # Order
 # -----------------------------------------------------------------------------
 
-# Flops are walked in a serpentine over horizontal bands of 20 rows, west to
-# east in even bands and back in odd ones, and the walk is cut into chains of
-# equal length. A neighbour in the walk is then also a neighbour on the die.
+# Flops are walked in a serpentine over bands of 20 rows, north through the
+# western half of the flops and back south through the eastern half. Chain k
+# takes every n-th flop of the walk from the k-th, so every chain begins and
+# ends near the south edge, where the top's scan pins are, and neighbours in
+# a chain are still neighbours on the die.
 set band_height [expr {20 * 0.27 * [$block getDbUnitsPerMicron]}]
+set columns [lsort -integer [lmap flop $scan_flops {lindex [$flop getLocation] 0}]]
+set split_x [lindex $columns [expr {[llength $columns] / 2}]]
+
 set keyed {}
 foreach flop $scan_flops {
   lassign [$flop getLocation] x y
   set band [expr {int($y / $band_height)}]
-  set key [expr {$band % 2 ? -$x : $x}]
-  lappend keyed [list $band $key $flop]
+  if {$x < $split_x} {
+    lappend keyed [list 0 $band [expr {$band % 2 ? -$x : $x}] $flop]
+  } else {
+    lappend keyed [list 1 [expr {-$band}] [expr {$band % 2 ? $x : -$x}] $flop]
+  }
 }
 set walk {}
-foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-  lappend walk [lindex $entry 2]
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+  lappend walk [lindex $entry 3]
+}
+
+set chains [lrepeat $scan_chain_count {}]
+set index 0
+foreach flop $walk {
+  lset chains [expr {$index % $scan_chain_count}] end+1 $flop
+  incr index
 }
 
 # -----------------------------------------------------------------------------
@@ -93,13 +108,11 @@ set flop_count [llength $walk]
 set report [open $level_dir/reports/scan_chains.txt w]
 
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set first [expr {$chain * $flop_count / $scan_chain_count}]
-  set last [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
+  set members [lindex $chains $chain]
   set port_index [expr {$scan_first_port + $chain}]
 
   set previous [[$block findBTerm "scan_in\[$port_index\]"] getNet]
-  for {set index $first} {$index <= $last} {incr index} {
-    set flop [lindex $walk $index]
+  foreach flop $members {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
     if {$previous eq "NULL"} {
@@ -139,9 +152,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     odb::dbNet_destroy $tie_net
   }
 
-  puts $report "chain $chain scan_in\[$port_index\] -> scan_out\[$port_index\] length [expr {$last - $first + 1}]"
-  for {set index $first} {$index <= $last} {incr index} {
-    puts $report "  [[lindex $walk $index] getName]"
+  puts $report "chain $chain scan_in\[$port_index\] -> scan_out\[$port_index\] length [llength $members]"
+  foreach flop $members {
+    puts $report "  [$flop getName]"
   }
 }
 close $report

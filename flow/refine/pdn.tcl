@@ -7,6 +7,7 @@ set level_dir $::env(LEVEL_DIR)
 read_db $level_dir/2_floorplan.odb
 source flow/common/setup.tcl
 source flow/common/checks.tcl
+read_constraints constraints/fme_refine.func.sdc
 
 # -----------------------------------------------------------------------------
 # Supply nets
@@ -52,5 +53,6 @@ pdngen
 # -----------------------------------------------------------------------------
 
 check_supplies
+check_macros
 
 write_db $level_dir/3_pdn.odb

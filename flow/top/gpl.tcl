@@ -204,11 +204,16 @@ set scan_chain_count 4
 set scan_first_port  16
 source [file dirname [info script]]/../common/scan.tcl
 
+global_connect
+
 # -----------------------------------------------------------------------------
-# Results
+# Checks and results
 # -----------------------------------------------------------------------------
 
+check_constraints
 check_macros
+check_supplies 0
+
 estimate_parasitics -placement
 write_timing_summary 4_gpl
 write_db $top_dir/4_gpl.odb

@@ -4,6 +4,7 @@
 
 read_db $::env(LEVEL_DIR)/2_floorplan.odb
 source [file dirname [info script]]/setup.tcl
+read_constraints constraints/fme_top.func.sdc
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -25,6 +25,10 @@ check_placement -verbose
 check_macros
 check_notch
 
+global_connect
+check_supplies
+check_constraints
+
 # -----------------------------------------------------------------------------
 # Timing at SS
 # -----------------------------------------------------------------------------
