@@ -46,6 +46,7 @@ set data_inputs [get_ports {rst_n wr_* job_* scan_in[*]}]
 set data_outputs [all_outputs]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 set_load 5 $data_outputs
 
 source /opt/signoff/sdc.tcl

@@ -48,6 +48,7 @@ set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $data_inputs $scan_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 set_load 5 [concat $data_outputs $scan_outputs]
 
 source /opt/signoff/sdc.tcl

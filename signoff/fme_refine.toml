@@ -77,6 +77,15 @@ load_ff   = 5
 name  = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.sv"]
 
+# The top's memories, which the top-level testbench around the partition needs
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
