@@ -53,6 +53,9 @@ package fme_pkg;
   localparam int BLOCK_TOTAL_BITS   = 17;
   localparam int SATD_BITS          = 20;
 
+  // Copies of the horizontal phase select in each lane
+  localparam int PHASE_COPIES       = 3;
+
   // --------------------------------------------------------------------------
   // Search
   // --------------------------------------------------------------------------
@@ -63,6 +66,7 @@ package fme_pkg;
   localparam int COST_BITS          = 21;
   localparam int MERGE_CANDIDATES   = 5;
   localparam int CANDIDATE_ID_BITS  = 4;
+  localparam int CANDIDATES         = 14;
 
   // Candidates of a PU: 0 start, 1 to 4 half-pel, 5 to 8 quarter-pel, 9 to 13 merge
   localparam logic [3:0] ID_START           = 4'd0;

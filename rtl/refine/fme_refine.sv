@@ -145,7 +145,6 @@ module fme_refine
     .valid       (job_beat_valid),
     .data        (job_beat),
     .last        (job_beat_last),
-    .select      (job_slot),
     .take        (job_take),
     .take_slot   (job_take_slot),
     .pending     (job_pending),
@@ -176,6 +175,10 @@ module fme_refine
   logic                                 rate_quarter;
   logic                                 step_done;
   logic [CANDIDATE_ID_BITS-1:0]         best_id;
+  logic [5:0]                           best_offset;
+  logic [CANDIDATE_ID_BITS-1:0]         satd_id;
+  logic [CANDIDATES-1:0]                satd_select;
+  logic [5:0]                           satd_offset;
   logic [SATD_BITS-1:0]                 best_satd;
   logic [BINS_BITS-1:0]                 best_bins;
   logic                                 result_valid;
@@ -210,8 +213,11 @@ module fme_refine
     .half_y              (half_y),
     .rate_start          (rate_start),
     .rate_quarter        (rate_quarter),
+    .satd_select         (satd_select),
+    .satd_offset         (satd_offset),
     .step_done           (step_done),
     .best_id             (best_id),
+    .best_offset         (best_offset),
     .best_satd           (best_satd),
     .best_bins           (best_bins),
     .result_valid        (result_valid),
@@ -225,7 +231,7 @@ module fme_refine
 
   logic                                               segment_valid;
   logic [SEGMENT_PIXELS-1:0][PIXEL_BITS-1:0]          segment;
-  logic [1:0]                                         segment_hphase;
+  logic [PIXELS_PER_CYCLE-1:0][PHASE_COPIES-1:0][3:1] segment_select;
   logic [1:0]                                         segment_vphase;
   row_tag_t                                           segment_tag;
   logic                                               filtered_valid;
@@ -237,7 +243,6 @@ module fme_refine
   row_tag_t                                           predicted_tag;
   logic [PIXELS_PER_CYCLE-1:0][PIXEL_BITS-1:0]        current;
   logic                                               satd_valid;
-  logic [CANDIDATE_ID_BITS-1:0]                       satd_id;
   logic                                               satd_step_last;
   logic [SATD_BITS-1:0]                               satd;
 
@@ -257,7 +262,7 @@ module fme_refine
     .read_data      (window_read_data),
     .segment_valid  (segment_valid),
     .segment        (segment),
-    .segment_hphase (segment_hphase),
+    .segment_select (segment_select),
     .segment_vphase (segment_vphase),
     .segment_tag    (segment_tag)
   );
@@ -281,7 +286,7 @@ module fme_refine
     .test_enable     (scan_en),
     .segment_valid   (segment_valid),
     .segment         (segment),
-    .segment_hphase  (segment_hphase),
+    .segment_select  (segment_select),
     .segment_vphase  (segment_vphase),
     .segment_tag     (segment_tag),
     .filtered_valid  (filtered_valid),
@@ -313,6 +318,7 @@ module fme_refine
     .current         (current),
     .satd_valid      (satd_valid),
     .satd_id         (satd_id),
+    .satd_select     (satd_select),
     .satd_step_last  (satd_step_last),
     .satd            (satd)
   );
@@ -330,10 +336,13 @@ module fme_refine
     .rate_quarter   (rate_quarter),
     .satd_valid     (satd_valid),
     .satd_id        (satd_id),
+    .satd_select    (satd_select),
     .satd_step_last (satd_step_last),
     .satd           (satd),
+    .satd_offset    (satd_offset),
     .step_done      (step_done),
     .best_id        (best_id),
+    .best_offset    (best_offset),
     .best_satd      (best_satd),
     .best_bins      (best_bins)
   );
@@ -365,6 +374,18 @@ module fme_refine
 
   always_ff @(posedge result_clock) begin
     out_data <= result_data;
+  end
+
+  // ==========================================================================
+  // Buffer credit check
+  // ==========================================================================
+
+  // A buffer holds its job from the last job beat until the result is sent
+  always_ff @(posedge clk) begin
+    if (!reset && wr_valid) begin
+      assert (!job_pending[wr_buf] && !(running && (job_slot == wr_buf)))
+        else $error("write beat into buffer %0d, which holds a job whose result is not sent", wr_buf);
+    end
   end
 
 endmodule

@@ -5,24 +5,24 @@
 module fme_refine_fetch
   import fme_pkg::*;
 (
-  input  logic                                          clock,
-  input  logic                                          reset,
-  input  logic                                          test_enable,
-  input  logic                                          buffer,
-  input  logic                                          issue_valid,
-  input  logic [WINDOW_GROUP_BITS-1:0]                  issue_group,
-  input  logic                                          issue_offset,
-  input  logic [1:0]                                    issue_hphase,
-  input  logic [1:0]                                    issue_vphase,
-  input  row_tag_t                                      issue_tag,
-  output logic [WINDOW_BANKS-1:0]                       read_enable,
-  output logic [WINDOW_BANKS-1:0][ADDRESS_BITS-1:0]     read_address,
-  input  logic [WINDOW_BANKS-1:0][GROUP_BITS-1:0]       read_data,
-  output logic                                          segment_valid,
-  output logic [SEGMENT_PIXELS-1:0][PIXEL_BITS-1:0]     segment,
-  output logic [1:0]                                    segment_hphase,
-  output logic [1:0]                                    segment_vphase,
-  output row_tag_t                                      segment_tag
+  input  logic                                               clock,
+  input  logic                                               reset,
+  input  logic                                               test_enable,
+  input  logic                                               buffer,
+  input  logic                                               issue_valid,
+  input  logic [WINDOW_GROUP_BITS-1:0]                       issue_group,
+  input  logic                                               issue_offset,
+  input  logic [1:0]                                         issue_hphase,
+  input  logic [1:0]                                         issue_vphase,
+  input  row_tag_t                                           issue_tag,
+  output logic [WINDOW_BANKS-1:0]                            read_enable,
+  output logic [WINDOW_BANKS-1:0][ADDRESS_BITS-1:0]          read_address,
+  input  logic [WINDOW_BANKS-1:0][GROUP_BITS-1:0]            read_data,
+  output logic                                               segment_valid,
+  output logic [SEGMENT_PIXELS-1:0][PIXEL_BITS-1:0]          segment,
+  output logic [PIXELS_PER_CYCLE-1:0][PHASE_COPIES-1:0][3:1] segment_select,
+  output logic [1:0]                                         segment_vphase,
+  output row_tag_t                                           segment_tag
 );
 
   // ==========================================================================
@@ -137,9 +137,24 @@ module fme_refine_fetch
 
   always_ff @(posedge segment_clock) begin
     segment        <= aligned;
-    segment_hphase <= read_hphase;
     segment_vphase <= read_vphase;
     segment_tag    <= read_tag;
+  end
+
+  // The horizontal phase selects the tap shifts of every lane, so it is
+  // decoded here and copied per lane and slot group. Keep stops synthesis
+  // from merging the copies.
+  logic [3:1] read_select;
+
+  assign read_select = {read_hphase == 2'd3, read_hphase == 2'd2, read_hphase == 2'd1};
+
+  (* keep *)
+  always_ff @(posedge segment_clock) begin
+    for (int lane = 0; lane < PIXELS_PER_CYCLE; lane++) begin
+      for (int copy = 0; copy < PHASE_COPIES; copy++) begin
+        segment_select[lane][copy] <= read_select;
+      end
+    end
   end
 
 endmodule

@@ -4,10 +4,11 @@
 
 module fme_refine_fir #(
   parameter int INPUT_BITS = 8,
-  parameter int WIDTH      = 16
+  parameter int WIDTH      = 16,
+  parameter int COPIES     = 3
 ) (
   input  logic [7:0][INPUT_BITS-1:0] taps,
-  input  logic [1:0]                 phase,
+  input  logic [COPIES-1:0][3:1]     select,
   output logic [WIDTH-1:0]           sum,
   output logic [WIDTH-1:0]           carry
 );
@@ -64,25 +65,35 @@ module fme_refine_fir #(
 
   logic [TERMS-1:0][WIDTH-1:0] terms;
 
+  // Phases 0 to 3 one-hot, from the copy of the select that serves the slot
+  function automatic logic [3:0] phases(input logic [3:1] copy);
+    return {copy, (copy == 3'b000)};
+  endfunction
+
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       logic [19:0]           entry;
       logic [INPUT_BITS-1:0] sample;
+      logic [3:0]            phase_on;
       logic [3:0]            shift;
-      entry  = slot_table(slot);
-      sample = taps[entry[19:17]];
+      entry    = slot_table(slot);
+      sample   = taps[entry[19:17]];
+      phase_on = phases(select[slot * COPIES / SLOTS]);
       if (entry[16]) begin
         sample = ~sample;
       end
-      shift = entry[4*phase +: 4];
-      terms[slot] = (shift == NONE) ? '0 : (WIDTH'(sample) << shift);
+      terms[slot] = '0;
+      for (int phase = 0; phase < 4; phase++) begin
+        shift = entry[4*phase +: 4];
+        if (shift != NONE && phase_on[phase]) begin
+          terms[slot] = terms[slot] | (WIDTH'(sample) << shift);
+        end
+      end
     end
-    case (phase)
-      2'd0:    terms[SLOTS] = CORRECTION_0;
-      2'd1:    terms[SLOTS] = CORRECTION_1;
-      2'd2:    terms[SLOTS] = CORRECTION_2;
-      default: terms[SLOTS] = CORRECTION_3;
-    endcase
+    terms[SLOTS] = ({WIDTH{select[COPIES-1] == 3'b000}} & CORRECTION_0)
+                 | ({WIDTH{select[COPIES-1][1]}} & CORRECTION_1)
+                 | ({WIDTH{select[COPIES-1][2]}} & CORRECTION_2)
+                 | ({WIDTH{select[COPIES-1][3]}} & CORRECTION_3);
   end
 
   fme_refine_compressor #(

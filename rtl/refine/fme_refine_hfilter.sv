@@ -5,18 +5,18 @@
 module fme_refine_hfilter
   import fme_pkg::*;
 (
-  input  logic                                             clock,
-  input  logic                                             reset,
-  input  logic                                             test_enable,
-  input  logic                                             segment_valid,
-  input  logic [SEGMENT_PIXELS-1:0][PIXEL_BITS-1:0]        segment,
-  input  logic [1:0]                                       segment_hphase,
-  input  logic [1:0]                                       segment_vphase,
-  input  row_tag_t                                         segment_tag,
-  output logic                                             filtered_valid,
+  input  logic                                               clock,
+  input  logic                                               reset,
+  input  logic                                               test_enable,
+  input  logic                                               segment_valid,
+  input  logic [SEGMENT_PIXELS-1:0][PIXEL_BITS-1:0]          segment,
+  input  logic [PIXELS_PER_CYCLE-1:0][PHASE_COPIES-1:0][3:1] segment_select,
+  input  logic [1:0]                                         segment_vphase,
+  input  row_tag_t                                           segment_tag,
+  output logic                                               filtered_valid,
   output logic [PIXELS_PER_CYCLE-1:0][INTERMEDIATE_BITS-1:0] filtered,
-  output logic [1:0]                                       filtered_vphase,
-  output row_tag_t                                         filtered_tag
+  output logic [1:0]                                         filtered_vphase,
+  output row_tag_t                                           filtered_tag
 );
 
   // ==========================================================================
@@ -35,12 +35,13 @@ module fme_refine_hfilter
   for (genvar lane = 0; lane < PIXELS_PER_CYCLE; lane++) begin : g_lane
     fme_refine_fir #(
       .INPUT_BITS (PIXEL_BITS),
-      .WIDTH      (INTERMEDIATE_BITS)
+      .WIDTH      (INTERMEDIATE_BITS),
+      .COPIES     (PHASE_COPIES)
     ) u_fir (
-      .taps  (segment[lane +: TAPS]),
-      .phase (segment_hphase),
-      .sum   (tree_sum_next[lane]),
-      .carry (tree_carry_next[lane])
+      .taps   (segment[lane +: TAPS]),
+      .select (segment_select[lane]),
+      .sum    (tree_sum_next[lane]),
+      .carry  (tree_carry_next[lane])
     );
   end
 

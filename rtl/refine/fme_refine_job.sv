@@ -11,7 +11,6 @@ module fme_refine_job
   input  logic                                       valid,
   input  logic [JOB_BITS-1:0]                        data,
   input  logic                                       last,
-  input  logic                                       select,
   input  logic                                       take,
   input  logic                                       take_slot,
   output logic [1:0]                                 pending,
@@ -123,14 +122,40 @@ module fme_refine_job
     assign slot_merge[slot]     = merge_q;
   end
 
+  // --------------------------------------------------------------------------
+  // Running slot
+  // --------------------------------------------------------------------------
+
+  // Copies of the slot that the search takes, one per field group, because
+  // each field of both slots hangs on it. Each copy has its own process with
+  // keep, which stops synthesis from merging them.
+  localparam int COPIES = 5;
+
+  logic [COPIES-1:0] running_slot;
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_running
+    (* keep *)
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        running_slot[copy] <= 1'b0;
+      end else if (take) begin
+        running_slot[copy] <= take_slot;
+      end
+    end
+  end
+
   // Fields of the running slot
-  assign cu_large  = slot_cu_large[select];
-  assign pu0_small = slot_pu0_small[select];
-  assign lambda    = slot_lambda[select];
-  assign merges    = slot_merges[select];
-  assign start_0   = slot_start_0[select];
-  assign start_1   = slot_start_1[select];
-  assign predictor = slot_predictor[select];
-  assign merge     = slot_merge[select];
+  assign cu_large  = slot_cu_large[running_slot[0]];
+  assign pu0_small = slot_pu0_small[running_slot[0]];
+  assign lambda    = slot_lambda[running_slot[0]];
+  assign merges    = slot_merges[running_slot[0]];
+  assign start_0   = slot_start_0[running_slot[1]];
+  assign start_1   = slot_start_1[running_slot[1]];
+  assign predictor = slot_predictor[running_slot[2]];
+  assign merge[0]  = slot_merge[running_slot[2]][0];
+  assign merge[1]  = slot_merge[running_slot[3]][1];
+  assign merge[2]  = slot_merge[running_slot[3]][2];
+  assign merge[3]  = slot_merge[running_slot[4]][3];
+  assign merge[4]  = slot_merge[running_slot[4]][4];
 
 endmodule

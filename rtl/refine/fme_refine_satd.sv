@@ -14,6 +14,7 @@ module fme_refine_satd
   input  logic [PIXELS_PER_CYCLE-1:0][PIXEL_BITS-1:0]  current,
   output logic                                         satd_valid,
   output logic [CANDIDATE_ID_BITS-1:0]                 satd_id,
+  output logic [CANDIDATES-1:0]                        satd_select,
   output logic                                         satd_step_last,
   output logic [SATD_BITS-1:0]                         satd
 );
@@ -232,6 +233,7 @@ module fme_refine_satd
     if (total_valid) begin
       accumulated    <= accumulate_sum + accumulate_carry;
       satd_id        <= total_tag.id;
+      satd_select    <= CANDIDATES'(1) << total_tag.id;
       satd_step_last <= total_tag.step_last;
     end
   end

@@ -17,15 +17,26 @@ module fme_refine_score
   input  logic                         rate_quarter,
   input  logic                         satd_valid,
   input  logic [CANDIDATE_ID_BITS-1:0] satd_id,
+  input  logic [CANDIDATES-1:0]        satd_select,
   input  logic                         satd_step_last,
   input  logic [SATD_BITS-1:0]         satd,
+  input  logic [5:0]                   satd_offset,
   output logic                         step_done,
   output logic [CANDIDATE_ID_BITS-1:0] best_id,
+  output logic [5:0]                   best_offset,
   output logic [SATD_BITS-1:0]         best_satd,
   output logic [BINS_BITS-1:0]         best_bins
 );
 
   localparam int TABLE_ENTRIES = 9;
+
+  // Lambda of the running job, a cycle after the job is taken. The first
+  // rate needs it four cycles after that.
+  logic [LAMBDA_BITS-1:0] job_lambda;
+
+  always_ff @(posedge clock) begin
+    job_lambda <= lambda;
+  end
 
   // ==========================================================================
   // Rate unit
@@ -113,7 +124,7 @@ module fme_refine_score
   always_ff @(posedge table_clock) begin
     for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
       if (bins_id == 4'(entry)) begin
-        rate_table[entry] <= RATE_BITS'(lambda) * RATE_BITS'(position_bins);
+        rate_table[entry] <= RATE_BITS'(job_lambda) * RATE_BITS'(position_bins);
         bins_table[entry] <= position_bins;
       end
     end
@@ -123,45 +134,46 @@ module fme_refine_score
   // Cost
   // ==========================================================================
 
-  logic [BINS_BITS-1:0]         merge_bins;
-  logic [RATE_BITS-1:0]         merge_rate;
-  logic [RATE_BITS-1:0]         rate;
-  logic [BINS_BITS-1:0]         candidate_bins;
+  logic [MERGE_CANDIDATES-1:0][BINS_BITS-1:0] merge_bins;
+  logic [MERGE_CANDIDATES-1:0][RATE_BITS-1:0] merge_rate;
+  logic [RATE_BITS-1:0]                       rate;
+  logic [BINS_BITS-1:0]                       candidate_bins;
   logic                         cost_valid;
   logic                         cost_step_last;
   logic [CANDIDATE_ID_BITS-1:0] cost_id;
+  logic [5:0]                   cost_offset;
   logic [COST_BITS-1:0]         cost;
   logic [SATD_BITS-1:0]         cost_satd;
   logic [BINS_BITS-1:0]         cost_bins;
   logic [COST_BITS-1:0]         best_cost;
 
-  // Merge flag plus truncated unary index, 2 to 5 position_bins
-  always_comb begin
-    case (satd_id)
-      4'd9:    merge_bins = 6'd2;
-      4'd10:   merge_bins = 6'd3;
-      4'd11:   merge_bins = 6'd4;
-      default: merge_bins = 6'd5;
-    endcase
-  end
+  // Merge flag plus truncated unary index, 2 to 5 bins, and lambda times
+  // these by shift and add
+  assign merge_bins[0] = 6'd2;
+  assign merge_bins[1] = 6'd3;
+  assign merge_bins[2] = 6'd4;
+  assign merge_bins[3] = 6'd5;
+  assign merge_bins[4] = 6'd5;
+  assign merge_rate[0] = RATE_BITS'(job_lambda) << 1;
+  assign merge_rate[1] = (RATE_BITS'(job_lambda) << 1) + RATE_BITS'(job_lambda);
+  assign merge_rate[2] = RATE_BITS'(job_lambda) << 2;
+  assign merge_rate[3] = (RATE_BITS'(job_lambda) << 2) + RATE_BITS'(job_lambda);
+  assign merge_rate[4] = merge_rate[3];
 
-  // Lambda times 2 to 5 by shift and add
+  // The candidate's one-hot select keeps the fourteen-way choice to an AND-OR
   always_comb begin
-    case (satd_id)
-      4'd9:    merge_rate = RATE_BITS'(lambda) << 1;
-      4'd10:   merge_rate = (RATE_BITS'(lambda) << 1) + RATE_BITS'(lambda);
-      4'd11:   merge_rate = RATE_BITS'(lambda) << 2;
-      default: merge_rate = (RATE_BITS'(lambda) << 2) + RATE_BITS'(lambda);
-    endcase
-  end
-
-  always_comb begin
-    rate           = merge_rate;
-    candidate_bins = merge_bins;
+    rate           = '0;
+    candidate_bins = '0;
     for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
-      if (satd_id == 4'(entry)) begin
-        rate           = rate_table[entry];
-        candidate_bins = bins_table[entry];
+      if (satd_select[entry]) begin
+        rate           = rate | rate_table[entry];
+        candidate_bins = candidate_bins | bins_table[entry];
+      end
+    end
+    for (int index = 0; index < MERGE_CANDIDATES; index++) begin
+      if (satd_select[ID_MERGE + index]) begin
+        rate           = rate | merge_rate[index];
+        candidate_bins = candidate_bins | merge_bins[index];
       end
     end
   end
@@ -178,6 +190,7 @@ module fme_refine_score
     if (satd_valid) begin
       cost_step_last <= satd_step_last;
       cost_id        <= satd_id;
+      cost_offset    <= satd_offset;
       cost           <= COST_BITS'(satd) + COST_BITS'(rate);
       cost_satd      <= satd;
       cost_bins      <= candidate_bins;
@@ -203,10 +216,11 @@ module fme_refine_score
 
   always_ff @(posedge clock) begin
     if (replace) begin
-      best_cost <= cost;
-      best_id   <= cost_id;
-      best_satd <= cost_satd;
-      best_bins <= cost_bins;
+      best_cost   <= cost;
+      best_id     <= cost_id;
+      best_offset <= cost_offset;
+      best_satd   <= cost_satd;
+      best_bins   <= cost_bins;
     end
   end
 

@@ -38,8 +38,11 @@ module fme_refine_search
   output logic [OFFSET_BITS-1:0]                       half_y,
   output logic                                         rate_start,
   output logic                                         rate_quarter,
+  input  logic [CANDIDATES-1:0]                        satd_select,
+  output logic [5:0]                                   satd_offset,
   input  logic                                         step_done,
   input  logic [CANDIDATE_ID_BITS-1:0]                 best_id,
+  input  logic [5:0]                                   best_offset,
   input  logic [SATD_BITS-1:0]                         best_satd,
   input  logic [BINS_BITS-1:0]                         best_bins,
 
@@ -293,7 +296,7 @@ module fme_refine_search
   assign issue_tag.id             = candidate_id;
 
   // H, the best position after the half-pel diamond
-  assign {half_next_y, half_next_x} = fixed_offset(best_id, 3'd0, 3'd0);
+  assign {half_next_y, half_next_x} = best_offset;
 
   // --------------------------------------------------------------------------
   // Candidate preparation
@@ -408,7 +411,18 @@ module fme_refine_search
   logic [2:0]             best_index;
   logic [VECTOR_BITS-1:0] predictor;
 
-  assign best_vector   = add_offset(start, candidate_offset(best_id, half_x, half_y));
+  // The offset of every scored position travels with its SATD, so the best
+  // vector needs no candidate lookup on the way to the result register.
+  always_comb begin
+    satd_offset = '0;
+    for (int id = 0; id < CANDIDATES; id++) begin
+      if (satd_select[id]) begin
+        satd_offset = satd_offset | candidate_offset(CANDIDATE_ID_BITS'(id), half_x, half_y);
+      end
+    end
+  end
+
+  assign best_vector   = add_offset(start, best_offset);
   assign best_merge    = (best_id >= ID_MERGE);
   assign best_index    = best_merge ? 3'(best_id - ID_MERGE) : 3'd0;
   assign predictor     = pu ? final_0 : job_predictor;

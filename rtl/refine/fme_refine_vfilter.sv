@@ -19,15 +19,29 @@ module fme_refine_vfilter
 
   localparam int PARTIALS = TAPS - 1;
 
-  // Largest sum of tap magnitudes in one phase, for partial sums 6 down to 0:
-  // 1, 5, 16, 73, 96, 107 and 111
+  // With 8-bit pixels a filtered row lies in -6120 to 22440. The largest sums
+  // of tap magnitudes in one phase, for partial sums 6 down to 0, are 1, 5,
+  // 16, 73, 96, 107 and 111.
   function automatic int partial_bits(input int index);
     case (index)
-      6:       return 17;
-      5:       return 19;
-      4:       return 21;
+      6:       return 16;
+      5:       return 18;
+      4:       return 20;
+      3:       return 22;
       default: return 23;
     endcase
+  endfunction
+
+  // One tap weight from the one-hot phase, zero in phase 0
+  function automatic logic signed [VERTICAL_BITS-1:0] pick(
+    input logic [3:1]                      select,
+    input logic signed [VERTICAL_BITS-1:0] phase_1,
+    input logic signed [VERTICAL_BITS-1:0] phase_2,
+    input logic signed [VERTICAL_BITS-1:0] phase_3
+  );
+    return ({VERTICAL_BITS{select[1]}} & phase_1)
+         | ({VERTICAL_BITS{select[2]}} & phase_2)
+         | ({VERTICAL_BITS{select[3]}} & phase_3);
   endfunction
 
   // ==========================================================================
@@ -35,30 +49,52 @@ module fme_refine_vfilter
   // ==========================================================================
 
   localparam int MULTIPLES = 5;
+  localparam int COPIES    = 4;
+
+  // Widths of 1, 5, 11, 17 and 58 times a filtered row
+  function automatic int multiple_bits(input int index);
+    case (index)
+      0:       return 16;
+      1:       return 18;
+      2:       return 19;
+      3:       return 20;
+      default: return 22;
+    endcase
+  endfunction
 
   logic                                                          multiple_clock;
   logic                                                          multiple_valid;
-  logic [1:0]                                                    multiple_vphase;
   row_tag_t                                                      multiple_tag;
   logic [PIXELS_PER_CYCLE-1:0][MULTIPLES-1:0][VERTICAL_BITS-1:0] multiple;
   logic [PIXELS_PER_CYCLE-1:0][MULTIPLES-1:0][VERTICAL_BITS-1:0] multiple_next;
+  logic [3:1]                                                    select_next;
+  logic [PIXELS_PER_CYCLE-1:0][COPIES-1:0][3:1]                  multiple_select;
 
   // 1, 5, 11, 17 and 58 times the row, the others are shifts of these
   for (genvar lane = 0; lane < PIXELS_PER_CYCLE; lane++) begin : g_multiple
     logic signed [VERTICAL_BITS-1:0] times_1;
     logic signed [VERTICAL_BITS-1:0] times_5;
     logic signed [VERTICAL_BITS-1:0] times_17;
+    logic signed [VERTICAL_BITS-1:0] value [MULTIPLES];
 
     assign times_1  = VERTICAL_BITS'($signed(filtered[lane]));
     assign times_5  = (times_1 <<< 2) + times_1;
     assign times_17 = (times_1 <<< 4) + times_1;
 
-    assign multiple_next[lane][0] = times_1;
-    assign multiple_next[lane][1] = times_5;
-    assign multiple_next[lane][2] = (times_5 <<< 1) + times_1;
-    assign multiple_next[lane][3] = times_17;
-    assign multiple_next[lane][4] = (times_1 <<< 6) - (times_1 <<< 2) - (times_1 <<< 1);
+    assign value[0] = times_1;
+    assign value[1] = times_5;
+    assign value[2] = (times_5 <<< 1) + times_1;
+    assign value[3] = times_17;
+    assign value[4] = (times_1 <<< 6) - (times_1 <<< 2) - (times_1 <<< 1);
+
+    for (genvar index = 0; index < MULTIPLES; index++) begin : g_width
+      localparam int BITS = multiple_bits(index);
+      assign multiple_next[lane][index] = VERTICAL_BITS'($signed(value[index][BITS-1:0]));
+    end
   end
+
+  // Phases 1 to 3, one-hot
+  assign select_next = {filtered_vphase == 2'd3, filtered_vphase == 2'd2, filtered_vphase == 2'd1};
 
   fme_clock_gate u_multiple_gate (
     .clock       (clock),
@@ -76,9 +112,19 @@ module fme_refine_vfilter
   end
 
   always_ff @(posedge multiple_clock) begin
-    multiple        <= multiple_next;
-    multiple_vphase <= filtered_vphase;
-    multiple_tag    <= filtered_tag;
+    multiple     <= multiple_next;
+    multiple_tag <= filtered_tag;
+  end
+
+  // The phase drives every weight of every lane, so each lane gets its own
+  // copies, one per pair of taps. Keep stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge multiple_clock) begin
+    for (int lane = 0; lane < PIXELS_PER_CYCLE; lane++) begin
+      for (int copy = 0; copy < COPIES; copy++) begin
+        multiple_select[lane][copy] <= select_next;
+      end
+    end
   end
 
   // ==========================================================================
@@ -118,45 +164,16 @@ module fme_refine_vfilter
     assign times_58 = multiple[lane][4];
 
     // Weights of taps 0 to 6, negative for taps 0, 2 and 5 in every phase
-    always_comb begin
-      case (multiple_vphase)
-        2'd1: begin
-          weight[0] = times_1;
-          weight[1] = times_4;
-          weight[2] = times_10;
-          weight[3] = times_58;
-          weight[4] = times_17;
-          weight[5] = times_5;
-          weight[6] = times_1;
-        end
-        2'd2: begin
-          weight[0] = times_1;
-          weight[1] = times_4;
-          weight[2] = times_11;
-          weight[3] = times_40;
-          weight[4] = times_40;
-          weight[5] = times_11;
-          weight[6] = times_4;
-        end
-        2'd3: begin
-          weight[0] = '0;
-          weight[1] = times_1;
-          weight[2] = times_5;
-          weight[3] = times_17;
-          weight[4] = times_58;
-          weight[5] = times_10;
-          weight[6] = times_4;
-        end
-        default: begin
-          for (int tap = 0; tap < TAPS - 1; tap++) begin
-            weight[tap] = '0;
-          end
-        end
-      endcase
-    end
+    assign weight[0] = pick(multiple_select[lane][0], times_1,  times_1,  '0);
+    assign weight[1] = pick(multiple_select[lane][0], times_4,  times_4,  times_1);
+    assign weight[2] = pick(multiple_select[lane][1], times_10, times_11, times_5);
+    assign weight[3] = pick(multiple_select[lane][1], times_58, times_40, times_17);
+    assign weight[4] = pick(multiple_select[lane][2], times_17, times_40, times_58);
+    assign weight[5] = pick(multiple_select[lane][2], times_5,  times_11, times_10);
+    assign weight[6] = pick(multiple_select[lane][3], times_1,  times_4,  times_4);
 
     // Partial sum k waits for k more rows. Each is kept to the width that
-    // its taps can reach with a 16-bit row, then sign-extended.
+    // its taps can reach, then sign-extended.
     logic signed [VERTICAL_BITS-1:0] sum [PARTIALS];
 
     assign sum[6] = -weight[0];
@@ -174,12 +191,16 @@ module fme_refine_vfilter
 
     // Tap 7 weighs 64 without a fraction, 0 for phase 1 and -1 otherwise.
     // Both HEVC rounding shifts together: ((s >> 6) + 32) >> 6 = (s + 2048) >> 12.
+    logic [3:1]                      select_last;
+    logic signed [VERTICAL_BITS-1:0] base;
+    logic signed [VERTICAL_BITS-1:0] tail;
+
+    assign select_last = multiple_select[lane][3];
+    assign base        = (select_last == 3'b000) ? (times_1 <<< 6) : $signed(partial[lane][0]);
+    assign tail        = (select_last[2] || select_last[3]) ? times_1 : '0;
+
     always_comb begin
-      case (multiple_vphase)
-        2'd0:    total = (times_1 <<< 6) + VERTICAL_BITS'(2048);
-        2'd1:    total = $signed(partial[lane][0]) + VERTICAL_BITS'(2048);
-        default: total = $signed(partial[lane][0]) - times_1 + VERTICAL_BITS'(2048);
-      endcase
+      total   = base - tail + VERTICAL_BITS'(2048);
       shifted = total >>> 12;
       if (shifted < 0) begin
         predicted_next[lane] = 8'd0;

@@ -551,17 +551,35 @@ module fme_cost_rank (
   logic [3:0][21:0]      column_sum;
   logic [3:0][21:0]      total_sum;
 
+  // The half and quarter tags select the adder inputs of every lane, so each
+  // lane gets its own copies: half for the cost and total, half for the row,
+  // half for the column, first row and first column. Each copy has its own
+  // process with keep, which stops synthesis from merging them.
+  logic [4:0]      lane_tag_next;
+  logic [3:0][4:0] lane_tag;
+
+  assign lane_tag_next = {(column_quarter == 2'd0), (row_quarter == 2'd0), {3{tag_b_half}}};
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_tag
+    for (genvar copy = 0; copy < 5; copy++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clock)
+        lane_tag[lane][copy] <= lane_tag_next[copy];
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_cost[lane]  = tag_c_half ? rank_data_q[16 * (lane + 4) +: 16] : rank_data_q[16 * lane +: 16];
-      row_sum[lane]    = tag_c_row_first ? partial_sum[0][lane] : partial_sum[1][lane];
-      column_sum[lane] = tag_c_column_first ? partial_sum[2][lane] : partial_sum[3][lane];
-      total_sum[lane]  = partial_sum[4][lane];
-      if (tag_c_half) begin
-        row_sum[lane]    = tag_c_row_first ? partial_sum[0][lane + 4] : partial_sum[1][lane + 4];
-        column_sum[lane] = tag_c_column_first ? partial_sum[2][lane + 4] : partial_sum[3][lane + 4];
-        total_sum[lane]  = partial_sum[4][lane + 4];
-      end
+      logic half_cost;
+      logic half_row;
+      logic half_column;
+      logic row_first;
+      logic column_first;
+      {column_first, row_first, half_column, half_row, half_cost} = lane_tag[lane];
+      lane_cost[lane]  = half_cost ? rank_data_q[16 * (lane + 4) +: 16] : rank_data_q[16 * lane +: 16];
+      total_sum[lane]  = half_cost ? partial_sum[4][lane + 4] : partial_sum[4][lane];
+      row_sum[lane]    = row_first ? partial_sum[0][4 * half_row + lane] : partial_sum[1][4 * half_row + lane];
+      column_sum[lane] = column_first ? partial_sum[2][4 * half_column + lane] : partial_sum[3][4 * half_column + lane];
       row_sum[lane]    = row_sum[lane] + 22'(lane_cost[lane]);
       column_sum[lane] = column_sum[lane] + 22'(lane_cost[lane]);
       total_sum[lane]  = total_sum[lane] + 22'(lane_cost[lane]);
@@ -742,10 +760,19 @@ module fme_cost_rank (
       sv_valid_q <= 1'b0;
   end
 
-  always_ff @(posedge clock) begin
-    if (emit)
-      sv_data_q <= {3'd0, 5'(5 * rank_quadrant) + 5'(rank_position), best_index};
-  end
+  // sv_ready reaches emit late, so the data register takes it as a clock
+  // gate enable instead of a select on every bit.
+  logic sv_clock;
+
+  fme_clock_gate u_sv_gate (
+    .clock       (clock),
+    .enable      (emit),
+    .test_enable (test_enable),
+    .gated_clock (sv_clock)
+  );
+
+  always_ff @(posedge sv_clock)
+    sv_data_q <= {3'd0, 5'(5 * rank_quadrant) + 5'(rank_position), best_index};
 
   assign sv_valid = sv_valid_q && reset_n;
   assign sv_data  = sv_data_q;

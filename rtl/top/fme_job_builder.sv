@@ -449,13 +449,19 @@ module fme_job_builder (
       count_next = list_length;
 
     for (int index = 0; index < 5; index++) begin
-      if (3'(index) >= count_next)
+      if (3'(index) >= merge_count)
         list_next[index] = 28'd0;
     end
   end
 
-  assign merge_list  = list_next;
-  assign merge_count = count_next;
+  // The count is registered in JOB_LIST, ahead of every job beat, to keep the
+  // list length and the limit out of the path to the instance buses.
+  always_ff @(posedge clock) begin
+    if (job_state == JOB_LIST)
+      merge_count <= count_next;
+  end
+
+  assign merge_list = list_next;
 
   // ==========================================================================
   // Job serializers
