@@ -200,16 +200,16 @@ order two vector beats and the CU's cost beats. ``cost_last`` is high on the las
 beat of each CU and low on every other beat, the header included. The beat formats are
 given in the following table.
 
-=============== ========= ==========================================================
-Beat            Bits      Field
-=============== ========= ==========================================================
-header          [19:0]    CU-present mask, bit k for CU k
-header          [20]      1 when the CTU to the left exists in the same CTU row
-header          [127:21]  0
+=============== ============= ======================================================
+Beat            Bits          Field
+=============== ============= ======================================================
+header          [19:0]        CU-present mask, bit k for CU k
+header          [20]          1 when the CTU to the left exists in the same CTU row
+header          [127:21]      0
 vector 0        [32v+31:32v]  integer vector v (0 to 3) of the CU, 32-bit format
 vector 1        [32v+31:32v]  integer vector v + 4 of the CU
 cost            [16v+15:16v]  SAD of one 4x4 block at vector v (0 to 7), unsigned
-=============== ========= ==========================================================
+=============== ============= ======================================================
 
 A 32x32 CU has 64 cost beats and a 16x16 CU has 16, one per 4x4 block in z-order
 (the scan order of the reference on HEVC SAD architectures, section 2.4). A quadrant

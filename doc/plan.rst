@@ -195,6 +195,79 @@ in each partition and four in the top's own logic, so ``fme_top`` has 20 scan in
 and outputs. Every clock gate's test enable is ``scan_en``. The scan ports are declared
 in the RTL of both levels with their outputs tied low until the chains are stitched.
 
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+The partition is a rectangle on M1 to M5 with its supply pins on M5 and every signal
+pin on the east edge, in the order of the data flow from north to south: ``wr_``, the
+clock and reset, ``job_``, ``out_``, ``buf_`` and the scan pins. The six
+``fakeregfile_128x64`` stand in two columns of three. The west column holds three
+window banks on the west edge, mirrored so that their pins face east. The east column,
+inset from the east edge by a 4.32 um strip for the port registers, holds the fourth
+window bank at the north and the two current-block banks below it, with their pins
+facing west. The datapath lies between the columns.
+
+The outline is derived from the first synthesis of the complete RTL in the following
+table. The core height is set by the macro column with its halos, or by a square at
+52%, whichever is taller, on a 2.16 um grid that keeps the macro pins on M4 tracks.
+The width then gives 52% utilization of cells, taps and macros.
+
+=============================== ===================
+Quantity                        Value
+=============================== ===================
+Standard cells (synthesized)    8,606 um2
+Macros                          1,685 um2 (6 x 280.9)
+Taps and end caps               88 um2
+Core                            142.78 x 142.56 um
+Die                             147.10 x 146.88 um
+Utilization at floorplan        51.8%
+=============================== ===================
+
+The plan's first estimate was 10,500 um2 for 26,000 cells. The partition synthesizes to
+about 66,000 cells, so its outline is about twice that estimate.
+
+7.2 Top
+-------
+
+The top is an L. The bounding rectangle loses a notch at its north-east corner, which
+holds the integer search and is a placement and routing blockage on every layer. Three
+partitions stand in the west leg, stacked with 10.8 um channels (the largest width under
+12 um that keeps them on the 2.16 um grid), their pin edges facing east onto a hub strip
+along the notch's west inner edge. The fourth stands at the east end of the south leg
+in MY, its pin edge facing west toward the inner corner. Instances 2 and 3 (the
+transposed pair) take the top two places of the west leg and share one current-block
+copy, and instances 0 and 1 take the corner and the south leg. The CTU buffer stands in
+the hub strip against the notch, and the two cost buffers stand in the south leg on
+either side of the ranking logic.
+
+The outline is derived from the partition's abstract in the following table.
+
+=============================== =================================================
+Quantity                        Value
+=============================== =================================================
+Partition abstract              147.10 x 146.88 um
+Hub strip                       49.25 um (corridor, CTU buffer, logic)
+West leg width                  198.72 um
+South leg gap                   63.50 um (two cost buffers and ranking)
+Bounding rectangle              411.70 x 466.56 um (192,081 um2)
+Notch                           212.98 x 313.20 um (66,704 um2, 34.7%)
+L outline                       125,377 um2
+Top cells over the free L area  18.8%
+=============================== =================================================
+
+Top signals run on M1 to M7, and M8 and M9 carry power only. The instance buses leave
+the hub on M6 and M7, which the partitions do not use, so no feedthrough is needed.
+Bus stations are placed by script at one third and two thirds of each bus's path, and
+the return stations on the path toward decision. The grid drops onto the partitions'
+M5 pins through M6 and M7 straps that take about 7% of the M6 tracks and 6% of M7, and
+is fed on its M9 straps over the footprint of each bump on a 50 um pitch per rail.
+
+The rectangle is about twice the plan's first estimate of 100,000 um2, because the
+partition is. The outlines are not frozen yet.
+
 8 Budgets
 =========
 

@@ -24,3 +24,37 @@ routing overflow, DRC count, and area (cell area, and core area).
      - Overflow
      - DRC
      - Area (um2)
+   * - first placement
+     - 2741fb3
+     - fme_refine
+     - detailed placement
+     - -128.6
+     - -29.6
+     - -15.1
+     - 
+     - 
+     - 11,407 / 20,031
+   * - trial netlist
+     - c692fa1
+     - fme_refine
+     - detailed placement
+     - +37.5
+     - 0
+     - -15.9
+     - 
+     - 
+     - 11,067 / 20,354
+   * - trial netlist
+     - c692fa1
+     - fme_top
+     - detailed placement
+     - -53.6
+     - -0.22
+     - 
+     - 
+     - 
+     - 5,833 / 125,377 (L)
+
+Overflow and DRC are empty until the first routing. Hold of the top is not reported
+before its clock tree. The records are ``first_synthesis.rst`` (cell counts and the
+sizing parameter), ``trial_placement.rst`` (both levels placed) and ``mutants.rst``.

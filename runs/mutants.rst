@@ -44,6 +44,14 @@ legal stimulus can catch it. They are listed in the following table with that re
      - The rate unit keeps rewriting its table with the same values, and every PU
        start restarts the correct sequence, so only power changes.
 
+The partition's own draw (``signoff run signoff/fme_refine.toml --only mutants`` at
+commit c692fa1, through the top-level testbench) passes its bars with two survivors
+that have not been analysed yet: ``fme_refine_search.sv`` line 489, the start-state
+condition inverted in the logic of ``delta_y``, and ``fme_refine_current.sv`` line 43,
+``address_valid`` stuck at 1. They stand as open weaknesses of the testbench. In the
+top's draw at that commit the six survivors above keep their classes, at moved line
+numbers.
+
 The second draw left five survivors. Two repeat the classes above, and one is a window
 write enable stuck at 1, which writes only a location that the next window beat
 overwrites. The other two, ``rate_start`` in the rate unit and the issue-state term of
