@@ -188,6 +188,7 @@ proc place_edge_pins {names side edge from to} {
       west        { set layer M4; set location [list [expr {$edge + $depth / 2}] [expr {floor($along / 0.048) * 0.048 + 0.012}]] }
       notch_west  { set layer M4; set location [list [expr {$edge - $depth / 2}] [expr {floor($along / 0.048) * 0.048 + 0.012}]] }
       south       { set layer M5; set location [list [expr {floor($along / 0.048) * 0.048 + 0.012}] [expr {$edge + $depth / 2}]] }
+      north       { set layer M5; set location [list [expr {floor($along / 0.048) * 0.048 + 0.012}] [expr {$edge - $depth / 2}]] }
       notch_south { set layer M5; set location [list [expr {floor($along / 0.048) * 0.048 + 0.012}] [expr {$edge - $depth / 2}]] }
     }
     set size [expr {$layer eq "M4" ? [list $depth 0.024] : [list 0.024 $depth]}]
@@ -208,8 +209,21 @@ place_edge_pins [port_names {cost_*}] notch_south $south_h [expr {$gap_x0 + 4.0}
 # Result and neighbour motion under decision
 place_edge_pins [port_names {res_* nbr_*}] south 0 [expr {$gap_x0 + 2.0}] [expr {$gap_x1 - 2.0}]
 
-# Scan below the hub, where the partitions' chains meet
-place_edge_pins [port_names {scan_*}] south 0 [expr {$margin + $part_w + 2.0}] [expr {$west_w - 2.0}]
+# Scan of the partition at the top of the west leg on the north edge above
+# the hub strip, because its chains would otherwise run the whole leg down to
+# the south edge. Its chains are scan_in and scan_out 4i to 4i+3 for u_refine_i.
+set top_partition [lindex $places 0]
+set top_index     [string range $top_partition end end]
+set north_scan {}
+for {set bit [expr {4 * $top_index}]} {$bit < 4 * $top_index + 4} {incr bit} {
+  lappend north_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set north_scan [port_names $north_scan]
+place_edge_pins $north_scan north $die_h [expr {$margin + $part_w + 2.0}] [expr {$west_w - 2.0}]
+
+# Other scan pins below the hub, where the other partitions' chains meet
+set south_scan [lmap name [port_names {scan_*}] {expr {$name in $north_scan ? [continue] : $name}}]
+place_edge_pins $south_scan south 0 [expr {$margin + $part_w + 2.0}] [expr {$west_w - 2.0}]
 
 # Registers on the west edge, in the two channels of the west leg
 set axi_pins [port_names {s_axi_* axi_phase axi_rst_n}]
