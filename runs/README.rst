@@ -55,6 +55,17 @@ routing overflow, DRC count, and area (cell area, and core area).
      - 
      - 5,833 / 125,377 (L)
 
+   * - scan pins moved
+     - 726bf59
+     - fme_top
+     - detailed placement
+     - -2.2
+     - -0.002
+     - 
+     - 
+     - 
+     - 5,833 / 125,377 (L)
+
 Overflow and DRC are empty until the first routing. Hold of the top is not reported
 before its clock tree. The records are ``first_synthesis.rst`` (cell counts and the
 sizing parameter), ``trial_placement.rst`` (both levels placed) and ``mutants.rst``.

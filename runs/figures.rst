@@ -1,7 +1,7 @@
 The targets of the specification and the measured figures are given in the following
 table. Bench figures come from ``signoff run signoff/fme_top.toml --only bench`` at
 commit c692fa1 (workload run). Layout figures come from ``make top-place`` at the same
-commit (the trial netlist), at SS with estimated parasitics and ideal clocks, and rest
+commit (the trial netlist), the top's slack from the run after its scan pins moved, at SS with estimated parasitics and ideal clocks, and rest
 on typical-only SRAM views, so they are estimates.
 
 .. list-table::
@@ -45,8 +45,8 @@ on typical-only SRAM views, so they are estimates.
      - trial netlist
    * - ``fme_top`` setup slack, placed
      - 0 ps or more
-     - -53.6 ps
-     - trial netlist
+     - -2.2 ps
+     - ``make top-place`` at 726bf59
    * - ``fme_refine`` utilization at floorplan
      - 52%
      - 51.8% (147.1 x 146.9 um)

@@ -70,6 +70,21 @@ u_refine_2  +405.1 ps            +536.7 ps
 u_refine_3  +700.8 ps            +712.1 ps
 =========== ==================== ======================
 
-Open after this run: the scan outputs of ``u_refine_2`` (their pins or a pipeline
-stage), the top's cell count of 30,040 against its ceiling of 30,000, and everything
-from the clock tree on. Nothing was routed.
+The scan pins of the partition at the top of the west leg were then moved to the
+north edge above the hub strip, and the top was placed again (``make top-place
+THREADS=6`` at commit 726bf59, the partition unchanged). The results are given in the
+following table.
+
+=========================== ============== ==============
+Figure                      c692fa1        726bf59
+=========================== ============== ==============
+Setup WNS, placed (ps)      -53.6          -2.2
+Setup TNS, placed (ps)      -221.6         -2.2
+Into u_refine_2 (ps)        +405.1         +363.7
+Out of u_refine_2 (ps)      +536.7         +540.1
+=========================== ============== ==============
+
+The worst of the remaining paths come from ``pix_dest`` into the hub's credit and
+ready registers (+25 ps) and from the register counters. Open after these runs: the
+top's cell count of 30,040 against its ceiling of 30,000, hold, and everything from the
+clock tree on. Nothing was routed.
