@@ -1,8 +1,9 @@
 The targets of the specification and the measured figures are given in the following
 table. Bench figures come from ``signoff run signoff/fme_top.toml --only bench`` at
 commit c692fa1 (workload run). Layout figures come from ``make top-place`` at the same
-commit (the trial netlist), the top's slack from the run after its scan pins moved, at SS with estimated parasitics and ideal clocks, and rest
-on typical-only SRAM views, so they are estimates.
+commit (the trial netlist), and the top's slack from the run after its scan pins moved.
+They are at SS with estimated parasitics and ideal clocks, and rest on typical-only SRAM
+views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
