@@ -550,4 +550,4 @@ memory samples the last read address of the CU. The current-block memories are r
 four edges after the window memories, so ``out_valid`` follows the last read of any
 memory of the partition by eight edges. With the top's result latency (section 7) the
 last memory read of the last instance to finish is followed by ``res_valid`` thirteen
-edges later.
+edges later. A partition that holds no job does not read its memories.

@@ -44,13 +44,43 @@ legal stimulus can catch it. They are listed in the following table with that re
      - The rate unit keeps rewriting its table with the same values, and every PU
        start restarts the correct sequence, so only power changes.
 
-The partition's own draw (``signoff run signoff/fme_refine.toml --only mutants`` at
-commit c692fa1, through the top-level testbench) passes its bars with two survivors
-that have not been analysed yet: ``fme_refine_search.sv`` line 489, the start-state
-condition inverted in the logic of ``delta_y``, and ``fme_refine_current.sv`` line 43,
-``address_valid`` stuck at 1. They stand as open weaknesses of the testbench. In the
-top's draw at that commit the six survivors above keep their classes, at moved line
-numbers.
+The partition's own draw (``signoff run signoff/fme_refine.toml --only mutants``,
+through the top-level testbench) left two survivors on the testbench of commit c692fa1.
+In the top's draw at that commit the six survivors above keep their classes, at moved
+line numbers.
+
+``fme_refine_current.sv`` line 43, ``address_valid`` stuck at 1, reads the current-block
+banks on every cycle, idle ones included. The extra data never reaches the SATD, so no
+result changes, but the memories are then still read in the edges just before each
+result, which the result timing of sections 7 and 12.4 of the interface specification
+rules out. The testbench now checks that timing in every run that holds ``res_ready``
+high. No result may appear more than 13 edges after the last partition memory read,
+and the last result of a case must appear exactly 13 edges after it, because no
+instance has work left by then. The mutant fails the first run tried (``reset_axi``)::
+
+    ERROR cycle 11248: last result appeared 1 edges after the last partition memory read, expected 13
+
+``fme_refine_search.sv`` line 489, the start-state condition inverted in the logic of
+``delta_y``, cannot be caught. The mutant loads the start vector minus the predictor on
+every cycle but the start state, so the register is stale in the start state and in
+the cycle after it, and correct from then on. The rate unit first reads it two cycles
+after the start state. The start vector and predictor do not change while a PU runs,
+because the job of a busy buffer is never rewritten and PU0's final vector is loaded
+only as PU0 ends. A copy of the partition that held both versions of the register was
+run through all ten runs outside the repository. The two differed on 6,617 cycles and
+agreed on all 29,952 cycles on which the rate unit read them.
+
+The draw before and after the new check is given in the following table.
+
+=============================== ================ ================
+Testbench                       All modules      Control logic
+=============================== ================ ================
+Before the result-timing check  30 of 30         18 of 20
+With the result-timing check    30 of 30         19 of 20
+=============================== ================ ================
+
+The bench runs still pass on the top, in 10.2 s of simulation for all ten runs, the
+longest being ``pu_vectors`` at 2.0 s.
 
 The second draw left five survivors. Two repeat the classes above, and one is a window
 write enable stuck at 1, which writes only a location that the next window beat

@@ -11,6 +11,7 @@ module fme_tb;
   // ==========================================================================
 
   localparam longint PARTITION_RESULT_DELAY = 8;
+  localparam longint TOP_RESULT_DELAY       = 5;
   localparam int     PIXEL_WRITE_EDGES      = 5;
   localparam longint WATCHDOG_IDLE_CYCLES   = 6000;
   localparam longint WATCHDOG_CTU_CYCLES    = 60000;
@@ -668,6 +669,28 @@ module fme_tb;
     end
   endtask
 
+  // Another instance may already read for the next CU when a result leaves,
+  // so in mid-case the read distance has only an upper bound. Nothing follows
+  // the last CU of the case, so its result is timed exactly.
+  task automatic check_result_latency();
+    longint expected;
+    int     last;
+    expected = PARTITION_RESULT_DELAY + TOP_RESULT_DELAY;
+    for (int index = 0; index < res_lines; index++)
+      if (!res_expected[index][7]
+          && (u_decision.res_latency[index] < 1 || u_decision.res_latency[index] > expected)) begin
+        error($sformatf("result %0d appeared %0d edges after the last partition memory read, 1 to %0d expected",
+                        index, u_decision.res_latency[index], expected));
+        break;
+      end
+    last = res_lines - 1;
+    if (res_expected[last][7])
+      error("the case ends on a result without a shape, so the result timing cannot be checked");
+    else if (u_decision.res_latency[last] != expected)
+      error($sformatf("last result appeared %0d edges after the last partition memory read, expected %0d",
+                      u_decision.res_latency[last], expected));
+  endtask
+
   task automatic check_registers();
     logic [31:0] data;
     int          results;
@@ -841,6 +864,8 @@ module fme_tb;
 
     check_counts();
     check_pixel_latency();
+    if (u_decision.ready_mode == READY_ALWAYS)
+      check_result_latency();
     check_registers();
     if (test_name == "res_stall" && !u_decision.long_stall_done)
       error("the long stall of res_ready never started");
