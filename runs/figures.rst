@@ -64,3 +64,11 @@ views, so they are estimates.
      - 26 of 30, 14 of 20
      - 27 of 30, 17 of 20
      - ``--only mutants``, top
+   * - Mutants caught in the partition's draw
+     - 26 of 30, 14 of 20
+     - 30 of 30, 19 of 20
+     - ``--only mutants``, partition, at 8cbaa0c
+   * - Coverage, lines and branches
+     - 90%, 90%
+     - 99.5%, 98.9%
+     - ``--only coverage``, top, at 8cbaa0c
