@@ -38,7 +38,8 @@ step signoff_refine_function signoff run signoff/fme_refine.toml --only lock,des
 
 # Flow of the partition through global placement, and the floorplan checks
 step refine_flow make ci-flow
-step floorplan_check_catches_bad make check-floorplan-refine-bad
+step refine_floorplan_check_catches_bad make check-floorplan-refine-bad
+step top_floorplan_check_catches_bad make check-floorplan-top-bad
 
 # Constraints and taps before routing
 step refine_early signoff run signoff/fme_refine.toml --early build/fme_refine/4_gpl.odb --out build/ci/early_fme_refine -j "$THREADS"
