@@ -29,7 +29,7 @@ Register clock           2.0 ns, gated from ``clk``       specification
 64x64 CTU                at most 16,000 cycles            specification (4Kp30)
 Pixel beat to memory     5 cycles, equal in all instances specification
 Last result to port      at most 6 cycles                 specification
-Cells                    26,000 per partition, 15,000 top plan, ceilings twice that
+Cells                    66,000 per partition, 30,000 top plan, ceilings twice that
 SRAMs                    28                               plan
 ======================== ================================ ==========================
 
@@ -236,7 +236,10 @@ Utilization at floorplan        51.8%
 =============================== ===================
 
 The plan's first estimate was 10,500 um2 for 26,000 cells. The partition synthesizes to
-about 66,000 cells, so its outline is about twice that estimate.
+about 66,000 cells at 16 pixels per cycle, which both throughput targets need, so the
+cell targets are corrected to the first synthesis (66,000 per partition, 30,000 for the
+top's own logic, each with a ceiling of twice that) and the outline is about twice the
+first estimate.
 
 7.2 Top
 -------

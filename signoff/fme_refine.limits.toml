@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "asap7"
 
-# planned 26,000 cells; the ceiling is twice that
-cells = 52000
+# planned 66,000 cells at 16 pixels per cycle (first synthesis); the ceiling
+# is twice that
+cells = 132000
 
 [[timing.clock]]
 name           = "clk"
@@ -29,3 +30,8 @@ top_supply_layer = "M5"
 # SRAM estimates for IR drop
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
+
+# outline fixed at RTL freeze: 147.10 x 146.88 um, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 21610

@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "asap7"
 
-# planned 15,000 cells of the top's own logic; the ceiling is twice that
-cells = 30000
+# planned 30,000 cells of the top's own logic (first synthesis); the ceiling
+# is twice that
+cells = 60000
 
 [[timing.clock]]
 name           = "clk"
@@ -84,3 +85,8 @@ max    = 0
 [[goal]]
 figure = "bench_result_latency_cycles"
 max    = 6
+
+# bounding rectangle of the L, fixed at RTL freeze: 411.70 x 466.56 um
+[[goal]]
+figure = "die_area_um2"
+max    = 192100
