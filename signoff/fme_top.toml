@@ -473,6 +473,57 @@ sources.VSS = [
 # end feed points
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["sv_data[29]", "sv_data[30]", "sv_data[31]"]
+reason = "bits 31:29 of a start-vector beat are 0 (interface, section 4)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register port answers only OKAY and SLVERR (interface, section 10), and both codes have bit 0 low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["nbr_data[33]", "nbr_data[34]", "nbr_data[35]", "nbr_data[36]",
+          "nbr_data[37]", "nbr_data[38]", "nbr_data[39]", "nbr_data[40]",
+          "nbr_data[41]", "nbr_data[42]", "nbr_data[43]", "nbr_data[44]",
+          "nbr_data[45]", "nbr_data[46]", "nbr_data[47]", "nbr_data[48]",
+          "nbr_data[49]", "nbr_data[50]", "nbr_data[51]", "nbr_data[52]",
+          "nbr_data[53]", "nbr_data[54]", "nbr_data[55]", "nbr_data[56]",
+          "nbr_data[57]", "nbr_data[58]", "nbr_data[59]", "nbr_data[60]",
+          "nbr_data[61]", "nbr_data[62]", "nbr_data[63]"]
+reason = "bits 63:33 of a neighbour beat are 0 (interface, section 6)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["nbr_data[14]", "nbr_data[15]", "nbr_data[30]", "nbr_data[31]"]
+reason = "vector components lie in -8192 to 8191 (interface, section 1), so bits 15:14 and 31:30 of a neighbour vector repeat bits 13 and 29"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the protection fields are ignored (interface, section 2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]",
+          "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]",
+          "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]",
+          "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]",
+          "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]",
+          "s_axi_wdata[31]"]
+reason = "no register has a writable bit above bit 10, and unused bits ignore writes (interface, section 10)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "bytes 2 and 3 of every register hold no writable bit (interface, section 10), so their strobes select nothing"
+
+# ----------------------------------------------------------------------------
 # Scan, resets and crossings
 # ----------------------------------------------------------------------------
 

@@ -380,11 +380,35 @@ module fme_refine
   // Buffer credit check
   // ==========================================================================
 
-  // A buffer holds its job from the last job beat until the result is sent
+  // The check is armed only once the partition has been in reset for six
+  // edges in a row. From a random start the top's reset needs five flops to
+  // get here, and the false values ahead of it can look like a short reset
+  // of up to four edges. The shortest legal reset gives seven, so every later
+  // reset must be long enough to arm the check again.
+`ifndef SYNTHESIS
+  int unsigned reset_edges = 0;
+  bit          check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= reset ? reset_edges + 1 : 0;
+    if (reset && (reset_edges >= 5))
+      check_armed <= 1'b1;
+    if (check_armed && !reset && (reset_edges != 0))
+      assert (reset_edges >= 6)
+        else $error("partition reset of %0d edges, too short to arm the buffer check", reset_edges);
+  end
+`endif
+
+  // A buffer holds its job from the last job beat until the result is sent.
+  // Synthesis still elaborates the condition of this process, so only its
+  // body is left out, which keeps the partition's netlist unchanged.
   always_ff @(posedge clk) begin
     if (!reset && wr_valid) begin
-      assert (!job_pending[wr_buf] && !(running && (job_slot == wr_buf)))
-        else $error("write beat into buffer %0d, which holds a job whose result is not sent", wr_buf);
+`ifndef SYNTHESIS
+      if (check_armed)
+        assert (!job_pending[wr_buf] && !(running && (job_slot == wr_buf)))
+          else $error("write beat into buffer %0d, which holds a job whose result is not sent", wr_buf);
+`endif
     end
   end
 

@@ -328,8 +328,8 @@ module fme_cost_rank (
   logic        rank_clear;
   logic        emit;
   logic        emit_last;
-  logic        sv_valid_q;
-  logic [31:0] sv_data_q;
+  logic        sv_write_pointer;
+  logic [1:0]  sv_entry_valid;
 
   function automatic logic [2:0] lowest_position(input logic [4:0] present);
     logic [2:0] result;
@@ -348,7 +348,7 @@ module fme_cost_rank (
   assign rank_total   = (rank_position == 3'd0) ? 8'd131 : 8'd35;
   assign rank_release = (rank_state == RANK_READ) && (rank_count == rank_total) &&
                         (rank_others == 5'd0);
-  assign emit         = (rank_state == RANK_EMIT) && (!sv_valid_q || sv_ready);
+  assign emit         = (rank_state == RANK_EMIT) && !sv_entry_valid[sv_write_pointer];
   assign emit_last    = emit && (rank_others == 5'd0);
 
   // Read tags follow the memory by two edges
@@ -751,31 +751,50 @@ module fme_cost_rank (
   // Start-vector link
   // ==========================================================================
 
+  // sv_ready arrives late in the cycle, so it must reach no clock gate or
+  // wide select. Two entries sit between ranking and the port: emit waits
+  // for a free entry, and sv_ready moves only the read pointer and the two
+  // valid flags.
+  logic             sv_read_pointer;
+  logic             sv_taken;
+  logic [1:0][28:0] sv_entry;
+
+  assign sv_taken = sv_entry_valid[sv_read_pointer] && sv_ready;
+
   always_ff @(posedge clock) begin
-    if (!reset_n)
-      sv_valid_q <= 1'b0;
-    else if (emit)
-      sv_valid_q <= 1'b1;
-    else if (sv_ready)
-      sv_valid_q <= 1'b0;
+    if (!reset_n) begin
+      sv_entry_valid   <= 2'b00;
+      sv_write_pointer <= 1'b0;
+      sv_read_pointer  <= 1'b0;
+    end
+    else begin
+      if (emit) begin
+        sv_entry_valid[sv_write_pointer] <= 1'b1;
+        sv_write_pointer                 <= !sv_write_pointer;
+      end
+      if (sv_taken) begin
+        sv_entry_valid[sv_read_pointer] <= 1'b0;
+        sv_read_pointer                 <= !sv_read_pointer;
+      end
+    end
   end
 
-  // sv_ready reaches emit late, so the data register takes it as a clock
-  // gate enable instead of a select on every bit.
-  logic sv_clock;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_sv_entry
+    logic entry_clock;
 
-  fme_clock_gate u_sv_gate (
-    .clock       (clock),
-    .enable      (emit),
-    .test_enable (test_enable),
-    .gated_clock (sv_clock)
-  );
+    fme_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (emit && (sv_write_pointer == 1'(entry))),
+      .test_enable (test_enable),
+      .gated_clock (entry_clock)
+    );
 
-  always_ff @(posedge sv_clock)
-    sv_data_q <= {3'd0, 5'(5 * rank_quadrant) + 5'(rank_position), best_index};
+    always_ff @(posedge entry_clock)
+      sv_entry[entry] <= {5'(5 * rank_quadrant) + 5'(rank_position), best_index};
+  end
 
-  assign sv_valid = sv_valid_q && reset_n;
-  assign sv_data  = sv_data_q;
+  assign sv_valid = sv_entry_valid[sv_read_pointer] && reset_n;
+  assign sv_data  = {3'd0, sv_entry[sv_read_pointer]};
 
   // ==========================================================================
   // Job table
