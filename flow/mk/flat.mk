@@ -50,3 +50,30 @@ bus-routes:
 	@mkdir -p $(FLAT)/logs
 	BUS_DB=$(FLAT_TOP_DB) BUS_REPORT=$(FLAT)/bus_routes.txt THREADS=$(THREADS) \
 	  $(OPENROAD) scripts/flat/bus_routes.tcl 2>&1 | tee $(FLAT)/logs/bus_routes.log
+
+# -----------------------------------------------------------------------------
+# Bus plan
+# -----------------------------------------------------------------------------
+
+# One table per instance bus from the routes and the func sessions of
+# flat-timing. Sessions older than their inputs are refused, so run
+# flat-timing first. Its FAIL verdict does not stop these tables.
+.PHONY: bus-plan
+bus-plan: bus-routes
+	$(call timer,$(FLAT),bus_plan) $(PYTHON) scripts/flat/bus_plan.py $(FLAT) $(FLAT_TOP_DB) $(FLAT_INPUTS)
+
+# -----------------------------------------------------------------------------
+# Partition port budgets
+# -----------------------------------------------------------------------------
+
+# The budgets as the partition's own constraints resolve them, with the slew
+# and load that its driver and load give, against the top side of every
+# instance in the flat sessions.
+.PHONY: port-budgets
+port-budgets: $(FLAT_INPUTS) $(PLATFORM_STAMP)
+	@mkdir -p $(FLAT)/logs
+	for mode in $(FLAT_MODES); do \
+	  FLAT_MODE=$$mode FLAT_CORNER=SS $(flat_env) $(call timer,$(FLAT),partition_$$mode) \
+	    $(STA) scripts/flat/partition_ports.tcl 2>&1 | tee $(FLAT)/logs/partition_$$mode.log; \
+	done
+	$(PYTHON) scripts/flat/port_budgets.py $(FLAT) $(FLAT_INPUTS)

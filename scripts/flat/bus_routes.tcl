@@ -86,6 +86,7 @@ foreach inst [$block getInsts] {
 if {[dict size $parts] != 4} {
   error "expected four fme_refine instances, found [dict size $parts]"
 }
+set part_boxes [lmap leg {0 1 2 3} {[dict get $parts $leg] getBBox}]
 foreach leg {0 1 2 3} {
   foreach station {u_station_1 u_station_2 u_return} {
     if {![dict exists $stations "$leg $station"]} {
@@ -97,6 +98,29 @@ foreach leg {0 1 2 3} {
 # -----------------------------------------------------------------------------
 # Wire of a net
 # -----------------------------------------------------------------------------
+
+# Length of one straight piece of wire that lies over each partition
+proc over_partitions {from to} {
+  global part_boxes
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set lengths {}
+  foreach leg {0 1 2 3} box $part_boxes {
+    if {$y0 == $y1} {
+      if {$y0 <= [$box yMin] || $y0 >= [$box yMax]} continue
+      set low  [expr {max(min($x0, $x1), [$box xMin])}]
+      set high [expr {min(max($x0, $x1), [$box xMax])}]
+    } else {
+      if {$x0 <= [$box xMin] || $x0 >= [$box xMax]} continue
+      set low  [expr {max(min($y0, $y1), [$box yMin])}]
+      set high [expr {min(max($y0, $y1), [$box yMax])}]
+    }
+    if {$high > $low} {
+      dict incr lengths $leg [expr {$high - $low}]
+    }
+  }
+  return $lengths
+}
 
 # Routed length by layer from the net's wire, or its half perimeter when the
 # database is not routed yet. A branch starts at a junction, a point of the
@@ -118,8 +142,12 @@ proc wire_by_layer {net} {
       } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
         set point [lrange [$decoder getPoint] 0 1]
         if {[llength $previous]} {
+          set layer [[$decoder getLayer] getName]
           set length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
-          dict incr lengths [[$decoder getLayer] getName] $length
+          dict incr lengths $layer $length
+          dict for {leg over} [over_partitions $previous $point] {
+            dict incr lengths over_${leg}_$layer $over
+          }
         }
         set previous $point
         dict set points [$decoder getJunctionId] $point
@@ -154,28 +182,54 @@ proc wire_by_layer {net} {
 # -----------------------------------------------------------------------------
 
 # A segment is the set of nets from one stage's outputs to the next stage's
-# inputs, through whatever repeaters repair added.
+# inputs, through whatever repeaters repair added. A station's outputs also
+# carry the scan chain, so a repeater with only scan inputs behind it (a hold
+# buffer on a scan hop) is not part of the bus.
+proc follow {net} {
+  global followed
+  if {[dict exists $followed [$net getName]]} {
+    return {{} {} {}}
+  }
+  dict set followed [$net getName] 1
+  set nets [list $net]
+  set repeaters {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      set below {{} {} {}}
+      foreach output [output_nets $inst] {
+        lassign [follow $output] more_nets more_repeaters more_sinks
+        lset below 0 [concat [lindex $below 0] $more_nets]
+        lset below 1 [concat [lindex $below 1] $more_repeaters]
+        lset below 2 [concat [lindex $below 2] $more_sinks]
+      }
+      if {[llength [lindex $below 2]]} {
+        lappend nets {*}[lindex $below 0]
+        lappend repeaters $inst {*}[lindex $below 1]
+        lappend sinks {*}[lindex $below 2]
+      }
+    } elseif {[[$iterm getMTerm] getName] ni {SI SE}} {
+      lappend sinks $iterm
+    }
+  }
+  return [list $nets $repeaters $sinks]
+}
+
 proc forward {start_nets} {
+  global followed
+  set followed {}
   set nets {}
   set repeaters {}
   set sinks {}
-  set queue $start_nets
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $nets [$net getName]]} continue
-    dict set nets [$net getName] $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[is_repeater $inst]} {
-        lappend repeaters [$inst getName]
-        lappend queue {*}[output_nets $inst]
-      } else {
-        lappend sinks $iterm
-      }
-    }
+  foreach net $start_nets {
+    lassign [follow $net] more_nets more_repeaters more_sinks
+    lappend nets {*}$more_nets
+    lappend repeaters {*}$more_repeaters
+    lappend sinks {*}$more_sinks
   }
-  return [list [dict values $nets] [llength [lsort -unique $repeaters]] $sinks]
+  return [list $nets [lsort -unique $repeaters] $sinks]
 }
 
 # Backward from a stage's data inputs to the registers that drive them
@@ -197,11 +251,11 @@ proc backward {end_iterms} {
         lappend sources $driver
         break
       }
-      lappend repeaters [$inst getName]
+      lappend repeaters $inst
       set net [input_net $inst]
     }
   }
-  return [list [dict values $nets] [llength [lsort -unique $repeaters]] $sources]
+  return [list [dict values $nets] [lsort -unique $repeaters] $sources]
 }
 
 proc data_inputs {insts} {
@@ -281,12 +335,148 @@ foreach leg {0 1 2 3} {
 }
 
 # -----------------------------------------------------------------------------
+# Register stages
+# -----------------------------------------------------------------------------
+
+proc is_flop {inst} {
+  return [string match *DF* [[$inst getMaster] getName]]
+}
+
+# Flops reached from a set of nets, each with the number of flops passed on
+# the way, itself included. Memories, partitions and clock gates end a path,
+# and only D inputs are followed, so scan hops are not.
+proc stages {start_nets limit} {
+  set reached {}
+  set seen {}
+  set level 0
+  set current $start_nets
+  while {[llength $current] && $level < $limit} {
+    set next {}
+    set queue $current
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        if {[is_flop $inst]} {
+          if {[[$iterm getMTerm] getName] ne "D" || [dict exists $reached [$inst getName]]} continue
+          dict set reached [$inst getName] [expr {$level + 1}]
+          lappend next {*}[output_nets $inst]
+        } else {
+          lappend queue {*}[output_nets $inst]
+        }
+      }
+    }
+    set current $next
+    incr level
+  }
+  return $reached
+}
+
+proc port_nets {pattern} {
+  global block
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  return $nets
+}
+
+proc part_nets {part pattern} {
+  set nets {}
+  foreach iterm [$part getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# A window beat is in the input register after the edge that accepts it
+# (edge 0), so a forward flop n stages from pix_ holds it after edge n - 1. A
+# result is in the partition's output register after edge 0, so a return
+# flop n stages from the partition holds it after edge n.
+set forward_data    [stages [port_nets pix_data*] 4]
+set forward_control [stages [port_nets pix_valid] 4]
+set station_edges {}
+foreach leg {0 1 2 3} {
+  set part [dict get $parts $leg]
+  set return_data    [stages [part_nets $part out_data*] 1]
+  set return_control [stages [part_nets $part out_valid] 1]
+  foreach station {u_station_1 u_station_2 u_return} {
+    foreach half {control data} {
+      if {$station eq "u_return"} {
+        set reached [expr {$half eq "data" ? $return_data : $return_control}]
+        set offset 0
+      } else {
+        set reached [expr {$half eq "data" ? $forward_data : $forward_control}]
+        set offset -1
+      }
+      set edge -
+      foreach inst [dict get $stations "$leg $station"] {
+        set name [$inst getName]
+        if {![string match "*.${half}_out*" $name] || ![dict exists $reached $name]} continue
+        set value [expr {[dict get $reached $name] + $offset}]
+        if {$edge eq "-" || $value < $edge} { set edge $value }
+      }
+      dict set station_edges "$leg $station $half" $edge
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
 
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+set layer_names {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set table_root [file rootname $::env(BUS_REPORT)]
+
+# Synthesized cells carry a bare number, repair's cells the name of the step
+proc origin_counts {insts} {
+  set counts {}
+  foreach inst $insts {
+    set name [$inst getName]
+    set origin synthesis
+    if {![string match _* $name]} {
+      regexp {^([A-Za-z_]*[A-Za-z])} $name -> origin
+    }
+    dict incr counts $origin
+  }
+  return [lsort -stride 2 -index 1 -integer -decreasing $counts]
+}
+
+# Pins of partitions other than the bus's own on the segment's nets
+proc foreign_pins {nets leg} {
+  global parts
+  set count 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "fme_refine" && $inst ne [dict get $parts $leg]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+proc master_counts {insts} {
+  set counts {}
+  foreach inst $insts {
+    set master [regsub {_ASAP7_75t} [[$inst getMaster] getName] {}]
+    dict incr counts $master
+  }
+  return [lsort -stride 2 -index 1 -integer -decreasing $counts]
 }
 
 set report [open $::env(BUS_REPORT) w]
@@ -296,7 +486,9 @@ puts $report ""
 
 # The valid bits of a station can stand apart from its data flops, so the two
 # halves are listed apart.
-puts $report [format "%-4s %-12s %-8s %6s %9s %9s %9s %9s" leg station half flops x_um y_um width_um height_um]
+set table [open ${table_root}_stations.tsv w]
+puts $table [join {leg station half flops edge x_um y_um width_um height_um} \t]
+puts $report [format "%-4s %-12s %-8s %6s %4s %9s %9s %9s %9s" leg station half flops edge x_um y_um width_um height_um]
 foreach leg {0 1 2 3} {
   foreach station {u_station_1 u_station_2 u_return} {
     foreach half {control data} {
@@ -308,14 +500,21 @@ foreach leg {0 1 2 3} {
       lassign [centre $points] x y
       set xs [lmap point $points {lindex $point 0}]
       set ys [lmap point $points {lindex $point 1}]
-      puts $report [format "%-4s %-12s %-8s %6d %9.1f %9.1f %9.1f %9.1f" $leg $station $half [llength $insts] \
-        [um $x] [um $y] [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] \
-        [um [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]]
+      set values [list [llength $insts] [dict get $station_edges "$leg $station $half"] \
+        [format %.1f [um $x]] [format %.1f [um $y]] \
+        [format %.1f [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]] \
+        [format %.1f [um [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]]]
+      puts $table [join [concat $leg $station $half $values] \t]
+      puts $report [format "%-4s %-12s %-8s %6d %4s %9s %9s %9s %9s" $leg $station $half {*}$values]
     }
   }
 }
+close $table
 puts $report ""
 
+set table [open ${table_root}_segments.tsv w]
+puts $table [join [concat {leg segment bits span_um wire_um} [lmap layer $layer_names {string cat ${layer}_um}] \
+  over_own_um over_other_um over_layers other_partition_pins repeaters repeater_cells repeater_origins] \t]
 puts $report [format "%-4s %-20s %5s %9s %9s %9s %9s %9s %9s %9s %5s  %s" leg segment bits from_x from_y to_x to_y \
   span_um wire_um per_bit rep layers]
 dict for {key segment} $segments {
@@ -324,9 +523,16 @@ dict for {key segment} $segments {
   lassign [centre $starts] x0 y0
   lassign [centre $ends] x1 y1
   set layers {}
+  set over {}
+  set over_layers {}
   foreach net $nets {
     dict for {layer length} [wire_by_layer $net] {
-      dict incr layers $layer $length
+      if {[regexp {^over_(\d)_(.*)$} $layer -> part layer]} {
+        dict incr over [expr {$part == $leg ? "own" : "other"}] $length
+        dict incr over_layers "u_refine_$part $layer" $length
+      } else {
+        dict incr layers $layer $length
+      }
     }
   }
   set total [tcl::mathop::+ 0 {*}[dict values $layers]]
@@ -336,9 +542,26 @@ dict for {key segment} $segments {
       lappend split [format "%s %.0f%%" $layer [expr {$length * 100.0 / $total}]]
     }
   }
+  set span [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
   puts $report [format "%-4s %-20s %5d %9.1f %9.1f %9.1f %9.1f %9.1f %9.0f %9.1f %5d  %s" $leg $name $bits \
-    [um $x0] [um $y0] [um $x1] [um $y1] [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] [um $total] \
-    [um [expr {$bits ? $total / double($bits) : 0}]] $repeaters [join $split {, }]]
+    [um $x0] [um $y0] [um $x1] [um $y1] $span [um $total] \
+    [um [expr {$bits ? $total / double($bits) : 0}]] [llength $repeaters] [join $split {, }]]
+
+  set by_layer [lmap layer $layer_names {
+    format %.1f [um [expr {[dict exists $layers $layer] ? [dict get $layers $layer] : 0}]]
+  }]
+  set over_own   [expr {[dict exists $over own] ? [dict get $over own] : 0}]
+  set over_other [expr {[dict exists $over other] ? [dict get $over other] : 0}]
+  set over_text [join [lmap {place length} [lsort -stride 2 -index 0 $over_layers] {
+    format "%s %.1f" $place [um $length]
+  }] {, }]
+  set cells [join [lmap {master count} [master_counts $repeaters] {string cat "$master $count"}] {, }]
+  set origins [join [lmap {origin count} [origin_counts $repeaters] {string cat "$origin $count"}] {, }]
+  puts $table [join [concat $leg $name $bits [format %.1f $span] [format %.1f [um $total]] $by_layer \
+    [format %.1f [um $over_own]] [format %.1f [um $over_other]] [list [expr {$over_text eq "" ? "-" : $over_text}]] \
+    [foreign_pins $nets $leg] [llength $repeaters] \
+    [list [expr {$cells eq "" ? "-" : $cells}]] [list [expr {$origins eq "" ? "-" : $origins}]]] \t]
 }
+close $table
 close $report
 puts [exec cat $::env(BUS_REPORT)]

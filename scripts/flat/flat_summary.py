@@ -153,7 +153,7 @@ def main():
         steps = read_table(session / "runtime.tsv")
         unconstrained = counts.get("unconstrained endpoints", "?")
         rows.append([mode, corner, counts.get("unannotated drivers", "?"),
-                     counts.get("of which unused inputs", "?"),
+                     counts.get("of which drive no load", "?"),
                      counts.get("partially unannotated drivers", "?"), unconstrained,
                      f"{float(steps[-1]['elapsed_s']):.0f}"])
         if unconstrained != "0":

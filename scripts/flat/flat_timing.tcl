@@ -432,6 +432,7 @@ foreach cell [all_registers -cells] {
   }
 }
 
+set segment_filters {}
 set handle [open $out_dir/buses.tsv w]
 puts $handle [join {mode corner leg segment setup_ps hold_ps} \t]
 foreach leg {0 1 2 3} {
@@ -452,6 +453,7 @@ foreach leg {0 1 2 3} {
     partition_to_return [list -from $cells -to $return] \
     return_to_decision  [list -from $return]]
   foreach {segment filters} $segments {
+    dict set segment_filters "$leg $segment" $filters
     set slacks {}
     foreach min_max {max min} {
       set worst ""
@@ -466,6 +468,138 @@ foreach leg {0 1 2 3} {
 }
 close $handle
 lap buses
+
+# -----------------------------------------------------------------------------
+# Bus segment clocks
+# -----------------------------------------------------------------------------
+
+# Clock arrival of each register, midway between early and late, by instance
+set register_latency {}
+dict for {clock pins} $latencies {
+  dict for {pin corners} $pins {
+    dict set register_latency [get_full_name [$pin instance]] [sta::time_sta_ui [lindex [dict values $corners] 0]]
+  }
+}
+
+proc spread {values} {
+  if {![llength $values]} { return {- - -} }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [lmap value [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]] {format %.1f $value}]
+}
+
+# Launch and capture registers of a segment are those of each endpoint's
+# worst path, so the sets follow the check (max or min).
+proc path_clocks {path_end} {
+  global register_latency
+  set launch  -
+  set capture -
+  set start [get_full_name [[get_property $path_end startpoint] instance]]
+  if {[dict exists $register_latency $start]} {
+    set launch [dict get $register_latency $start]
+  }
+  set clock_pin [get_property $path_end endpoint_clock_pin]
+  if {$clock_pin ne "" && $clock_pin ne "NULL"} {
+    set end [get_full_name [$clock_pin instance]]
+    if {[dict exists $register_latency $end]} {
+      set capture [dict get $register_latency $end]
+    }
+  }
+  return [list $launch $capture]
+}
+
+set handle [open $out_dir/bus_clocks.tsv w]
+puts $handle [join {mode corner leg segment check endpoints slack_ps launch_ps launch_min_ps launch_max_ps
+  capture_ps capture_min_ps capture_max_ps path_launch_ps path_capture_ps startpoint endpoint} \t]
+dict for {key filters} $segment_filters {
+  lassign $key leg segment
+  foreach min_max {max min} {
+    set launches {}
+    set captures {}
+    set worst ""
+    set worst_clocks {- -}
+    set worst_names {- -}
+    set path_ends [find_timing_paths {*}$filters -path_delay $min_max -group_path_count 100000 \
+                     -endpoint_path_count 1]
+    set counted 0
+    foreach path_end $path_ends {
+      # Func times the scan inputs as well, but a scan hop is no part of a bus.
+      if {[string match */SI [get_full_name [get_property $path_end endpoint]]]} continue
+      incr counted
+      lassign [path_clocks $path_end] launch capture
+      if {$launch ne "-"} { lappend launches $launch }
+      if {$capture ne "-"} { lappend captures $capture }
+      set slack [get_property $path_end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_clocks [lmap value [list $launch $capture] {expr {$value eq "-" ? "-" : [format %.1f $value]}}]
+        set worst_names [list [get_full_name [get_property $path_end startpoint]] \
+                              [get_full_name [get_property $path_end endpoint]]]
+      }
+    }
+    set worst_text [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
+    puts $handle [join [concat $mode $corner $leg $segment $min_max $counted $worst_text \
+      [spread $launches] [spread $captures] $worst_clocks $worst_names] \t]
+  }
+}
+close $handle
+lap bus_clocks
+
+# -----------------------------------------------------------------------------
+# Partition port drive and load
+# -----------------------------------------------------------------------------
+
+# Per pin: on an input the top's driving cell and the worst slew at the
+# partition's cells behind the pin, on an output the whole load that the
+# partition's driver sees. The partition's own load is taken off later from
+# its stand-alone session.
+set scene [sta::cmd_scene]
+set handle [open $out_dir/port_pins.tsv w]
+puts $handle [join {mode corner instance pin direction top_cell inner_pin slew_ps load_ff} \t]
+foreach instance $instances {
+  foreach pin [get_pins $instance/*] {
+    set name [get_property $pin lib_pin_name]
+    if {$name eq "clk"} continue
+    set direction [get_property $pin direction]
+    set top_cell -
+    set inner_pin -
+    set slew -
+    set load -
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {[$other is_top_level_port]} {
+        set top_cell port
+        continue
+      }
+      if {![$other is_leaf]} continue
+      set inside [string match $instance/* [get_full_name $other]]
+      if {$direction eq "input"} {
+        if {!$inside && [$other is_driver]} {
+          set top_cell [get_property [$other instance] ref_name]
+        } elseif {$inside && [$other is_load]} {
+          set value [get_property $other slew_max]
+          if {$slew eq "-" || $value > $slew} {
+            set slew $value
+            set inner_pin [get_full_name $other]
+          }
+        }
+      } else {
+        if {$inside && [$other is_driver]} {
+          set inner_pin [get_full_name $other]
+          set load [sta::capacitance_sta_ui [[$other net] capacitance $scene max]]
+        } elseif {!$inside && [$other is_load] && $top_cell eq "-"} {
+          set top_cell [get_property [$other instance] ref_name]
+        }
+      }
+    }
+    $connected finish
+    set slew [expr {$slew eq "-" ? "-" : [format %.1f $slew]}]
+    set load [expr {$load eq "-" ? "-" : [format %.2f $load]}]
+    puts $handle [join [list $mode $corner $instance $name $direction $top_cell $inner_pin $slew $load] \t]
+  }
+}
+close $handle
+lap port_pins
 
 # -----------------------------------------------------------------------------
 # Result
