@@ -54,8 +54,10 @@ clock_tree_synthesis \
 
 # The tree builder clones a few clock gates next to a handful of their flops,
 # far from the enable logic. Each clone then sees its enable through 150 ps of
-# wire after repair and misses its gating check. The clone's branch goes back
-# onto the original gate's output.
+# wire after repair and misses its gating check. A clone becomes a clock
+# buffer on the original gate's output, which keeps its branch buffered where
+# it stands: merging the branch straight onto the original gate left 44 flops
+# on one long wire at 202 ps of clock slew.
 proc remove_dangling {net} {
   global block
   while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
@@ -72,38 +74,49 @@ proc remove_dangling {net} {
   }
 }
 
+set clone_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set clones [lmap inst [$block getInsts] {
   expr {[string match ICG* [[$inst getMaster] getName]] && [string match clone_* [$inst getName]] ? $inst : [continue]}
 }]
-set merged 0
+set converted 0
 foreach clone $clones {
   regexp {^clone_\d+_(.*)$} [$clone getName] -> original_name
   set original [$block findInst $original_name]
   if {$original eq "NULL"} continue
-  set target [[$original findITerm GCLK] getNet]
-  set gated [[$clone findITerm GCLK] getNet]
-  foreach iterm [$gated getITerms] {
-    if {[$iterm getInst] eq $clone} continue
-    $iterm disconnect
-    $iterm connect $target
-  }
+  set source [[$original findITerm GCLK] getNet]
+  set gated  [[$clone findITerm GCLK] getNet]
   set enable [[$clone findITerm ENA] getNet]
+  lassign [$clone getLocation] x y
+  set name [$clone getName]
   odb::dbInst_destroy $clone
-  odb::dbNet_destroy $gated
+  set buffer [odb::dbInst_create $block $clone_buffer ${name}_buf]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $gated
   remove_dangling $enable
-  incr merged
+  incr converted
 }
-puts "cts: $merged cloned clock gates merged back"
+puts "cts: $converted cloned clock gates turned into clock buffers"
 
 # -----------------------------------------------------------------------------
 # Gated branches
 # -----------------------------------------------------------------------------
 
-# The tree builder's latency balancing leaves whole gated branches up to
-# 110 ps apart at SS. Each branch that is early against the mean of all flops
-# gets buffers in front of its gate until its flops line up.
+# The tree builder's latency balancing leaves the gated branches up to 100 ps
+# apart at SS. Each branch that is early against the mean of all flops gets
+# buffers in front of its gate until its flops line up. Late branches stay:
+# delaying the ungated tree to the latest branch took 75 ps more from every
+# clock-gate enable launched there (setup -176 ps at SS after repair).
 set_propagated_clock [all_clocks]
 set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+proc driver_input {inst} {
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { return $input }
+  }
+  return "NULL"
+}
 
 proc gate_of {iterm} {
   set net [$iterm getNet]
@@ -112,70 +125,72 @@ proc gate_of {iterm} {
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
-    set net "NULL"
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal]} { set net [$input getNet]; break }
-    }
+    set input [driver_input $inst]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
   }
-  return ""
+  return free
 }
 
-# Mean SS arrival of each gate's flops, and of all flops under the key ""
+# Mean SS arrival of each gate's flops, of the ungated ones under "free" and
+# of all under "all"
 proc branch_means {} {
   estimate_parasitics -placement
   sta::worst_slack -max
   set sums {}
+  set all {}
   set flops [get_cells -filter "ref_name != fme_refine && ref_name !~ fakeram_*" \
     [all_registers -edge_triggered -cells]]
   foreach pin [get_pins -of_objects $flops -filter "is_clock"] {
     set arrival [clock_arrival $pin SS max]
     if {$arrival eq ""} continue
-    set gate [gate_of [sta::sta_to_db_pin $pin]]
-    foreach key [list "" $gate] {
-      dict update sums $key entry { lappend entry $arrival }
-    }
+    dict lappend sums [gate_of [sta::sta_to_db_pin $pin]] $arrival
+    lappend all $arrival
   }
-  return [dict map {key values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+  set means [dict map {key values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+  dict set means all [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  return $means
 }
 
 set delay_index 0
-proc delay_gate {gate count} {
+proc delay_input {inst pin count} {
   global block delay_cell delay_index
-  set clock_pin [$gate findITerm CLK]
-  lassign [$gate getLocation] x y
+  set input [$inst findITerm $pin]
+  lassign [$inst getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    set net [$clock_pin getNet]
+    set net [$input getNet]
     set name gatedelay_[incr delay_index]
     set buffer [odb::dbInst_create $block $delay_cell ${name}_buf]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
-    $clock_pin disconnect
+    $input disconnect
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
-    $clock_pin connect $output
+    $input connect $output
   }
 }
 
+# One buffer a branch first gives each branch's step, then the rest follow.
 set means [branch_means]
-set target [dict get $means ""]
+set target [dict get $means all]
 set first {}
-dict for {gate mean} $means {
-  if {$gate eq "" || $target - $mean < 15.0} continue
-  delay_gate $gate 1
-  dict set first $gate $mean
+dict for {branch mean} $means {
+  if {$branch in {all free} || $target - $mean < 15.0} continue
+  delay_input $branch CLK 1
+  dict set first $branch $mean
 }
 
 set means [branch_means]
-set target [dict get $means ""]
+set target [dict get $means all]
 set delays [open $top_dir/reports/6_cts_gate_delays.txt w]
-puts $delays [format "%-56s %8s %8s %6s" gate "mean ps" "step ps" added]
-dict for {gate before} $first {
-  set step [expr {max(5.0, [dict get $means $gate] - $before)}]
-  set count [expr {max(0, int(round(($target - [dict get $means $gate]) / $step)))}]
-  delay_gate $gate $count
-  puts $delays [format "%-56s %8.1f %8.1f %6d" [$gate getName] $before $step [expr {$count + 1}]]
+puts $delays [format "target %.1f ps at SS, the mean of all flops" $target]
+puts $delays [format "%-56s %8s %8s %6s" branch "mean ps" "step ps" added]
+dict for {branch before} $first {
+  set step [expr {max(5.0, [dict get $means $branch] - $before)}]
+  set count [expr {max(0, int(round(($target - [dict get $means $branch]) / $step)))}]
+  delay_input $branch CLK $count
+  puts $delays [format "%-56s %8.1f %8.1f %6d" [$branch getName] $before $step [expr {$count + 1}]]
 }
 close $delays
 
@@ -189,7 +204,7 @@ proc leaf_nets {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
+    if {![regexp {^(clkbuf|delaybuf|gatedelay)_} [$inst getName]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} continue
     incr buffers
@@ -239,6 +254,100 @@ foreach {iterm net} $sram_clocks {
 }
 
 # -----------------------------------------------------------------------------
+# Partitions onto their stations
+# -----------------------------------------------------------------------------
+
+# A partition's port registers stand the view's insertion behind its clock
+# pin. Delay buffers in front of the pin bring them onto the mean arrival of
+# the far and return stations that talk to them, so that both ends of every
+# bus segment meet the skew bar between the levels.
+set port_insertion [view_port_insertion SS]
+
+proc station_mean {leg} {
+  set arrivals {}
+  foreach station {u_station_2 u_return} {
+    foreach pin [get_pins -quiet "u_pixel_hub.g_leg?$leg?.$station.*_reg/CLK"] {
+      set late  [clock_arrival $pin SS max]
+      set early [clock_arrival $pin SS min]
+      if {$late ne "" && $early ne ""} { lappend arrivals [expr {($late + $early) / 2}] }
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no clocked station register found on leg $leg"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc partition_arrival {part} {
+  set pin [get_pins $part/clk]
+  return [expr {([clock_arrival $pin SS max] + [clock_arrival $pin SS min]) / 2}]
+}
+
+proc delay_partition {part count} {
+  global block delay_cell delay_index
+  set inst [$block findInst $part]
+  set clock_pin [$inst findITerm clk]
+  set box [$clock_pin getBBox]
+  set x [expr {[$box xMin] - ([$inst getOrient] eq "MY" ? -2000 : 2000)}]
+  set y [$box yMin]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$clock_pin getNet]
+    set name partdelay_[incr delay_index]
+    set buffer [odb::dbInst_create $block $delay_cell ${name}_buf]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $clock_pin connect $output
+  }
+}
+
+set delay_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+estimate_parasitics -placement
+sta::worst_slack -max
+set balance {}
+foreach leg {0 1 2 3} {
+  set part u_refine_$leg
+  dict set balance $part before [expr {[partition_arrival $part] + $port_insertion}]
+  dict set balance $part target [station_mean $leg]
+}
+
+# One buffer a round for each partition that is still early by more than
+# half a buffer's delay.
+dict for {part entry} $balance { dict set balance $part count 0 }
+for {set round 1} {$round <= 12} {incr round} {
+  set added 0
+  foreach part [dict keys $balance] {
+    set now [expr {[partition_arrival $part] + $port_insertion}]
+    if {[dict get $balance $part target] - $now < 11.0} continue
+    delay_partition $part 1
+    dict set balance $part count [expr {[dict get $balance $part count] + 1}]
+    incr added
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+  sta::worst_slack -max
+}
+
+set report [open $top_dir/reports/6_cts_partition_balance.txt w]
+puts $report [format "%-12s %10s %10s %10s %10s %8s" partition "pin ps" "ports ps" "stations" "- target" buffers]
+foreach part [dict keys $balance] {
+  set pin [partition_arrival $part]
+  set ports [expr {$pin + $port_insertion}]
+  puts $report [format "%-12s %10.1f %10.1f %10.1f %10.1f %8d" $part $pin $ports \
+    [dict get $balance $part target] [expr {$ports - [dict get $balance $part target]}] \
+    [dict get $balance $part count]]
+}
+dict for {part entry} $balance {
+  puts $report [format "%-12s %10s %10.1f %10.1f %10.1f   (before, SS)" $part "" [dict get $entry before] \
+    [dict get $entry target] [expr {[dict get $entry before] - [dict get $entry target]}]]
+}
+close $report
+
+# -----------------------------------------------------------------------------
 # Post-tree repair
 # -----------------------------------------------------------------------------
 
@@ -250,7 +359,15 @@ read_constraints constraints/fme_top.func.sdc
 
 estimate_parasitics -placement
 repair_clock_nets
+
+# Both modes hold scan_en by case analysis, and repair_design leaves a constant
+# net alone, so its 10,000 loads would stay on one unbuffered wire. It is freed
+# while the design is repaired and held again before timing repair.
+unset_case_analysis [get_ports scan_en]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports scan_en]
+set_input_delay 0 -clock clk [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -repair_tns 100
 
 detailed_placement

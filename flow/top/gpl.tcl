@@ -130,25 +130,56 @@ proc route_path {from to} {
   return [expr {$crosses ? [list {*}$from {*}$corner {*}$to] : [list {*}$from {*}$to]}]
 }
 
+# Length of a path of corners, in um
+proc path_length {path} {
+  set length 0.0
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    if {$x1 eq ""} break
+    set length [expr {$length + hypot($x1 - $x0, $y1 - $y0)}]
+  }
+  return $length
+}
+
+# Flops of one station by name, since the station module is kept whole. The
+# database escapes the brackets of a name.
+proc station_flops {leg station} {
+  global block
+  set prefix "u_pixel_hub.g_leg\[$leg\].$station."
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string equal -length [string length $prefix] $prefix $name] && [is_register $inst]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# The far station sits just outside the partition's pin edge, so the last hop
+# into the partition is short, and the near station halves the rest. The leg
+# of each partition is read from the flops that drive its pins.
+set far_gap 15.0
 set stations {}
 foreach part [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fme_refine" ? $inst : [continue]}}] {
   set name [$part getName]
   set box  [$part getBBox]
-  set far  {}
-  set back {}
+  set legs {}
   foreach iterm [$part getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
-    set mterm_name [[$iterm getMTerm] getName]
-    if {[string match scan_* $mterm_name] || $mterm_name eq "clk"} continue
-    if {[$iterm isInputSignal]} {
-      lappend far {*}[registers_driving [$iterm getNet]]
-    } else {
-      lappend back {*}[registers_driven [$iterm getNet]]
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    foreach flop [registers_driving [$iterm getNet]] {
+      if {[regexp {^u_pixel_hub\.g_leg\\?\[(\d+)\\?\]\.u_station_2\.} [$flop getName] -> leg]} {
+        dict set legs $leg 1
+      }
     }
   }
-  set far  [unique_insts $far]
-  set back [unique_insts $back]
-  set near [unique_insts [concat {*}[lmap flop $far {registers_driving [d_net $flop]}]]]
+  if {[dict size $legs] != 1} {
+    error "$name is driven by the far stations of legs [dict keys $legs], not by one"
+  }
+  set leg [dict keys $legs]
+  if {$name ne "u_refine_$leg"} {
+    error "$name is driven by leg $leg, where the clock balance expects u_refine_$leg"
+  }
 
   # Pin edge of the partition, 8 um out into the top's logic
   set pin_x [expr {[$part getOrient] eq "MY" ? [$box xMin] / double($dbu) - 8.0 : [$box xMax] / double($dbu) + 8.0}]
@@ -156,8 +187,11 @@ foreach part [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq 
 
   set to_part   [route_path $hub $pin_point]
   set to_result [route_path $pin_point $decision]
-  foreach {label flops point} [list near $near [along $to_part 0.33] far $far [along $to_part 0.67] \
-                                    return $back [along $to_result 0.3]] {
+  set far_at    [expr {max(0.5, 1.0 - $far_gap / [path_length $to_part])}]
+  foreach {label station point} [list near u_station_1 [along $to_part [expr {$far_at / 2.0}]] \
+                                      far u_station_2 [along $to_part $far_at] \
+                                      return u_return [along $to_result 0.3]] {
+    set flops [station_flops $leg $station]
     if {![llength $flops]} {
       error "no $label station found for $name"
     }
@@ -165,15 +199,23 @@ foreach part [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq 
   }
 }
 
-# -----------------------------------------------------------------------------
-# Global placement
-# -----------------------------------------------------------------------------
+# The hub's steering registers start every forward bus, so they stand as one
+# block beside the CTU buffer where the paths begin.
+set steering [lmap inst [$block getInsts] {
+  expr {[string match u_pixel_hub.steer_* [$inst getName]] && [is_register $inst] ? $inst : [continue]}
+}]
+if {![llength $steering]} {
+  error "no steering register of the hub found"
+}
+lappend stations hub steering $steering $hub
 
-# The partitions and SRAMs are fixed since the floorplan.
-global_placement -density 0.55 -pad_left 1 -pad_right 1 -timing_driven
-
-# Each station then moves as a block onto its point of the path, one flop on
-# every second row and every 2 um, and detailed placement legalizes it.
+# Each station is placed as a block on its point of the path, one flop on
+# every second row and every 2 um, and held there through global placement so
+# that its reset gates and repeaters gather round it. Detailed placement
+# legalizes the blocks.
+set core [$block getCoreArea]
+set site_width 0.054
+set row_height 0.27
 set station_report [open $top_dir/reports/bus_stations.txt w]
 puts $station_report [format "%-12s %-8s %6s  %s" partition station flops "centre (um)"]
 foreach {name label flops point} $stations {
@@ -186,13 +228,27 @@ foreach {name label flops point} $stations {
   foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
     set column [expr {$index % $columns}]
     set row    [expr {$index / $columns}]
-    $flop setLocation [expr {round(($x0 + 2.0 * $column) * $dbu)}] [expr {round(($y0 + 0.54 * $row) * $dbu)}]
-    $flop setPlacementStatus PLACED
+    set fx [expr {[$core xMin] + round((($x0 + 2.0 * $column) * $dbu - [$core xMin]) / ($site_width * $dbu)) * round($site_width * $dbu)}]
+    set fy [expr {[$core yMin] + (2 * int(round((($y0 + 0.54 * $row) * $dbu - [$core yMin]) / (2 * $row_height * $dbu)))) * round($row_height * $dbu)}]
+    $flop setLocation $fx $fy
+    $flop setPlacementStatus FIRM
     incr index
   }
   puts $station_report [format "%-12s %-8s %6d  %.1f %.1f" $name $label [llength $flops] $x $y]
 }
 close $station_report
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+
+# The partitions and SRAMs are fixed since the floorplan.
+global_placement -density 0.55 -pad_left 1 -pad_right 1 -timing_driven
+
+# The stations are legalized with the rest of the cells from here on.
+foreach {name label flops point} $stations {
+  foreach flop $flops { $flop setPlacementStatus PLACED }
+}
 
 # -----------------------------------------------------------------------------
 # Scan

@@ -14,6 +14,10 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # Repair and legalization
 # -----------------------------------------------------------------------------
 
+# Every switching port meets a buffer of its own. Ports under case analysis
+# are skipped by buffer_ports, and scan_en gets its tree after the clock tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L

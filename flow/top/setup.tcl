@@ -91,16 +91,17 @@ proc clock_arrival {pin corner side} {
   return $found
 }
 
-# Insertion delay that a partition's timing view gives its clock pin, in ps
-proc view_insertion {corner} {
+# Mean insertion from a partition's clock pin to its port registers, in ps
+proc view_port_insertion {corner} {
   global views
-  set handle [open $views/fme_refine_[string tolower $corner].lib]
-  set text [read $handle]
-  close $handle
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $text -> delay]} {
-    error "no max_clock_tree_path on the clock pin of $views/fme_refine_[string tolower $corner].lib"
+  set file $views/fme_refine_insertion.json
+  if {![file exists $file]} {
+    error "no insertion figures at $file"
   }
-  return $delay
+  return [exec python3 -c {
+import json, sys
+print(json.load(open(sys.argv[1]))["corners"][sys.argv[2]]["port_registers"]["mean"])
+} $file $corner]
 }
 
 # Skew and latency at the top's own registers, and where each partition's
@@ -134,9 +135,9 @@ proc write_clock_summary {stage} {
   }
 
   puts $handle ""
-  puts $handle [format "%-34s %8s %8s %8s %8s %8s" "clock pin (ps)" corner pin view internal "- mean"]
+  puts $handle [format "%-34s %8s %8s %8s %8s %8s" "clock pin (ps)" corner pin ports "port regs" "- mean"]
   foreach corner [dict keys $means] {
-    set insertion [view_insertion $corner]
+    set insertion [view_port_insertion $corner]
     foreach part [lsort [lmap cell [get_cells -filter "ref_name == fme_refine" *] {get_full_name $cell}]] {
       set pin [get_pins $part/clk]
       set arrival [expr {([clock_arrival $pin $corner max] + [clock_arrival $pin $corner min]) / 2}]
