@@ -715,23 +715,25 @@ module fme_cost_rank (
     pu_sum_pu     <= picked_pu;
   end
 
-  // Strictly lower replaces, so the lowest index wins a tie
+  // Strictly lower replaces, so the lowest index wins a tie. Each PU compares
+  // against its own best sum, because a shared compare behind an eight-way
+  // select missed the clock gates' enable check by 66 ps at SS.
   logic [7:0][21:0] best_sum;
   logic [7:0][2:0]  best_index;
   logic [7:0][23:0] best_vector;
-  logic             better;
-
-  assign better = pu_sum_valid && ((pu_sum_index == 3'd0) || (pu_sum < best_sum[pu_sum_pu]));
 
   for (genvar pu = 0; pu < 8; pu++) begin : g_best
     logic        best_clock;
+    logic        better;
     logic [21:0] sum_q;
     logic [2:0]  index_q;
     logic [23:0] vector_q;
 
+    assign better = pu_sum_valid && (pu_sum_pu == 3'(pu)) && ((pu_sum_index == 3'd0) || (pu_sum < sum_q));
+
     fme_clock_gate u_gate (
       .clock       (clock),
-      .enable      (better && (pu_sum_pu == 3'(pu))),
+      .enable      (better),
       .test_enable (test_enable),
       .gated_clock (best_clock)
     );
