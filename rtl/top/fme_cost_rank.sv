@@ -715,15 +715,15 @@ module fme_cost_rank (
     pu_sum_pu     <= picked_pu;
   end
 
-  // Strictly lower replaces, so the lowest index wins a tie. Each PU compares
-  // against its own best sum, because a shared compare behind an eight-way
-  // select missed the clock gates' enable check by 66 ps at SS.
+  // Strictly lower replaces, so the lowest index wins a tie. The best-sum
+  // registers take a plain enable: behind a clock gate, whose enable must
+  // settle about 220 ps ahead of the flops' clock, the 22-bit compare missed
+  // the gate's check by 78 ps at SS.
   logic [7:0][21:0] best_sum;
   logic [7:0][2:0]  best_index;
   logic [7:0][23:0] best_vector;
 
   for (genvar pu = 0; pu < 8; pu++) begin : g_best
-    logic        best_clock;
     logic        better;
     logic [21:0] sum_q;
     logic [2:0]  index_q;
@@ -731,17 +731,12 @@ module fme_cost_rank (
 
     assign better = pu_sum_valid && (pu_sum_pu == 3'(pu)) && ((pu_sum_index == 3'd0) || (pu_sum < sum_q));
 
-    fme_clock_gate u_gate (
-      .clock       (clock),
-      .enable      (better),
-      .test_enable (test_enable),
-      .gated_clock (best_clock)
-    );
-
-    always_ff @(posedge best_clock) begin
-      sum_q    <= pu_sum;
-      index_q  <= pu_sum_index;
-      vector_q <= pu_sum_vector;
+    always_ff @(posedge clock) begin
+      if (better) begin
+        sum_q    <= pu_sum;
+        index_q  <= pu_sum_index;
+        vector_q <= pu_sum_vector;
+      end
     end
 
     assign best_sum[pu]    = sum_q;
