@@ -317,7 +317,6 @@ module fme_top (
   fme_nbr_input u_nbr_input (
     .clock              (clk),
     .reset_n            (core_reset_n),
-    .test_enable        (scan_en),
     .nbr_valid          (nbr_valid),
     .nbr_ready          (nbr_ready),
     .nbr_data           (nbr_data),

@@ -5,7 +5,6 @@
 module fme_nbr_input (
   input  logic                 clock,
   input  logic                 reset_n,
-  input  logic                 test_enable,
 
   input  logic                 nbr_valid,
   output logic                 nbr_ready,
@@ -61,25 +60,24 @@ module fme_nbr_input (
 
   assign nbr_ready = ready_q && reset_n;
 
+  // The entries take a plain enable. nbr_valid arrives half a cycle late, and
+  // a clock gate, whose enable must settle about 200 ps ahead of the flops'
+  // clock, missed its check by 35 ps at SS.
   for (genvar entry = 0; entry < 12; entry++) begin : g_entry
     localparam int SLOT = entry / 6;
     localparam int BEAT = entry % 6;
 
-    logic entry_clock;
-
-    fme_clock_gate u_gate (
-      .clock       (clock),
-      .enable      (nbr_taken && (write_slot == 1'(SLOT)) && (write_beat == 3'(BEAT))),
-      .test_enable (test_enable),
-      .gated_clock (entry_clock)
-    );
-
+    logic        entry_write;
     logic [27:0] vector_q;
     logic        available_q;
 
-    always_ff @(posedge entry_clock) begin
-      vector_q    <= {nbr_data[29:16], nbr_data[13:0]};
-      available_q <= nbr_data[32];
+    assign entry_write = nbr_taken && (write_slot == 1'(SLOT)) && (write_beat == 3'(BEAT));
+
+    always_ff @(posedge clock) begin
+      if (entry_write) begin
+        vector_q    <= {nbr_data[29:16], nbr_data[13:0]};
+        available_q <= nbr_data[32];
+      end
     end
 
     assign slot_vector[SLOT][BEAT]    = vector_q;
