@@ -182,6 +182,21 @@ module fme_registers (
     return result;
   endfunction
 
+  // The step comes from core-clock registers half a register cycle before the
+  // edge, so both sums are formed from the count alone and the step only
+  // selects one. An adder behind the step missed setup by 36 ps at SS.
+  function automatic logic [31:0] stepped(input logic [31:0] count, input logic [1:0] step);
+    logic [31:0] plus_one;
+    logic [31:0] plus_two;
+    plus_one = count + 32'd1;
+    plus_two = count + 32'd2;
+    case (step)
+      2'd0:    return count;
+      2'd1:    return plus_one;
+      default: return plus_two;
+    endcase
+  endfunction
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       lambda_register  <= 32'h0000_0010;
@@ -191,9 +206,9 @@ module fme_registers (
       stall_count      <= 32'd0;
     end
     else begin
-      cu_count    <= cu_count + 32'(step_sent);
-      ctu_count   <= ctu_count + 32'(step_ctu);
-      stall_count <= stall_count + 32'(step_stall);
+      cu_count    <= stepped(cu_count, step_sent);
+      ctu_count   <= stepped(ctu_count, step_ctu);
+      stall_count <= stepped(stall_count, step_stall);
       if (write_now && (write_address == ADDRESS_LAMBDA))
         lambda_register <= merge_bytes(lambda_register, write_data, write_strobe) & 32'h0000_00FF;
       if (write_now && (write_address == ADDRESS_CONTROL))
