@@ -306,13 +306,17 @@ The last change before it reset the AXI response registers, which the four-state
 check had found unknown after reset. A later RTL change needs a reason from a report,
 a review or a failing test, given in its commit.
 
-Two such changes followed during closure, each with its report as the reason. The
+Five such changes followed during closure, each with its report as the reason. The
 start-vector link of ``fme_cost_rank`` gained a two-entry buffer, so that ``sv_ready``
 no longer reaches the clock-gate enables (setup -37.0 ps at SS in the top's first
-sign-off run). The partition's buffer-credit assertion arms only after the partition's
-own reset, because gate-level simulation from random starts stopped on it before that
-reset arrived through the bus stations. The partition's synthesized netlist is
-unchanged by the second. The RTL of both levels is frozen again at commit a4adb3d.
+sign-off run). The best-sum registers of ``fme_cost_rank`` and the neighbour entries of
+``fme_nbr_input`` take a plain enable instead of clock gates, whose enables missed
+their check by 78 and 35 ps at global route. The register counters form both sums
+from the count and let the core-clock step only select one (setup -36 ps at global
+route). The partition's buffer-credit assertion arms only after the partition's own
+reset, because gate-level simulation from random starts stopped on it before that
+reset arrived through the bus stations; the partition's synthesized netlist is
+unchanged by it. The RTL of both levels is frozen again at commit 3ec8532.
 
 The outlines are fixed with the RTL. They are given in the following table, with the
 utilization that each gives (cells, taps and macros over the core, and for the top its
