@@ -99,17 +99,35 @@ $(REFINE)/5_place.odb: $(REFINE)/place.hash
 	$(PYTHON_EXE) flow/common/layout_image.py $(REFINE)/5_place.def $(REFINE)/reports/place.png \
 	  2>&1 | tee $(call refine_log,5_place_image)
 
+# From the tree on, each session loads one corner: a stage's own script works
+# at SS, then repair.tcl repairs hold at FF, setup at SS again and reports FF.
+# The arguments are stage, mode, parasitics, input, output and setup margin.
+# Hold is repaired to 10 ps, which leaves room for the 4 to 6 ps that flat
+# timing reads worse inside the partition and for the change at routing.
+REFINE_HOLD_MARGIN := 10
+refine_repair = $(refine_env) CORNERS=$(if $(filter setup,$(2)),SS,FF) REPAIR_STAGE=$(1) REPAIR_MODE=$(2) \
+                REPAIR_PARASITICS=$(3) REPAIR_IN=$(4) REPAIR_OUT=$(5) REPAIR_SETUP_MARGIN=$(6) \
+                REPAIR_HOLD_MARGIN=$(REFINE_HOLD_MARGIN) $(call timer,$(REFINE),$(1)_$(2)) \
+                $(OPENROAD) flow/refine/repair.tcl 2>&1 | tee $(call refine_log,$(1)_$(2))
+REFINE_REPAIR_TCL := flow/refine/repair.tcl flow/refine/report.tcl
+
 $(REFINE)/cts.hash: $(REFINE)/5_place.odb FORCE
-	@$(STAMP) $@ flow/refine/cts.tcl $(COMMON_TCL) $(REFINE_SDC) $(PLATFORM_STAMP) $<
+	@$(STAMP) $@ flow/refine/cts.tcl $(REFINE_REPAIR_TCL) $(COMMON_TCL) $(REFINE_SDC) $(PLATFORM_STAMP) $<
 
 $(REFINE)/6_cts.odb: $(REFINE)/cts.hash
-	$(refine_env) $(call timer,$(REFINE),6_cts) $(OPENROAD) flow/refine/cts.tcl 2>&1 | tee $(call refine_log,6_cts)
+	$(refine_env) CORNERS=SS $(call timer,$(REFINE),6_cts) $(OPENROAD) flow/refine/cts.tcl 2>&1 | tee $(call refine_log,6_cts)
+	$(call refine_repair,6_cts,hold,placement,6_cts_tree.odb,6_cts_hold.odb,20)
+	$(call refine_repair,6_cts,setup,placement,6_cts_hold.odb,6_cts.odb,20)
+	$(call refine_repair,6_cts,report,placement,6_cts.odb,,20)
 
 $(REFINE)/grt.hash: $(REFINE)/6_cts.odb FORCE
-	@$(STAMP) $@ flow/refine/grt.tcl $(COMMON_TCL) $(REFINE_SDC) $(PLATFORM_STAMP) $<
+	@$(STAMP) $@ flow/refine/grt.tcl $(REFINE_REPAIR_TCL) $(COMMON_TCL) $(REFINE_SDC) $(PLATFORM_STAMP) $<
 
 $(REFINE)/7_grt.odb: $(REFINE)/grt.hash
-	$(refine_env) $(call timer,$(REFINE),7_grt) $(OPENROAD) flow/refine/grt.tcl 2>&1 | tee $(call refine_log,7_grt)
+	$(refine_env) CORNERS=SS $(call timer,$(REFINE),7_grt) $(OPENROAD) flow/refine/grt.tcl 2>&1 | tee $(call refine_log,7_grt)
+	$(call refine_repair,7_grt,hold,placement_reroute,7_grt_setup.odb,7_grt_hold.odb,10)
+	$(call refine_repair,7_grt,setup,placement_reroute,7_grt_hold.odb,7_grt.odb,10)
+	$(call refine_repair,7_grt,report,global_routing,7_grt.odb,,10)
 
 $(REFINE)/route.hash: $(REFINE)/7_grt.odb FORCE
 	@$(STAMP) $@ flow/refine/route.tcl $(COMMON_TCL) $(PLATFORM_STAMP) $<
@@ -117,19 +135,26 @@ $(REFINE)/route.hash: $(REFINE)/7_grt.odb FORCE
 $(REFINE)/8_route.odb: $(REFINE)/route.hash
 	$(refine_env) $(call timer,$(REFINE),8_route) $(OPENROAD) flow/refine/route.tcl 2>&1 | tee $(call refine_log,8_route)
 
-# The hold ECO is kept out of the chain: both of its runs ended with two
-# shorts to a register file on M4, and the final stage reads the clean route.
+# The ECO mends what routing left, setup at SS and then hold at FF, each on
+# extracted parasitics in a session of its own. A session with nothing to
+# mend copies its input, so a clean route reaches the final stage unchanged.
 $(REFINE)/eco.hash: $(REFINE)/8_route.odb FORCE
-	@$(STAMP) $@ flow/refine/eco.tcl $(COMMON_TCL) $(REFINE_SDC) $(PLATFORM_STAMP) $<
+	@$(STAMP) $@ flow/refine/eco.tcl flow/refine/report.tcl flow/refine/extract.tcl $(COMMON_TCL) $(REFINE_SDC) \
+	  $(PLATFORM_STAMP) $<
 
 $(REFINE)/8_eco.odb: $(REFINE)/eco.hash
-	$(refine_env) $(call timer,$(REFINE),8_eco) $(OPENROAD) flow/refine/eco.tcl 2>&1 | tee $(call refine_log,8_eco)
+	$(refine_env) CORNERS=SS $(call timer,$(REFINE),8_eco_setup) $(OPENROAD) flow/refine/eco.tcl 2>&1 \
+	  | tee $(call refine_log,8_eco_setup)
+	$(refine_env) CORNERS=FF $(call timer,$(REFINE),8_eco_hold) $(OPENROAD) flow/refine/eco.tcl 2>&1 \
+	  | tee $(call refine_log,8_eco_hold)
 
-$(REFINE)/final.hash: $(REFINE)/8_route.odb FORCE
-	@$(STAMP) $@ flow/refine/final.tcl flow/common/layout_image.py $(COMMON_TCL) $(REFINE_SDC) $(PLATFORM_STAMP) $<
+$(REFINE)/final.hash: $(REFINE)/8_eco.odb FORCE
+	@$(STAMP) $@ flow/refine/final.tcl flow/refine/extract.tcl $(REFINE_REPAIR_TCL) flow/common/layout_image.py $(COMMON_TCL) \
+	  $(REFINE_SDC) $(PLATFORM_STAMP) $<
 
 $(REFINE)/9_final.odb: $(REFINE)/final.hash
-	$(refine_env) $(call timer,$(REFINE),9_final) $(OPENROAD) flow/refine/final.tcl 2>&1 | tee $(call refine_log,9_final)
+	$(refine_env) CORNERS=SS $(call timer,$(REFINE),9_final) $(OPENROAD) flow/refine/final.tcl 2>&1 | tee $(call refine_log,9_final)
+	$(call refine_repair,9_final,report,extracted,9_final.odb,,0)
 	$(PYTHON_EXE) flow/common/layout_image.py $(REFINE)/9_final.def $(REFINE)/reports/final.png \
 	  2>&1 | tee $(call refine_log,9_final_image)
 
@@ -143,9 +168,12 @@ $(REFINE)/9_final.gds: $(REFINE)/gds.hash
 
 # Views are written one corner a session, because a session with several
 # corners gives the fast view the slow corner's clock-to-output. The SDC copy
-# has no driving cell, which write_timing_model would add to every arc.
+# has no driving cell, which write_timing_model would add to every arc. The
+# clock pin of each view then gets the insertion of the port registers, and
+# each view must read in OpenSTA and OpenROAD without a warning.
 $(REFINE)/abstract.hash: $(REFINE)/9_final.odb FORCE
-	@$(STAMP) $@ flow/refine/abstract.tcl flow/common/setup.tcl $(REFINE_SDC) $(PLATFORM_STAMP) $<
+	@$(STAMP) $@ flow/refine/abstract.tcl flow/refine/report.tcl flow/refine/insertion.py flow/common/setup.tcl \
+	  $(REFINE_SDC) $(PLATFORM_STAMP) $<
 
 $(REFINE)/views/fme_refine.lef: $(REFINE)/abstract.hash
 	@mkdir -p $(REFINE)/views
@@ -153,6 +181,16 @@ $(REFINE)/views/fme_refine.lef: $(REFINE)/abstract.hash
 	for corner in SS TT FF; do \
 	  $(refine_env) CORNERS=$$corner $(call timer,$(REFINE),10_views_$$corner) $(OPENROAD) flow/refine/abstract.tcl 2>&1 \
 	    | tee $(REFINE)/logs/10_views_$$corner.log; \
+	done
+	$(PYTHON_EXE) flow/refine/insertion.py $(REFINE)/reports $(REFINE)/views
+	for corner in ss tt ff; do \
+	  echo "read_liberty $(REFINE)/views/fme_refine_$$corner.lib" > $(REFINE)/logs/10_views_read.tcl; \
+	  for tool in "sta -no_init -no_splash -exit" "$(OPENROAD)"; do \
+	    $$tool $(REFINE)/logs/10_views_read.tcl > $(REFINE)/logs/10_views_read.log 2>&1; \
+	    if grep -qiE 'warning|error' $(REFINE)/logs/10_views_read.log; then \
+	      cat $(REFINE)/logs/10_views_read.log; echo "$${tool%% *} warns on fme_refine_$$corner.lib"; exit 1; \
+	    fi; \
+	  done; \
 	done
 
 .PHONY: refine-synth refine-floorplan refine-pdn refine-gpl refine-place refine-cts refine-grt \

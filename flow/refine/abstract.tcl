@@ -10,13 +10,33 @@ set corner $::env(CORNERS)
 read_db $level_dir/9_final.odb
 source flow/common/setup.tcl
 source flow/common/checks.tcl
+source flow/refine/report.tcl
+# The SPEF goes first, so that the budgets' reference register is picked on
+# extracted parasitics, as sign-off picks it.
 set ::clock_tree_built 1
-read_constraints $views/fme_refine.sdc
 read_spef $level_dir/9_final.spef
+read_constraints $views/fme_refine.sdc
 check_macros
 
 set suffix [string tolower $corner]
 write_timing_model -library_name fme_refine_$suffix $views/fme_refine_$suffix.lib
+
+# -----------------------------------------------------------------------------
+# Clock insertion
+# -----------------------------------------------------------------------------
+
+# The top balances its tree against these arrivals, so they are nominal: the
+# derates are margin that each level's own timing carries. insertion.py puts
+# them into the view's clock_tree_path arcs and the insertion figures.
+unset_timing_derate
+set clocks [port_clocks]
+set handle [open $level_dir/reports/10_views_clock_$corner.txt w]
+dict for {group figures} $clocks {
+  dict for {name value} $figures {
+    puts $handle [format "%-8s %-14s %.3f" $group $name $value]
+  }
+}
+close $handle
 
 # The abstract, netlist and parasitics do not depend on the corner, so the
 # slow session writes them.

@@ -5,6 +5,7 @@
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
 
+# Make runs this session with SS alone, and repair.tcl then takes hold at FF.
 read_db $level_dir/5_place.odb
 source flow/common/setup.tcl
 source flow/common/checks.tcl
@@ -46,6 +47,10 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load
 
+# The register files are unclocked until they are hung, so the checks wait.
+set ::clock_tree_built 1
+read_sdc constraints/fme_refine.func.sdc
+
 # -----------------------------------------------------------------------------
 # Register files onto the register tree
 # -----------------------------------------------------------------------------
@@ -80,17 +85,13 @@ proc net_driver {net} {
   return ""
 }
 
-proc clock_arrival {pins} {
+proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$total / [llength $pins]}]
 }
-
-# The register files are unclocked until they are hung, so the checks wait.
-set ::clock_tree_built 1
-read_sdc constraints/fme_refine.func.sdc
 
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
@@ -121,7 +122,7 @@ foreach {inst net} $macro_clocks {
     }
   }
   estimate_parasitics -placement
-  set target [clock_arrival $flop_pins]
+  set target [mean_arrival $flop_pins]
 
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   $buffer setLocation $pin_x $pin_y
@@ -141,7 +142,7 @@ foreach {inst net} $macro_clocks {
   for {set step 0} {$step < 3 && $level ne "NULL"} {incr step} {
     [$buffer findITerm A] connect $level
     estimate_parasitics -placement
-    set arrival [clock_arrival $macro_pins]
+    set arrival [mean_arrival $macro_pins]
     set error [expr {abs($arrival - $target)}]
     puts [format "cts: %s from %s arrives at %.1f ps, its leaf's flops at %.1f" \
       $name [$level getName] $arrival $target]
@@ -163,16 +164,143 @@ global_connect
 detailed_placement
 
 # -----------------------------------------------------------------------------
+# Clock nets
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_clock_nets
+
+# -----------------------------------------------------------------------------
+# Ungated branch against the gated ones
+# -----------------------------------------------------------------------------
+
+# The tree builder balances the ungated branch against the gated ones with a
+# chain of delay buffers at its head, and in the first pass it overshot: the
+# ungated flops came 48 ps after the gated ones at SS. Every input register
+# is on that branch and the input budgets count from the mean, so each input
+# needed about 80 ps of hold buffers at FF, which cost 340 ps at SS. Delay
+# buffers are taken off the chain, or added to it, until the ungated flops'
+# mean is within half a buffer of the gated flops' mean.
+proc clock_arrival {pin side} {
+  set vertex [lindex [$pin vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {\(clock prop\)} [$path tag]]} { set found [$path arrival] }
+  }
+  $paths finish
+  return $found
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+# The buffers from a flop's clock pin up to the first clock gate or the port
+proc clock_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [list gated $path] }
+    lappend path $inst
+    set net [input_net $inst]
+  }
+  return [list ungated $path]
+}
+
+set gated_pins {}
+set ungated_pins {}
+set head {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  lassign [clock_path [$inst findITerm CLK]] kind path
+  set pin [get_pins "[$inst getName]/CLK"]
+  if {$kind eq "gated"} {
+    lappend gated_pins $pin
+  } else {
+    lappend ungated_pins $pin
+    if {![llength $head]} {
+      set head [lreverse $path]
+      set probe $inst
+    }
+  }
+}
+
+# Mean of the early and late arrival of each flop, averaged per branch kind
+proc branch_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + ([clock_arrival $pin min] + [clock_arrival $pin max]) / 2}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc branch_offset {} {
+  global gated_pins ungated_pins
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  return [expr {[branch_mean $ungated_pins] - [branch_mean $gated_pins]}]
+}
+
+# The chain is the run of single-load buffers below the port, and only the
+# tree builder's own delay buffers in it are taken off.
+set chain {}
+foreach inst $head {
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getITerms]] != 2} break
+  if {[string match delaybuf_* [$inst getName]]} { lappend chain $inst }
+}
+
+# The resizer's own commands edit the tree, because it keeps a list of
+# drivers that an odb edit leaves stale, and repair_design then crashed.
+set dbu [$block getDbUnitsPerMicron]
+set offset [branch_offset]
+set step_delay 0.0
+if {[llength $chain]} {
+  set last [[lindex $chain end] getName]
+  set step_delay [expr {[clock_arrival [get_pins $last/Y] max] - [clock_arrival [get_pins $last/A] max]}]
+}
+puts [format "cts: ungated flops (%d) %.1f ps after the gated ones (%d), %d delay buffers at the head" \
+  [llength $ungated_pins] [expr {$offset * 1e12}] [llength $gated_pins] [llength $chain]]
+set added 0
+set removed 0
+for {set step 0} {$step < 8} {incr step} {
+  if {abs($offset) <= $step_delay / 2} break
+  if {$offset > 0} {
+    if {![llength $chain]} break
+    remove_buffers [[lindex $chain end] getName]
+    set chain [lrange $chain 0 end-1]
+    incr removed
+  } else {
+    set first [lindex [lreverse [lindex [clock_path [$probe findITerm CLK]] 1]] 0]
+    lassign [$first getLocation] x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$first getName]/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkdelay_$added -net_name clkdelay_net_$added
+    incr added
+  }
+  set before $offset
+  set offset [branch_offset]
+  set step_delay [expr {abs($before - $offset)}]
+  puts [format "cts: ungated flops %.1f ps after the gated ones, %d delay buffers removed, %d added" \
+    [expr {$offset * 1e12}] $removed $added]
+}
+if {$added} { detailed_placement }
+
+# -----------------------------------------------------------------------------
 # Post-tree repair
 # -----------------------------------------------------------------------------
 
 # Port budgets count from the mean arrival at the registers, which only the
 # built tree gives, so the SDC is read again before any repair.
-set ::clock_tree_built 1
 read_constraints constraints/fme_refine.func.sdc
-
-estimate_parasitics -placement
-repair_clock_nets
 
 # Both modes hold scan_en by case analysis, and repair_design leaves a constant
 # net alone, so its 8,000 loads would stay on one unbuffered wire. It is freed
@@ -184,11 +312,6 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin 20 -repair_tns 100
-# The kit's hold buffers are barred with its other small cells. Freed for hold
-# repair alone, each gives the delay of two or three BUFx2.
-unset_dont_use [get_lib_cells {*/HB*}]
-repair_timing -hold -hold_margin 15 -allow_setup_violations
-set_dont_use [get_lib_cells {*/HB*}]
 
 detailed_placement
 optimize_mirroring
@@ -211,14 +334,7 @@ report_clock_skew -digits 1 > $clock
 report_clock_latency -digits 1 >> $clock
 report_clock_min_period >> $clock
 
-set timing $reports/6_cts_timing.txt
-report_tns -digits 1 > $timing
-report_wns -digits 1 >> $timing
-report_worst_slack -max -digits 1 >> $timing
-report_worst_slack -min -digits 1 >> $timing
-report_tns -min -digits 1 >> $timing
-report_checks -path_delay max -group_path_count 10 -corner SS -format full_clock_expanded \
-  -fields {fanout cap slew} -digits 1 >> $timing
-report_checks -path_delay min -group_path_count 10 -corner FF -digits 1 >> $timing
+source flow/refine/report.tcl
+write_timing_summary 6_cts_tree "placement parasitics"
 
-write_db $level_dir/6_cts.odb
+write_db $level_dir/6_cts_tree.odb

@@ -3,121 +3,247 @@
 # =============================================================================
 
 set level_dir $::env(LEVEL_DIR)
-set reports $level_dir/reports
-set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set reports   $level_dir/reports
+set corner    $::env(CORNERS)
 
 read_db $level_dir/8_route.odb
 source flow/common/setup.tcl
 source flow/common/checks.tcl
+source flow/refine/report.tcl
+source flow/refine/extract.tcl
 set ::clock_tree_built 1
 read_constraints constraints/fme_refine.func.sdc
 
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 
-# -----------------------------------------------------------------------------
-# Timing on the routed wires
-# -----------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-
-set before $reports/8_eco_before.txt
-report_worst_slack -max -digits 1 > $before
-report_worst_slack -min -digits 1 >> $before
-report_tns -digits 1 >> $before
-report_tns -min -digits 1 >> $before
-
-# -----------------------------------------------------------------------------
-# Repair
-# -----------------------------------------------------------------------------
-
-# Hold is mended by hand on the extracted parasitics. repair_timing on the
-# routed database legalized and rerouted every buffer on its own, about one a
-# minute for 103 endpoints. Here each round puts one HB1 in front of every
-# endpoint inside the margin whose setup slack can pay for it, and the cells
-# are legalized once at the end. Each buffer starts at its load pin, since a
-# buffer started at a register file's origin ended beside the wrong edge and
-# left two shorts to the macro on M4.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set cells_before [llength [$block getInsts]]
-set before_state {}
-foreach inst [$block getInsts] {
-  dict set before_state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The SS session extracts and hands its parasitics, its Vt swaps and the
+# setup slack of every tight endpoint to the FF session. Extraction drops the
+# router's patches from the wires in memory, so only the FF session, which
+# reads the parasitics back, writes a database.
+set spef_file  $level_dir/8_eco.spef
+set swap_file  $level_dir/8_eco_swaps.txt
+set slack_file $level_dir/8_eco_setup_slack.txt
+
+# Each session reads the SDC again once it has the parasitics, because the
+# budgets' reference register is picked when the SDC is read, and sign-off
+# picks it on extracted parasitics.
+
+# Setup slack that a hold cell must leave at SS
+set setup_reserve 10.0
+set slack_listed  200.0
+
+# =============================================================================
+# Setup at SS
+# =============================================================================
+
+if {$corner eq "SS"} {
+  extract_routed $spef_file
+  read_constraints constraints/fme_refine.func.sdc
+  write_timing_summary 8_eco_setup_before "extracted parasitics"
+
+  # Only swaps from RVT to the LVT cell of the same name, which keeps the
+  # outline and the pins, so that the wires stay as routed. The resizer's own
+  # Vt swap took an RVT hold buffer to an LVT buffer of other pin shapes.
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  if {[sta::worst_slack -max] < 0} {
+    # A swap marks its nets for the global router, which crashes unless it
+    # has started.
+    global_route -start_incremental
+  }
+  for {set round 1} {$round <= 10 && [sta::worst_slack -max] < 0} {incr round} {
+    set count 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set name [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]
+        set inst [$block findInst $name]
+        if {![regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} continue
+        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+        if {$twin eq "NULL"} continue
+        $inst swapMaster $twin
+        incr count
+      }
+    }
+    puts [format "eco: swap round %d, %d cells to LVT, setup %.1f ps" $round $count [sta::worst_slack -max]]
+    if {!$count} break
+  }
+  set handle [open $swap_file w]
+  set swaps 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $masters [$inst getName]] eq $master} continue
+    puts $handle [list [$inst getName] $master]
+    incr swaps
+  }
+  close $handle
+  puts "eco: $swaps Vt swaps for setup at SS"
+
+  set handle [open $slack_file w]
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $slack_listed] {
+    puts $handle [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  close $handle
+
+  write_timing_summary 8_eco_setup "extracted parasitics, after Vt swaps"
+  exit
 }
 
-proc hold_endpoints {margin} {
+# =============================================================================
+# Hold at FF
+# =============================================================================
+
+read_spef $spef_file
+read_constraints constraints/fme_refine.func.sdc
+
+# Incremental routing has to start before the first edit.
+global_route -start_incremental
+
+set changed_cells {}
+set handle [open $swap_file]
+foreach {name master} [read $handle] {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  dict set changed_cells $name swap
+}
+close $handle
+
+set setup_slack {}
+set handle [open $slack_file]
+foreach {name slack} [read $handle] {
+  dict set setup_slack $name $slack
+}
+close $handle
+
+write_timing_summary 8_eco_hold_before "extracted parasitics"
+
+# -----------------------------------------------------------------------------
+# Delay cells
+# -----------------------------------------------------------------------------
+
+# Each round puts one LVT hold cell in front of every endpoint that is inside
+# the margin, the smallest cell whose delay at FF covers the need, where the
+# setup slack at SS can pay about twice that delay. The new wires are not yet
+# extracted, so a later round mends what the first left.
+set hold_margin 6.0
+set hold_cells {
+  HB1xp67_ASAP7_75t_L 17.0
+  HB2xp67_ASAP7_75t_L 25.0
+  HB3xp67_ASAP7_75t_L 32.0
+  HB4xp67_ASAP7_75t_L 40.0
+}
+
+proc hold_cell {need} {
+  foreach {cell delay} $::hold_cells {
+    if {$delay >= $need} { return [list $cell $delay] }
+  }
+  return [list $cell $delay]
+}
+
+set inserted 0
+set skipped {}
+for {set round 1} {$round <= 4} {incr round} {
   set ends {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max $margin] {
+                  -slack_max $hold_margin] {
     lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }
-  return $ends
-}
-
-set hold_margin 5
-set setup_reserve 80
-set hold_cell HB1xp67_ASAP7_75t_L
-set skipped {}
-for {set round 1} {$round <= 6} {incr round} {
-  set ends [hold_endpoints $hold_margin]
-  set inserted 0
+  set count 0
   foreach {name slack} $ends {
-    set pin [get_pins $name]
-    if {[get_property $pin slack_max] < $setup_reserve} {
-      dict set skipped $name $slack
+    lassign [hold_cell [expr {$hold_margin - $slack}]] cell delay
+    set reserve [expr {[dict exists $setup_slack $name] ? [dict get $setup_slack $name] : $slack_listed}]
+    if {$reserve - 2 * $delay < $setup_reserve} {
+      dict set skipped $name [list $slack $reserve]
       continue
     }
+    set pin [get_pins $name]
     set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
     set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
     incr inserted
-    insert_buffer -buffer_cell $hold_cell -load_pins $pin \
-      -buffer_name eco_hold_${round}_$inserted -net_name eco_hold_net_${round}_$inserted \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr count
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+    dict set setup_slack $name [expr {$reserve - 2 * $delay}]
+    # insert_buffer appends a number to the name, so the cell is found as the
+    # new driver of the endpoint.
+    set buffer [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
+    dict set changed_cells [[$buffer getInst] getName] new
   }
-  puts "eco: hold round $round, [expr {[llength $ends] / 2}] endpoints inside $hold_margin ps, $inserted buffers"
-  if {!$inserted} break
+  puts "eco: hold round $round, [expr {[llength $ends] / 2}] endpoints inside $hold_margin ps, $count cells"
+  if {!$count} break
 }
-dict for {name slack} $skipped {
-  puts "eco: left $name at [format %.1f $slack] ps, its setup slack is under $setup_reserve ps"
+dict for {name figures} $skipped {
+  puts [format "eco: %s left at %.1f ps, its setup slack at SS is %.1f ps" $name {*}$figures]
+}
+write_timing_summary 8_eco_hold "extracted parasitics, new nets not yet routed"
+
+# -----------------------------------------------------------------------------
+# Pass through
+# -----------------------------------------------------------------------------
+
+if {![dict size $changed_cells]} {
+  puts "eco: nothing to mend, the routed database passes unchanged"
+  file copy -force $level_dir/8_route.odb $level_dir/8_eco.odb
+  exit
+}
+if {[lsearch -exact [dict values $changed_cells] new] < 0} {
+  puts "eco: [dict size $changed_cells] Vt swaps and no new cell, so nothing is routed again"
+  write_db $level_dir/8_eco.odb
+  exit
 }
 
-detailed_placement
-check_placement -verbose
+# -----------------------------------------------------------------------------
+# Placement of the new cells
+# -----------------------------------------------------------------------------
 
-# Counted for the record, then every signal net is routed again. Rerouting
-# only the 262 changed nets against the old wires ended with over a million
-# violations in the router's first pass, where a whole route is clean in 21
-# minutes.
-set changed_nets {}
-set changed_cells 0
+# Every cell that was placed before is locked, so that only the new ones move.
+set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before_state $name] && [dict get $before_state $name] eq $state} continue
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+# Run before the route: after detailed_route, check_setup stopped on an
+# ambiguous command name "check_" inside OpenSTA.
+check_constraints
+
+# -----------------------------------------------------------------------------
+# Route of the changed nets
+# -----------------------------------------------------------------------------
+
+# Only the nets of new cells lose their wires. A Vt swap keeps the outline
+# and the pins, so its nets keep theirs.
+set changed_nets {}
+dict for {name kind} $changed_cells {
+  if {$kind ne "new"} continue
+  foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set changed_nets [$net getName] 1
+    dict set changed_nets [$net getName] $net
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added,\
-  $changed_cells cells new, moved or resized, [dict size $changed_nets] nets changed"
-
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
+dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+puts "eco: [dict size $changed_cells] cells changed, [dict size $changed_nets] nets routed again"
 
-global_route -congestion_iterations 50
-
-# -----------------------------------------------------------------------------
-# Detailed route of the changed nets
-# -----------------------------------------------------------------------------
+global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
 
 detailed_route \
   -output_drc $reports/8_eco_drc.rpt \
@@ -129,9 +255,9 @@ puts "eco: $markers violations after detailed route"
 
 global_connect
 check_supplies
-check_constraints
 
-write_db $level_dir/8_eco.odb
 if {$markers} {
+  write_db $level_dir/8_eco_failed.odb
   error "detailed route after the ECO left $markers violations"
 }
+write_db $level_dir/8_eco.odb

@@ -4,13 +4,28 @@
 
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
-set kit_dir $::env(FLOW_HOME)/platforms/asap7
 
-read_db $level_dir/8_route.odb
+read_db $level_dir/8_eco.odb
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 set ::clock_tree_built 1
 read_constraints constraints/fme_refine.func.sdc
+
+# -----------------------------------------------------------------------------
+# Keep-outs
+# -----------------------------------------------------------------------------
+
+# The M5 and V4 keep-outs over the register files serve the routers alone.
+# The supply straps and their vias cross them, so they leave the database
+# before it is handed on.
+set block [ord::get_db_block]
+set removed 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] ni {M5 V4}} continue
+  odb::dbObstruction_destroy $obstruction
+  incr removed
+}
+puts "final: $removed keep-outs removed"
 
 # -----------------------------------------------------------------------------
 # Fill
@@ -40,8 +55,9 @@ write_def $level_dir/9_final.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] \
   $level_dir/9_final.v
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $level_dir/9_final.spef
+source flow/refine/extract.tcl
+extract_routed $level_dir/9_final.spef
+read_constraints constraints/fme_refine.func.sdc
 
 # -----------------------------------------------------------------------------
 # Reports
@@ -54,13 +70,6 @@ set clock $reports/9_final_clock.txt
 report_clock_skew -digits 1 > $clock
 report_clock_latency -digits 1 >> $clock
 
-set timing $reports/9_final_timing.txt
-report_tns -digits 1 > $timing
-report_wns -digits 1 >> $timing
-report_worst_slack -max -digits 1 >> $timing
-report_worst_slack -min -digits 1 >> $timing
-report_tns -min -digits 1 >> $timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-report_checks -path_delay max -group_path_count 10 -corner SS -format full_clock_expanded \
-  -fields {fanout cap slew} -digits 1 >> $timing
-report_checks -path_delay min -group_path_count 10 -corner FF -digits 1 >> $timing
+# This session holds SS alone, repair.tcl reports FF.
+source flow/refine/report.tcl
+write_timing_summary 9_final "extracted parasitics"

@@ -15,6 +15,48 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 
 # -----------------------------------------------------------------------------
+# Keep-outs over the register files
+# -----------------------------------------------------------------------------
+
+# The register file obstructs M1 to M4 but neither M5 nor any via layer, so
+# the router may run M5 over a bank and drop a V4 onto the obstructed M4.
+# The first pass's ECO, which routed every net again, did so twice beside the
+# north-west bank, where the banks' shared write data crowd the tracks along
+# the pin edge. A V4 keep-out alone did not stop it: the detailed router
+# treats a blockage as a cost, and the global route still led the net over
+# the bank. M5 and V4 are therefore obstructed wherever the macro obstructs
+# M4. The clean first route ran 67 um of M5 there in all.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set keep_outs 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY MX R180}} {
+    error "[$inst getName] stands in $orient, which the keep-outs do not handle"
+  }
+  set flip_x [expr {$orient in {MY R180}}]
+  set flip_y [expr {$orient in {MX R180}}]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set x [[$inst getBBox] xMin]
+  set y [[$inst getBBox] yMin]
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] ne "M4"} continue
+    set x0 [expr {$x + ($flip_x ? $width - [$box xMax] : [$box xMin])}]
+    set x1 [expr {$x + ($flip_x ? $width - [$box xMin] : [$box xMax])}]
+    set y0 [expr {$y + ($flip_y ? $height - [$box yMax] : [$box yMin])}]
+    set y1 [expr {$y + ($flip_y ? $height - [$box yMin] : [$box yMax])}]
+    foreach layer {V4 M5} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+      incr keep_outs
+    }
+  }
+}
+puts "grt: $keep_outs keep-outs on V4 and M5 over the register files"
+
+# -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
 
@@ -33,42 +75,19 @@ if {[catch {
 }
 
 # -----------------------------------------------------------------------------
-# Repair on routed parasitics
+# Setup repair on routed parasitics
 # -----------------------------------------------------------------------------
 
+# This session holds SS alone. repair.tcl then takes hold at FF and setup at
+# SS once more, each on placement parasitics with the route done again.
+source flow/refine/report.tcl
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1 > $reports/7_grt_before_repair.txt
-report_worst_slack -min -digits 1 >> $reports/7_grt_before_repair.txt
-report_tns -digits 1 >> $reports/7_grt_before_repair.txt
+read_constraints constraints/fme_refine.func.sdc
+write_timing_summary 7_grt_before "global-route parasitics, before repair"
 
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-# Hold buffers freed as after the tree, but no longer at the cost of setup:
-# after the tree, two HB4 in series cost one path 245 ps at SS. With routed
-# parasitics every buffer reroutes its nets, and 221 endpoints had not been
-# mended after 15 minutes, so hold is repaired on placement parasitics.
-estimate_parasitics -placement
-unset_dont_use [get_lib_cells {*/HB*}]
-repair_timing -hold -hold_margin 15
-set_dont_use [get_lib_cells {*/HB*}]
-detailed_placement
-check_placement -verbose
-# The incremental route after repair had not ended after 20 minutes, where a
-# whole route takes under one, so the route is simply done again.
-if {[catch {
-  global_route \
-    -congestion_iterations 50 \
-    -congestion_report_file $reports/7_grt_congestion_repair.rpt
-} message]} {
-  write_db $level_dir/7_grt_failed.odb
-  error $message
-}
-
-# The route after hold repair left input paths through hold buffers 40 ps
-# short at SS, so setup is repaired once more on its parasitics.
-estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_setup.rpt
@@ -82,18 +101,7 @@ check_constraints
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-
 tee -quiet -file $reports/7_grt_area.txt { report_design_area }
+write_timing_summary 7_grt_repaired "global-route parasitics"
 
-set timing $reports/7_grt_timing.txt
-report_tns -digits 1 > $timing
-report_wns -digits 1 >> $timing
-report_worst_slack -max -digits 1 >> $timing
-report_worst_slack -min -digits 1 >> $timing
-report_tns -min -digits 1 >> $timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-report_checks -path_delay max -group_path_count 10 -corner SS -format full_clock_expanded \
-  -fields {fanout cap slew} -digits 1 >> $timing
-report_checks -path_delay min -group_path_count 10 -corner FF -digits 1 >> $timing
-
-write_db $level_dir/7_grt.odb
+write_db $level_dir/7_grt_setup.odb
