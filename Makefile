@@ -238,7 +238,7 @@ clean:
 REFINE_VIEWS_TOP ?= build/fme_refine/views
 REFINE_VIEWS := $(REFINE_VIEWS_TOP)
 include flow/top/top.mk
-include flow/mk/scan.mk flow/mk/checks.mk flow/mk/flat.mk flow/mk/handoff.mk
+include flow/mk/scan.mk flow/mk/checks.mk flow/mk/flat.mk flow/mk/handoff.mk flow/mk/glsim.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
