@@ -28,11 +28,15 @@ write_timing_model -library_name fme_refine_$suffix $views/fme_refine_$suffix.li
 # The top balances its tree against these arrivals, so they are nominal: the
 # derates are margin that each level's own timing carries. insertion.py puts
 # them into the view's clock_tree_path arcs and the insertion figures.
+# Arrivals of the falling edge count from the clock's fall at the source, and
+# an insertion counts from the pin, so the fall time comes off.
 unset_timing_derate
 set clocks [port_clocks]
+set fall_time [sta::time_sta_ui [[sta::find_clock clk] time fall]]
 set handle [open $level_dir/reports/10_views_clock_$corner.txt w]
 dict for {group figures} $clocks {
   dict for {name value} $figures {
+    if {[string match *_fall $name]} { set value [expr {$value - $fall_time}] }
     puts $handle [format "%-8s %-14s %.3f" $group $name $value]
   }
 }

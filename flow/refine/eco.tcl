@@ -52,10 +52,12 @@ if {$corner eq "SS"} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  # A swap marks its nets for the global router, which crashes unless it
+  # has started.
+  set incremental 0
   if {[sta::worst_slack -max] < 0} {
-    # A swap marks its nets for the global router, which crashes unless it
-    # has started.
     global_route -start_incremental
+    set incremental 1
   }
   for {set round 1} {$round <= 10 && [sta::worst_slack -max] < 0} {incr round} {
     set count 0
@@ -75,6 +77,42 @@ if {$corner eq "SS"} {
     puts [format "eco: swap round %d, %d cells to LVT, setup %.1f ps" $round $count [sta::worst_slack -max]]
     if {!$count} break
   }
+  # Slew at SS: the driver of every pin within 5% of the kit's 320 ps limit
+  # takes the faster Vt twin of the same cell, which keeps the wires.
+  # Sign-off read 328.6 ps at one pin (place3269/A) after routing.
+  set_max_transition 304 [current_design]
+  report_check_types -max_slew -violators -no_line_splits > $reports/8_eco_slew.txt
+  set_max_transition 320 [current_design]
+  set handle [open $reports/8_eco_slew.txt]
+  set slow_pins [regexp -all -inline -line {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} [read $handle]]
+  close $handle
+  set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+  set slew_swaps 0
+  foreach {line pin_name} $slow_pins {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $driver]]]]
+      set master [[$inst getMaster] getName]
+
+      # Tie cells hold constant pins, which carry no transition, and their
+      # swap stops the timer (equivCellsArcs).
+      if {[string match TIE* $master]} continue
+      foreach {from to} $faster {
+        if {![string match *$from $master]} continue
+        set twin [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
+        if {$twin eq "NULL"} continue
+        if {!$incremental} {
+          global_route -start_incremental
+          set incremental 1
+        }
+        $inst swapMaster $twin
+        incr slew_swaps
+        break
+      }
+    }
+  }
+  puts "eco: [expr {[llength $slow_pins] / 2}] pins within 5% of the slew limit, $slew_swaps drivers to a faster Vt"
+
   set handle [open $swap_file w]
   set swaps 0
   foreach inst [$block getInsts] {
@@ -185,6 +223,37 @@ dict for {name figures} $skipped {
   puts [format "eco: %s left at %.1f ps, its setup slack at SS is %.1f ps" $name {*}$figures]
 }
 write_timing_summary 8_eco_hold "extracted parasitics, new nets not yet routed"
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Every switching input meets a buffer of its own. Two scan inputs went
+# straight into the first flop of their chains once hold no longer needed a
+# cell there.
+set port_cell BUFx2_ASAP7_75t_R
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+  set net [$bterm getNet]
+  set loads {}
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads $iterm
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set name eco_port_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+  insert_buffer -buffer_cell $port_cell -load_pins $pins -location [list $x $y] -buffer_name $name \
+    -net_name ${name}_net
+  set buffer [[[lindex $loads 0] getNet] getFirstOutput]
+  dict set changed_cells [[$buffer getInst] getName] new
+  puts "eco: [$bterm getName] gets a port buffer in front of [llength $loads] loads"
+}
 
 # -----------------------------------------------------------------------------
 # Pass through

@@ -22,12 +22,16 @@ set_global_routing_layer_adjustment M2-M5 0.25
 # the router may run M5 over a bank and drop a V4 onto the obstructed M4.
 # The first pass's ECO, which routed every net again, did so twice beside the
 # north-west bank, where the banks' shared write data crowd the tracks along
-# the pin edge. A V4 keep-out alone did not stop it: the detailed router
-# treats a blockage as a cost, and the global route still led the net over
-# the bank. M5 and V4 are therefore obstructed wherever the macro obstructs
-# M4. The clean first route ran 67 um of M5 there in all.
+# the pin edge. A V4 keep-out alone did not stop it, because the detailed
+# router treats a blockage as a cost and still dropped the via beside the
+# pins. V4 is therefore obstructed wherever the macro obstructs M4, and M5 in
+# a band along the pin edge. Long write-data nets keep M5 over the rest of
+# the bank: with M5 obstructed over the whole bank, one of them missed the
+# slew limit at SS (328.6 ps against 320).
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set band  [expr {round(1.0 * $dbu)}]
 set keep_outs 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -42,19 +46,54 @@ foreach inst [$block getInsts] {
   set height [$master getHeight]
   set x [[$inst getBBox] xMin]
   set y [[$inst getBBox] yMin]
+  # The pins are all on the master's left edge, so mirroring moves them right.
+  set pins_right $flip_x
   foreach box [$master getObstructions] {
     if {[[$box getTechLayer] getName] ne "M4"} continue
     set x0 [expr {$x + ($flip_x ? $width - [$box xMax] : [$box xMin])}]
     set x1 [expr {$x + ($flip_x ? $width - [$box xMin] : [$box xMax])}]
     set y0 [expr {$y + ($flip_y ? $height - [$box yMax] : [$box yMin])}]
     set y1 [expr {$y + ($flip_y ? $height - [$box yMin] : [$box yMax])}]
-    foreach layer {V4 M5} {
-      odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
-      incr keep_outs
+    odb::dbObstruction_create $block [$tech findLayer V4] $x0 $y0 $x1 $y1
+    if {$pins_right} {
+      odb::dbObstruction_create $block [$tech findLayer M5] [expr {$x1 - $band}] $y0 $x1 $y1
+    } else {
+      odb::dbObstruction_create $block [$tech findLayer M5] $x0 $y0 [expr {$x0 + $band}] $y1
     }
+    incr keep_outs 2
   }
 }
 puts "grt: $keep_outs keep-outs on V4 and M5 over the register files"
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Every input that switches must meet a buffer at its pin. The first pass had
+# a hold buffer behind each scan input, this one left two of them bare, so an
+# input whose loads are not all buffers gets a BUFx2 of its own at the pin.
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getName] in {clk scan_en}} continue
+  set loads {}
+  set bare 0
+  foreach iterm [$net getITerms] {
+    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set pin_x [expr {double(min([$box xMin], [$core xMax] - 2 * $band)) / $dbu}]
+  set pin_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location [list $pin_x $pin_y] \
+    -buffer_name port_buffer -net_name port_buffer_net
+  incr buffered
+}
+if {$buffered} { detailed_placement }
+puts "grt: $buffered inputs buffered at their pins"
 
 # -----------------------------------------------------------------------------
 # Global route

@@ -100,6 +100,19 @@ $(TOP)/route.hash: $(TOP)/7_grt.odb FORCE
 $(TOP)/8_route.odb: $(TOP)/route.hash
 	$(top_env) $(call timer,$(TOP),8_route) $(OPENROAD) flow/top/route.tcl 2>&1 | tee $(call top_log,8_route)
 
+# The ECO mends what routing left, setup at SS and then hold at FF, each on
+# extracted parasitics in a session of its own, and fills again. It is kept
+# out of the chain: its first run stopped in detailed route on a flop pin
+# without an access point (DRT-1231), and the final stage reads the route.
+$(TOP)/eco.hash: $(TOP)/8_route.odb FORCE
+	@$(STAMP) $@ flow/top/eco.tcl $(TOP_TCL) $(TOP_SDC) $(TOP_VIEWS) $(PLATFORM_STAMP) $<
+
+$(TOP)/8_eco.odb: $(TOP)/eco.hash
+	$(top_env) CORNERS=SS $(call timer,$(TOP),8_eco_setup) $(OPENROAD) flow/top/eco.tcl 2>&1 \
+	  | tee $(call top_log,8_eco_setup)
+	$(top_env) CORNERS=FF $(call timer,$(TOP),8_eco_hold) $(OPENROAD) flow/top/eco.tcl 2>&1 \
+	  | tee $(call top_log,8_eco_hold)
+
 $(TOP)/final.hash: $(TOP)/8_route.odb FORCE
 	@$(STAMP) $@ flow/top/final.tcl flow/top/repair.tcl flow/top/place_image.py $(TOP_TCL) $(TOP_SDC) \
 	  $(TOP_VIEWS) $(PLATFORM_STAMP) $<
@@ -122,7 +135,8 @@ $(TOP)/9_final.gds: $(TOP)/gds.hash
 	  $(PYTHON_EXE) flow/common/gds.py $@ $(TOP)/9_final.def fme_top $(REFINE_VIEWS)/fme_refine.lef $(REFINE_GDS) \
 	  2>&1 | tee $(call top_log,9_gds)
 
-.PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-cts top-grt top-route top-final top-gds top-signoff
+.PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-cts top-grt top-route top-eco top-final top-gds \
+        top-signoff
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn:       $(TOP)/3_pdn.odb
@@ -131,6 +145,7 @@ top-place:     $(TOP)/5_place.odb
 top-cts:       $(TOP)/6_cts.odb
 top-grt:       $(TOP)/7_grt.odb
 top-route:     $(TOP)/8_route.odb
+top-eco:       $(TOP)/8_eco.odb
 top-final:     $(TOP)/9_final.odb
 top-gds:       $(TOP)/9_final.gds
 

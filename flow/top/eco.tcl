@@ -1,0 +1,350 @@
+# =============================================================================
+# eco.tcl   Timing ECO on the routed fme_top
+# =============================================================================
+
+set level_dir $::env(LEVEL_DIR)
+set reports   $level_dir/reports
+set corner    $::env(CORNERS)
+
+# The unfilled route is mended, and fill follows the new cells.
+read_db $level_dir/8_route_unfilled.odb
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+read_constraints constraints/fme_top.func.sdc
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_wire_rc -clock -layers {M4 M5 M6 M7}
+
+# The timer sees extracted parasitics only once they are read back.
+proc extract_routed {spef_file} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef_file
+  read_spef $spef_file
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The SS session extracts and hands its parasitics, its Vt swaps and the
+# setup slack of every tight endpoint to the FF session. Extraction drops the
+# router's patches from the wires in memory, so only the FF session, which
+# reads the parasitics back, writes a database.
+set spef_file  $level_dir/8_eco.spef
+set swap_file  $level_dir/8_eco_swaps.txt
+set slack_file $level_dir/8_eco_setup_slack.txt
+
+# Each session reads the SDC again once it has the parasitics, because the
+# budgets' reference register is picked when the SDC is read, and sign-off
+# picks it on extracted parasitics.
+
+# Setup slack that a hold cell must leave at SS
+set setup_reserve 10.0
+set slack_listed  200.0
+
+# =============================================================================
+# Setup at SS
+# =============================================================================
+
+if {$corner eq "SS"} {
+  extract_routed $spef_file
+  read_constraints constraints/fme_top.func.sdc
+  write_timing_summary 8_eco_setup_before "extracted parasitics"
+
+  # Only swaps to the next faster flavour of the same cell (RVT to LVT, LVT
+  # to SLVT), which keeps the outline and the pins, so that the wires stay as
+  # routed.
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  # A swap marks its nets for the global router, which crashes unless it
+  # has started.
+  set incremental 0
+  if {[sta::worst_slack -max] < 0} {
+    global_route -start_incremental
+    set incremental 1
+  }
+  for {set round 1} {$round <= 10 && [sta::worst_slack -max] < 0} {incr round} {
+    set count 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set name [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]
+        set inst [$block findInst $name]
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base flavour]} continue
+        set twin_name ${base}_ASAP7_75t_[dict get {R L L SL} $flavour]
+        set twin [[ord::get_db] findMaster $twin_name]
+
+        # A cell whose flavour has no Liberty loaded stops the timer on a swap.
+        if {$twin eq "NULL" || ![llength [get_lib_cells -quiet */$twin_name]]} continue
+        $inst swapMaster $twin
+        incr count
+      }
+    }
+    puts [format "eco: swap round %d, %d cells to LVT, setup %.1f ps" $round $count [sta::worst_slack -max]]
+    if {!$count} break
+  }
+  # Slew at SS: the driver of every pin within 5% of the kit's 320 ps limit
+  # takes the faster Vt twin of the same cell, which keeps the wires.
+  set_max_transition 304 [current_design]
+  report_check_types -max_slew -violators -no_line_splits > $reports/8_eco_slew.txt
+  set_max_transition 320 [current_design]
+  set handle [open $reports/8_eco_slew.txt]
+  set slow_pins [regexp -all -inline -line {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} [read $handle]]
+  close $handle
+  set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+  set slew_swaps 0
+  foreach {line pin_name} $slow_pins {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $driver]]]]
+      set master [[$inst getMaster] getName]
+
+      # Tie cells hold constant pins, which carry no transition, and their
+      # swap stops the timer (equivCellsArcs).
+      if {[string match TIE* $master]} continue
+      foreach {from to} $faster {
+        if {![string match *$from $master]} continue
+        set twin_name [string range $master 0 end-[string length $from]]$to
+        set twin [[ord::get_db] findMaster $twin_name]
+        if {$twin eq "NULL" || ![llength [get_lib_cells -quiet */$twin_name]]} continue
+        if {!$incremental} {
+          global_route -start_incremental
+          set incremental 1
+        }
+        $inst swapMaster $twin
+        incr slew_swaps
+        break
+      }
+    }
+  }
+  puts "eco: [expr {[llength $slow_pins] / 2}] pins within 5% of the slew limit, $slew_swaps drivers to a faster Vt"
+
+  set handle [open $swap_file w]
+  set swaps 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $masters [$inst getName]] eq $master} continue
+    puts $handle [list [$inst getName] $master]
+    incr swaps
+  }
+  close $handle
+  puts "eco: $swaps Vt swaps for setup at SS"
+
+  set handle [open $slack_file w]
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $slack_listed] {
+    puts $handle [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  close $handle
+
+  write_timing_summary 8_eco_setup "extracted parasitics, after Vt swaps"
+  exit
+}
+
+# =============================================================================
+# Hold at FF
+# =============================================================================
+
+read_spef $spef_file
+read_constraints constraints/fme_top.func.sdc
+
+# Incremental routing has to start before the first edit.
+global_route -start_incremental
+
+set changed_cells {}
+set handle [open $swap_file]
+foreach {name master} [read $handle] {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  dict set changed_cells $name swap
+}
+close $handle
+
+set setup_slack {}
+set handle [open $slack_file]
+foreach {name slack} [read $handle] {
+  dict set setup_slack $name $slack
+}
+close $handle
+
+write_timing_summary 8_eco_hold_before "extracted parasitics"
+
+# -----------------------------------------------------------------------------
+# Delay cells
+# -----------------------------------------------------------------------------
+
+# Each round puts one LVT hold cell in front of every endpoint that is inside
+# the margin, the smallest cell whose delay at FF covers the need, where the
+# setup slack at SS can pay about twice that delay. The new wires are not yet
+# extracted, so a later round mends what the first left.
+set hold_margin 6.0
+set hold_cells {
+  HB1xp67_ASAP7_75t_L 17.0
+  HB2xp67_ASAP7_75t_L 25.0
+  HB3xp67_ASAP7_75t_L 32.0
+  HB4xp67_ASAP7_75t_L 40.0
+}
+
+proc hold_cell {need} {
+  foreach {cell delay} $::hold_cells {
+    if {$delay >= $need} { return [list $cell $delay] }
+  }
+  return [list $cell $delay]
+}
+
+set inserted 0
+set skipped {}
+for {set round 1} {$round <= 4} {incr round} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $hold_margin] {
+    lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  set count 0
+  foreach {name slack} $ends {
+    lassign [hold_cell [expr {$hold_margin - $slack}]] cell delay
+    set reserve [expr {[dict exists $setup_slack $name] ? [dict get $setup_slack $name] : $slack_listed}]
+    if {$reserve - 2 * $delay < $setup_reserve} {
+      dict set skipped $name [list $slack $reserve]
+      continue
+    }
+    set pin [get_pins $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    incr inserted
+    incr count
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+    dict set setup_slack $name [expr {$reserve - 2 * $delay}]
+    # insert_buffer appends a number to the name, so the cell is found as the
+    # new driver of the endpoint.
+    set buffer [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
+    dict set changed_cells [[$buffer getInst] getName] new
+  }
+  puts "eco: hold round $round, [expr {[llength $ends] / 2}] endpoints inside $hold_margin ps, $count cells"
+  if {!$count} break
+}
+dict for {name figures} $skipped {
+  puts [format "eco: %s left at %.1f ps, its setup slack at SS is %.1f ps" $name {*}$figures]
+}
+write_timing_summary 8_eco_hold "extracted parasitics, new nets not yet routed"
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Every switching input meets a buffer of its own, also where a hold cell
+# has taken the port buffer's place.
+set port_cell BUFx2_ASAP7_75t_R
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+  if {[$bterm getNet] eq "NULL"} continue
+  set net [$bterm getNet]
+  set loads {}
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads $iterm
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set name eco_port_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+  insert_buffer -buffer_cell $port_cell -load_pins $pins -location [list $x $y] -buffer_name $name \
+    -net_name ${name}_net
+  set buffer [[[lindex $loads 0] getNet] getFirstOutput]
+  dict set changed_cells [[$buffer getInst] getName] new
+  puts "eco: [$bterm getName] gets a port buffer in front of [llength $loads] loads"
+}
+
+# -----------------------------------------------------------------------------
+# Pass through
+# -----------------------------------------------------------------------------
+
+if {![dict size $changed_cells]} {
+  puts "eco: nothing to mend, the routed database passes unchanged"
+  file copy -force $level_dir/8_route.odb $level_dir/8_eco.odb
+  exit
+}
+if {[lsearch -exact [dict values $changed_cells] new] < 0} {
+  puts "eco: [dict size $changed_cells] Vt swaps and no new cell, so nothing is routed again"
+  write_db $level_dir/8_eco.odb
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Placement of the new cells
+# -----------------------------------------------------------------------------
+
+# Every cell that was placed before is locked, so that only the new ones move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+# Run before the route: after detailed_route, check_setup stopped on an
+# ambiguous command name "check_" inside OpenSTA.
+check_constraints
+
+# -----------------------------------------------------------------------------
+# Route of the changed nets
+# -----------------------------------------------------------------------------
+
+# Only the nets of new cells lose their wires. A Vt swap keeps the outline
+# and the pins, so its nets keep theirs.
+set changed_nets {}
+dict for {name kind} $changed_cells {
+  if {$kind ne "new"} continue
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set changed_nets [$net getName] $net
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $changed_cells] cells changed, [dict size $changed_nets] nets routed again"
+
+global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
+
+detailed_route \
+  -output_drc $reports/8_eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+set markers [detailed_route_num_drvs]
+puts "eco: $markers violations after detailed route"
+
+if {$markers} {
+  write_db $level_dir/8_eco_failed.odb
+  error "detailed route after the ECO left $markers violations"
+}
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+check_supplies
+
+write_db $level_dir/8_eco.odb
