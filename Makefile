@@ -135,9 +135,9 @@ $(REFINE)/route.hash: $(REFINE)/7_grt.odb FORCE
 $(REFINE)/8_route.odb: $(REFINE)/route.hash
 	$(refine_env) $(call timer,$(REFINE),8_route) $(OPENROAD) flow/refine/route.tcl 2>&1 | tee $(call refine_log,8_route)
 
-# The ECO mends what routing left, setup at SS and then hold at FF, each on
-# extracted parasitics in a session of its own. A session with nothing to
-# mend copies its input, so a clean route reaches the final stage unchanged.
+# The ECO mends what routing left, setup and slew at SS and then hold at FF,
+# each on extracted parasitics in a session of its own. Only the FF session
+# writes the database, and with nothing to mend it copies the route as it is.
 $(REFINE)/eco.hash: $(REFINE)/8_route.odb FORCE
 	@$(STAMP) $@ flow/refine/eco.tcl flow/refine/report.tcl flow/refine/extract.tcl $(COMMON_TCL) $(REFINE_SDC) \
 	  $(PLATFORM_STAMP) $<
