@@ -4,18 +4,18 @@ fme_refine,bench_cu32_cycles,1222
 fme_refine,bench_pixel_latency_cycles,5
 fme_refine,bench_pixel_latency_spread_cycles,0
 fme_refine,bench_result_latency_cycles,5
-fme_refine,cell_area_um2,10164
+fme_refine,cell_area_um2,10033.3
 fme_refine,core_area_um2,20354.1
 fme_refine,die_area_um2,21605.5
 fme_refine,excepted_endpoints,0
 fme_refine,exceptions,2
-fme_refine,hold_slack_ns,0.002487
+fme_refine,hold_slack_ns,0.006013
 fme_refine,period_ns,1
-fme_refine,power_mw,65.4818
-fme_refine,setup_slack_ns,-0.008856
+fme_refine,power_mw,65.5553
+fme_refine,setup_slack_ns,0.027028
 fme_refine,synth_cells,65691
 fme_refine,timed_endpoints,33210
-fme_refine,wire_length_um,349495
+fme_refine,wire_length_um,349895
 fme_top,bench_ctu_cycles,10076
 fme_top,bench_cu32_cycles,1222
 fme_top,bench_pixel_latency_cycles,5
