@@ -175,10 +175,53 @@ routing overflow, DRC count, and area (cell area, and core area).
      - 0
      - 0
      - 7,870 / 125,377 (L)
+   * - closure, tree
+     - 02cb8fd
+     - fme_top
+     - clock tree
+     - +9.4
+     - 0
+     - -26.2
+     - 
+     - 
+     - 
+   * - closure, global route
+     - 02cb8fd
+     - fme_top
+     - global route
+     - -23.2
+     - -0.40
+     - -0.5
+     - 0
+     - 
+     - 
+   * - closure, final
+     - 02cb8fd
+     - fme_top
+     - GDS
+     - -8.6
+     - -0.03
+     - -12.3
+     - 0
+     - 0
+     - 
+   * - closure, final
+     - 02cb8fd
+     - fme_refine
+     - GDS, after ECO
+     - +27.0
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 
 
 Overflow and DRC are empty until the first routing. Hold of the top is not reported
 before its clock tree. The partition's final row is OpenROAD's, with SS and FF in one
 session; sign-off reads setup -8.9 ps and hold +2.5 ps there. The top's rows count its
 own registers, with the partitions by their views. The records are ``first_synthesis.rst`` (cell counts and the
 sizing parameter), ``trial_placement.rst`` (both levels placed), ``mutants.rst`` and
-``first_full_pass.rst`` (clock trees, routing, ECO and sign-off of both levels).
+``first_full_pass.rst`` (clock trees, routing, ECO and sign-off of both levels),
+``closure.rst``, ``refine_closure.rst``, ``rtl_closure.rst``, ``top_grid.rst`` and
+``gate_level_workload.rst`` (the closure pass). The closure rows give the top's hold at
+the worse of SS and FF.

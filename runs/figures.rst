@@ -1,9 +1,10 @@
 The targets of the specification and the measured figures are given in the following
 table. Bench, coverage and mutant figures come from the sign-off command's function
-checks. Partition layout figures come from its whole sign-off run with ``--record`` on
-the final database at commit 7224561 (``runs/signoff.csv``), with extracted parasitics
-and a built tree. Top figures name their run. Every timing figure rests on the SRAMs'
-typical-only views, so it is an estimate.
+checks. The closure run is the partition's whole sign-off run with ``--record`` on its
+closure database (flow at ce27c78) and the top's on its closure database (flow at
+02cb8fd, RTL at 3ec8532), both with extracted parasitics and built trees; their figures
+are in ``runs/signoff.csv`` and ``runs/closure.rst``. Every timing figure rests on the
+SRAMs' typical-only views, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -32,58 +33,66 @@ typical-only views, so it is an estimate.
      - at most 6
      - 5
      - bench, workload
+   * - Same five figures on the gate-level netlists
+     - equal to RTL
+     - equal (1,222 / 10,076 / 5 / 0 / 5)
+     - ``make glsim-workload``, closure netlists of both levels
    * - ``fme_refine`` cells
-     - 26,000, ceiling 52,000
+     - 66,000, ceiling 132,000
      - 65,691
      - partition sign-off, size
    * - ``fme_top`` own cells
-     - 15,000, ceiling 30,000
-     - 30,025
-     - ``make top-synth`` at aa660fc
-   * - ``fme_refine`` setup slack, routed
+     - 30,000, ceiling 60,000
+     - 32,025 synthesized, 30,026 logic
+     - top sign-off, size, closure run
+   * - ``fme_refine`` sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks
+     - partition sign-off, closure run
+   * - ``fme_refine`` setup and hold slack, routed
      - 0 ps or more
-     - -8.9 ps (8 endpoints)
-     - partition sign-off, func at SS
-   * - ``fme_refine`` hold slack, routed
-     - 0 ps or more
-     - +2.5 ps
-     - partition sign-off
+     - +27.0 ps, +6.0 ps
+     - partition sign-off, closure run
+   * - ``fme_refine`` static IR drop
+     - at most 0.75%
+     - 0.55%
+     - partition sign-off, closure run
    * - ``fme_refine`` power, workload
      - none given
-     - 65.5 mW
-     - partition sign-off, TT
-   * - ``fme_refine`` cell area and wire
-     - none given
-     - 10,164 um2, 349 mm
-     - partition sign-off
+     - 65.6 mW
+     - partition sign-off, closure run, TT
+   * - ``fme_refine`` die area
+     - at most 21,610 um2
+     - 21,605.5 um2
+     - partition sign-off, closure run
    * - ``fme_top`` setup slack, routed
      - 0 ps or more
-     - -37.0 ps (29 endpoints)
-     - top sign-off at 76806a4, func at SS
+     - -13.6 ps (27 endpoints)
+     - top sign-off, closure run, func at SS
    * - ``fme_top`` hold slack, routed
      - 0 ps or more
-     - -65.2 ps
-     - top sign-off at 76806a4, func at SS
+     - -9.4 ps at FF, -18.6 ps in shift
+     - top sign-off, closure run
    * - ``fme_top`` static IR drop
      - at most 2.25%
-     - 7.0% (VDD), 7.1% (VSS)
-     - top sign-off at 76806a4
-   * - Flat setup slack inside the partitions
+     - 2.44% (VDD), VSS within
+     - top sign-off, closure run
+   * - ``fme_top`` clock slew at TT
+     - at most 60 ps
+     - 93.4 ps on 2 pins
+     - top sign-off, closure run
+   * - Flat setup and hold, all contexts, both modes
      - 0 ps or more
-     - +22.1 to +25.5 ps
-     - ``make flat-timing`` at 76806a4, func at SS
-   * - Flat setup slack into instance 2
-     - 0 ps or more
-     - -158.8 ps
-     - ``make flat-timing`` at 76806a4, func at SS
+     - setup -25.2 ps (into instance 2), hold -16.1 ps (top, shift)
+     - ``make flat-timing``, closure run
    * - Clock skew across levels, boundary registers
      - at most 60 ps
-     - 70.1 to 130.5 ps
-     - ``make check-clock-skew`` at 76806a4, SS
+     - 28.4 to 70.9 ps
+     - ``make check-clock-skew``, closure run, SS
    * - ``fme_refine`` utilization
      - 52% at floorplan
-     - 51.8% at floorplan, 58.6% routed (147.1 x 146.9 um)
-     - trial netlist, ``make checks``
+     - 51.8% at floorplan, 58.0% routed
+     - ``make checks``, closure run
    * - ``fme_top`` notch share
      - about a third
      - 34.7%
@@ -91,11 +100,11 @@ typical-only views, so it is an estimate.
    * - Channels between partitions
      - at most 12 um
      - 10.8 um
-     - trial netlist
-   * - Mutants caught, all and control
+     - ``make check-channels``, closure run
+   * - Mutants caught, all and control (top)
      - 26 of 30, 14 of 20
-     - 27 of 30, 17 of 20
-     - ``--only mutants``, top
+     - 28 of 30 (one set aside), 17 of 20
+     - ``--only mutants``, top, at 3ec8532
    * - Mutants caught in the partition's draw
      - 26 of 30, 14 of 20
      - 30 of 30, 19 of 20

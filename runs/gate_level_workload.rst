@@ -119,3 +119,13 @@ held off throughout, and the scan path of each flop was only the inactive leg of
 multiplexer. The sign-off command's gate-level check was not run. The top's netlist of
 both runs predates the closure changes of the top's RTL, so the run must be repeated
 once the top's new final netlist is written.
+
+The run was repeated on the closure netlists (top at 02cb8fd with the RTL of 3ec8532,
+partition after its ECO), with the RTL bench of the same checkout beside it::
+
+    rtl bench    PASS
+    gate bench   PASS
+    verdict      PASS
+    glsim: GLSIM PASS
+
+Both gave 1,222, 10,076, 5, 0 and 5 cycles, and the gate run took 46.8 s.
