@@ -214,3 +214,14 @@ instances 0, 2 and 3 at 48.4, 28.4 and 57.3 ps). The scan shift simulation passe
 the partition's four chains and the top's 20 chains. The testbench's workload on the
 closure netlists of both levels (``make glsim-workload``) passes with the RTL's five
 figures (1,222, 10,076, 5, 0 and 5 cycles).
+
+10 Bus plan and budgets on the closure run
+==========================================
+
+``make bus-plan`` and ``make port-budgets`` read the closure run's routed top and flat
+run; their outputs are kept as ``runs/bus_plan_closure.txt`` and
+``runs/port_budgets_closure.txt`` (each names the commit and the inputs' checksums).
+The port-budget table ends in PORT BUDGETS FAIL with 68 margins below zero, among them
+the scan ports and the slew and load of the drivers and loads that the top gives at the
+partition's pins. ``doc/bus_plan.rst`` and ``doc/integration.rst`` still carry the
+first pass's figures.
