@@ -10,8 +10,10 @@ It contains four copies of the hardened partition ``fme_refine`` (``u_refine_0``
 ``u_refine_3``, one per AMP shape), four SRAMs of its own and six in every partition.
 Its ports, links and registers are specified in the interface document (Fanlight-FME
 interface), and its floorplan and clocking in the design plan (Fanlight-FME design
-plan). The engine is not signed off yet. Section 12 lists what is open, and every
-figure below names the run that produced it (section 13).
+plan). The partition is signed off and the top is not. Section 12 lists what is open,
+and every figure below names the run that produced it (section 13). The runs are those
+of the closure pass, in which the top was built by the flow at commit 02cb8fd with the
+RTL of 3ec8532 on the partition's closure database (flow at ce27c78).
 
 ``make handoff`` builds every view that chip integration takes and collects them with
 a manifest in ``build/handoff/`` (section 11).
@@ -95,61 +97,91 @@ section 4.
 4.1 Grid and bumps
 ------------------
 
-The block has one supply, VDD and VSS, and no power switch. The straps of its grid
-are given in the following table (``flow/top/pdn.tcl`` of run T1). M5 to M7 also carry
-signals, so their straps are sparse.
+The block has one supply, VDD and VSS, and no power switch. The straps of its grid are
+given in the following table (``flow/top/pdn.tcl``, run T1). Outside the partitions
+and the SRAMs, M5 to M7 also carry signals, so their straps are sparse there. No signal
+crosses a partition, so M6 and M7 over each partition form a dense grid of their own,
+and each SRAM of the top has its own M5 to M7.
 
-===== ============== =============== ========================================
-Layer Width (um)     Pitch (um)      Connects
-===== ============== =============== ========================================
-M1/M2 0.018          0.54            cell rails
-M5    0.120          10.8            SRAM pins (M4), M6
-M6    0.288          10.8            partition pins (M5), M7
-M7    0.544          21.6            M8
-M8    1.600          10.0            M9
-M9    1.600          10.0            bumps
-===== ============== =============== ========================================
+========== ===== ========== ========== ==============================================
+Region     Layer Width (um) Pitch (um) Connects
+========== ===== ========== ========== ==============================================
+Core       M1/M2 0.018      0.54       cell rails
+Core       M5    0.120      10.8       M2, M6
+Core       M6    0.288      10.8       M7
+Core       M7    0.288      10.8       M8
+Core       M8    1.600      5.6        M9
+Core       M9    1.600      5.6        bumps
+Partitions M6    0.544      2.16       partition pins (M5), M7
+Partitions M7    0.544      2.16       M8
+SRAMs      M5    0.120      2.16       SRAM pins (M4), M6
+SRAMs      M6    0.544      4.32       M7
+SRAMs      M7    0.544      4.32       M8
+========== ===== ========== ========== ==============================================
+
+M8 and M9 keep 1.2 um between straps. Over each partition the VDD and VSS M6 straps
+nearest the middle of the partition's M5 pins stand either side of that line, where
+the top's analysis loads a hardened block, and every pin is within 1.08 um of an M6
+strap.
 
 The grid is fed by the SoC's bumps, on a 50 um pitch per rail. The grid assumes the
 bump positions in the following table, so the block must be placed on the SoC's bump
-grid with this offset. Each bump's 16 um square footprint covers one M9 strap of its
-net, and that 1.6 x 16 um piece of strap is the block's supply pin. Sign-off feeds the
-grid at points 4 um apart along each pin. No bump lies over the notch.
+grid with this offset. Each bump's 16 um square pad covers two or three M9 straps of
+its net, and every piece of M9 strap under a pad is a supply pin of the block.
+Sign-off feeds the grid at points about 4 um apart along each pin. A pad that lands
+only partly on the die feeds the straps under that part, and a pad that lies wholly
+over the notch feeds nothing. The bumps and feed points of run T1 are given in the
+following table.
 
-===== ============================= ===== ============ ==============================
-Rail  Bump centres (um)             Bumps Feed points  Notes
-===== ============================= ===== ============ ==============================
-VDD   x = 25 + 50i, y = 25 + 50j    48    192          24 on either side of y = 153.36
-VSS   x = 50 + 50i, y = 50 + 50j    42    158          the five bumps at y = 150 on
-                                                       the notch's south edge have 2
-                                                       points each
-===== ============================= ===== ============ ==============================
+===== ============================= ===== =========== ========================================
+Rail  Bump centres (um)             Bumps Feed points Notes
+===== ============================= ===== =========== ========================================
+VDD   x = 25 + 50i, y = 25 + 50j    48    564
+VSS   x = 50i, y = 50j              66    539         the 18 bumps centred on the die's west
+                                                      and south edges and the 6 on the
+                                                      notch's west edge land partly on the
+                                                      die
+===== ============================= ===== =========== ========================================
+
+The grid stage writes the points into ``build/fme_top/reports/power_sources.txt``, and
+they stand in the top's sign-off configuration. The first full pass fed 192 VDD and
+158 VSS points, one strap per bump (Top power grid and static IR drop, section 2).
 
 4.2 IR drop
 -----------
 
 Static drop is limited to 3% per rail across both levels, of which 0.75% belongs to the
 partition (from its M5 pins to its cells) and 2.25% to the top (from the bumps to the
-partitions' M5 pins and the top's own cells). The two levels' drops add. The measured
-drops of the first full pass are given in the following table, from the ir check of
-each level's sign-off run, static, with the workload's power at TT (0.70 V). The top's
-figures are being reworked, because its grid over the partitions is too sparse for a
-feed at the bumps alone, and the next pass changes its M6 and M7 drops onto the
-partitions.
+partitions' M5 pins and the top's own cells). The two levels' drops add. The drops of
+the closure pass are given in the following table, from the ir check of each level's
+whole sign-off run, static, with the workload's power at TT (0.70 V).
 
-============ ===== ===== ================ ============================================ ====
-Level        Share Rail  Drop             Worst place                                  Run
-============ ===== ===== ================ ============================================ ====
-fme_refine   0.75% VDD   0.206% (1.44 mV) ``g_window[3].u_bank.u_macro``               R2
-fme_refine   0.75% VSS   0.551% (3.86 mV) ``clkbuf_macro_4``                           R2
-fme_top      2.25% VDD   6.99% (48.9 mV)  over ``u_refine_1`` at (335.5, 75.6)         T2
-fme_top      2.25% VSS   7.05% (49.4 mV)  over ``u_refine_0`` at (75.8, 75.6)          T2
-============ ===== ===== ================ ============================================ ====
+============ ===== ===== ================ ============================================== ====
+Level        Share Rail  Drop             Worst place                                    Run
+============ ===== ===== ================ ============================================== ====
+fme_refine   0.75% VDD   0.206% (1.44 mV) ``g_window[3].u_bank.u_macro``                 R2
+fme_refine   0.75% VSS   0.553% (3.87 mV) ``clkbuf_macro_4``                             R2
+fme_top      2.25% VDD   2.44% (17.1 mV)  ``hold13974`` at (175.0, 310.2)                T2
+fme_top      2.25% VSS   1.90% (13.3 mV)  ``clkbuf_leaf_53_clk_regs`` at (175.1, 310.0)  T2
+============ ===== ===== ================ ============================================== ====
 
-The partition's run feeds its 48 M5 pin shapes per rail ideally. The top's run feeds
-the 192 VDD and 158 VSS points of section 4.1 and counts each partition at its own
-workload power. The worst drop through both levels is therefore about 7.6% today,
-against 3%.
+The partition's run feeds its 48 M5 pin shapes per rail ideally and passes. The top's
+run feeds the 564 VDD and 539 VSS points of section 4.1 and fails on VDD by 0.19% of
+the supply. Both of its worst places lie in the hub's steering block beside the CTU
+buffer, where the closure pass placed the 272 steering registers together
+(Fanlight-FME instance bus plan, section 2).
+
+Note that run T2 draws no current in the four partitions. The partition's Liberty views
+of the closure database carry no power figures, and the top's sign-off configuration
+gives the partition no power of its own, so the run's total is the top's own 35.1 mW
+(section 4.3), where the first full pass counted about 262 mW in the partitions. The
+top's drop on the way to the partitions' pins is therefore not measured in T2. With the
+partitions at their workload power on the first pass's placement, the same grid gave
+1.51% on VDD and 1.49% on VSS at the top and 4.4 to 7.7 mV at the partitions' pins (Top
+power grid and static IR drop, section 4), an estimate that the placement of the
+closure run has not confirmed. Per rail the worst drops of the two levels add to 2.65%
+on VDD and 2.45% on VSS against 3%, but the top's part leaves out the partitions'
+current and the two worst places are not the same point, so the sum is not a bound.
 
 4.3 Power
 ---------
@@ -158,12 +190,16 @@ The workload power at TT is given in the following table. The SRAMs' share rests
 the kit's typical view and the estimates of section 9, so these figures are
 estimates.
 
-=================================== ========== ====
-Figure                              Power (mW) Run
-=================================== ========== ====
-One ``fme_refine``                  65.5       R2
-``fme_top`` with four partitions    295.7      T2
-=================================== ========== ====
+===================================== ========== ======
+Figure                                Power (mW) Run
+===================================== ========== ======
+One ``fme_refine``                    65.6       R2
+``fme_top``, its own cells and SRAMs  35.1       T2
+Engine, with four partitions at 65.6  297.3      R2, T2
+===================================== ========== ======
+
+Run T2 counts each partition at 0 mW (section 4.2), so the engine's figure is the sum of
+the two runs and was not measured in one.
 
 5 Clocks
 ========
@@ -194,16 +230,57 @@ units' registers must be clocked at the same time to within the port budgets.
 ================================ ========= ========= ========= ====
 Clock pins                       SS (ps)   TT (ps)   FF (ps)   Run
 ================================ ========= ========= ========= ====
-Top registers, ``clk``           796.7     585.4     467.7     T2
-Top registers, ``clk_axi``       785.7     579.1     464.0     T2
-Partition registers, from the    396.1     286.2     225.4     R2
+Top registers, ``clk``           708.6     516.4     410.5     T2
+Top registers, ``clk_axi``       701.6     509.1     402.8     T2
+Partition registers, from the    395.1     284.6     223.4     R2
 partition's own ``clk`` pin
 ================================ ========= ========= ========= ====
 
-Two figures of the top's tree are open in run T2. Its clock slew reaches 202.4 ps at
-TT (limit 60 ps), and its port registers spread up to 74.8 ps from the mean arrival at
-SS (limit 50 ps). The tree also leaves the partitions' registers 70 to 131 ps ahead of
-the top's own at SS (run C1, limit 60 ps).
+The partition's timing views carry the insertion from its clock pin to its 289 port
+registers (the 191 that capture inputs and the 98 that launch outputs) in the clock
+pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the same figures
+with the means stand in ``fme_refine_insertion.json`` beside the views. They are
+nominal arrivals on the routed and extracted partition, counted from an ideal edge at
+the clock pin, so they lie below the sign-off arrivals above, which carry the SDC's
+driver on the clock pin and the derates. They are given in the following table (run R1,
+ps).
+
+====== ============== ============== ============== ================
+Corner Earliest (min) Latest (max)   Port mean      All flops mean
+====== ============== ============== ============== ================
+SS     323.6          356.2          336.3          326.7
+TT     241.4          268.7          251.9          246.2
+FF     193.6          217.7          203.9          199.9
+====== ============== ============== ============== ================
+
+The top balances each partition against these views. After its tree, the clock-tree
+stage puts delay buffers in front of each partition's clock pin, one a round, until the
+partition's port registers stand on the mean arrival of its far and return stations
+(Timing closure, section 1). The buffers and the arrival at each
+partition's clock pin are given in the following table, at SS on placement parasitics
+from the stage's own report (run T1), and at SS and FF on extracted parasitics from the
+flat skew check (run C1), nominal, in ps. The stage balanced the tree on the views of
+the partition build before R1, whose port mean at SS was 335.2 ps, 1.1 ps below R1's.
+
+=========== ======= ============== ============== ==============
+Instance    Buffers SS, placement  SS, extracted  FF, extracted
+=========== ======= ============== ============== ==============
+u_refine_0  4       372.2          385.6          223.4
+u_refine_1  5       382.6          415.1          254.2
+u_refine_2  3       343.9          364.2          215.5
+u_refine_3  4       354.9          387.8          230.0
+=========== ======= ============== ============== ==============
+
+The skew across the levels is judged at SS on the worst pair of registers at the two
+ends of a path across a partition's pins, against 60 ps. Run C1 reads 48.4, 70.9, 28.4
+and 57.3 ps for instances 0 to 3, where the first full pass had 70 to 131 ps.
+``u_refine_1`` misses because its clock-pin delay was set on placement parasitics and
+its long clock route reads later once extracted. Its registers stand 40.9 ps after the
+top's at SS (749.5 against 708.6 ps, run F2), and those of the other three within 16 ps.
+
+In run T2 the top's tree keeps its port registers within 38.1 ps of their mean arrival
+at SS (limit 50 ps) and misses its clock slew on 2 register pins, with 93.4 ps at TT
+(limit 60 ps).
 
 6 Resets
 ========
@@ -239,16 +316,18 @@ Chains      Ports                      Flops per chain    Lies in              R
 4 to 7      ``scan_in/out[7:4]``       2,002              ``u_refine_1``       R1
 8 to 11     ``scan_in/out[11:8]``      2,002              ``u_refine_2``       R1
 12 to 15    ``scan_in/out[15:12]``     2,002              ``u_refine_3``       R1
-16, 17      ``scan_in/out[17:16]``     2,504              top logic            T1
-18, 19      ``scan_in/out[19:18]``     2,503              top logic            T1
+16, 17      ``scan_in/out[17:16]``     2,512              top logic            T1
+18, 19      ``scan_in/out[19:18]``     2,511              top logic            T1
 =========== ========================== ================== ==================== ====
 
 Chains 0 to 15 run straight from the top's ports to the partition's chain of the same
-index modulo 4. The longest chain needs 2,504 shift cycles, 25.04 us at 100 MHz. The
+index modulo 4. The longest chain needs 2,512 shift cycles, 25.12 us at 100 MHz. The
 lengths are read from the scan reports of each level's placement, and the chains are
 stitched by location after placement, so a new placement can change the top's four
-lengths. Only the ``func`` and ``shift`` modes are constrained. Capture is not timed at
-speed.
+lengths. The closure run of the top gave its chains 2,512, 2,512, 2,511 and 2,511 flops,
+8 more each than the first full pass, and the shift simulation of all 20 chains, through
+the partitions' netlists, passes (run C1). Only the ``func`` and ``shift`` modes are
+constrained. Capture is not timed at speed.
 
 8 Port budgets
 ==============
@@ -275,9 +354,11 @@ Ports                                                       Clock        Externa
 ``rst_n``, ``axi_rst_n``                                    none         see section 6
 =========================================================== ============ =========================
 
-In ``shift`` the functional ports keep their ``func`` budgets at the 10 ns clock. The
-worst setup path of run T2 starts at ``sv_ready``, which reaches clock-gate enables
-through logic, and misses by 37.0 ps at SS.
+In ``shift`` the functional ports keep their ``func`` budgets at the 10 ns clock. In run
+T2 the worst setup path starts at ``cost_valid`` and misses by 13.6 ps at SS into the
+cost rank's buffer flags (``u_cost_rank.buffer_present[5]_reg``), and the worst hold
+path of ``shift`` starts at ``s_axi_bready`` and misses by 18.6 ps at SS
+(``u_registers.bvalid_q_reg``).
 
 8.2 Partition ports
 -------------------
@@ -301,70 +382,60 @@ earliest arrival at the first cell, and that of an output is the latest hold
 requirement at the last cell subtracted from the mean clock arrival. It carries the
 top's 10 ps hold uncertainty, which the partition's own check counts as well.
 
-8.3 Top side on the placed databases
-------------------------------------
+8.3 Margins on the closure run
+------------------------------
 
-The worst top-side delay of each port group at SS in run F1 is given in the following
-table, in ps against 600 ps.
+The margin of each functional port group against its budget on the closure run (run P1,
+on the flat sessions of run F2) is given in the following table, in ps, as the setup
+margin at SS and the hold margin at FF. A negative margin is a budget that the context
+does not meet. In ``shift`` the bus groups give the same figures. The tables of both
+modes, with the slew and load at the worst pin of every group, are in the instance bus
+plan (Fanlight-FME instance bus plan, section 5).
 
-=============== ========== ========== ========== ==========
-Group           u_refine_0 u_refine_1 u_refine_2 u_refine_3
-=============== ========== ========== ========== ==========
-``wr_``         172.4      242.1      381.8      237.6
-``job_``        249.5      365.3      579.4      257.5
-``rst_n``       179.5      238.8      142.8      119.1
-``out_``        175.6      270.3      314.7      178.0
-``buf_``        256.2      357.8      243.8      98.2
-``scan_in``     629.2      745.0      834.4      767.4
-``scan_out``    540.7      566.0      669.9      729.2
-=============== ========== ========== ========== ==========
+=============== ============== ============== ============== ==============
+Group           u_refine_0     u_refine_1     u_refine_2     u_refine_3
+=============== ============== ============== ============== ==============
+``wr_`` in      395.2 / 1.1    359.4 / -21.5  361.3 / 11.2   391.5 / -10.0
+``job_`` in     443.1 / 1.0    446.5 / -25.4  426.7 / -1.7   434.7 / -10.2
+``rst_n`` in    472.3 / 4.8    484.9 / -20.0  433.2 / 17.7   473.0 / -3.7
+``out_`` out    399.7 / -12.7  400.9 / -1.9   358.9 / -18.2  379.3 / -5.9
+``buf_`` out    420.1 / 18.5   407.3 / 20.6   440.8 / 4.6    433.3 / -0.5
+``scan_in``     -5.6 / -8.4    -1.0 / -25.9   -111.9 / 52.9  -103.9 / 40.4
+``scan_out``    63.2 / 35.6    5.8 / 80.9     -45.6 / 69.2   -82.3 / 114.3
+=============== ============== ============== ============== ==============
 
-The hold margin of each port group at FF in the same run is given in the following
-table, in ps.
+Every bus group meets its setup budget with at least 358.9 ps to spare, where the first
+full pass used 697.5 ps of the 600 ps on ``job_`` of ``u_refine_2``. The bus groups
+now miss on hold. ``u_refine_1``, whose registers stand about 41 ps after the top's
+(section 5), misses on every input group, and ``u_refine_0`` meets its input hold
+budgets by only 1.0 to 4.8 ps.
 
-=============== ========== ========== ========== ==========
-Group           u_refine_0 u_refine_1 u_refine_2 u_refine_3
-=============== ========== ========== ========== ==========
-``wr_``         37.0       71.3       65.6       39.4
-``job_``        72.5       105.4      68.7       47.5
-``rst_n``       84.6       111.2      63.8       53.2
-``out_``        2.6        -2.7       27.0       3.4
-``buf_``        72.3       136.9      86.6       1.0
-``scan_in``     65.6       142.4      183.7      175.7
-``scan_out``    -1.8       17.4       62.3       92.4
-=============== ========== ========== ========== ==========
+8.4 Margins below zero
+----------------------
 
-Run F1 times the placed databases of both levels with estimated parasitics and ideal
-clocks, so these figures are estimates and leave out the skew between the top's tree
-and each partition's. Every bus group meets its 600 ps in all four placements there.
-The scan ports exceed 600 ps in functional mode because the top's chains enter each
-partition straight from the ``scan_in`` ports, whose own budget is 500 ps, and leave
-it straight to the ``scan_out`` ports. Inside the partition these pins are a wire to
-the first or from the last scan flop, and the flat paths keep at least 65 ps of setup
-slack.
+Run P1 ends in ``PORT BUDGETS FAIL`` with 68 margins below zero. The timing classes
+count both modes. The classes are given in the following table.
 
-8.4 Top side on the final layout
---------------------------------
+=============================================== ======= ========== ===============================
+Class                                           Margins Worst      Where
+=============================================== ======= ========== ===============================
+Minimum delay of ``wr_``, ``job_`` and          14      -25.4 ps   ``job_`` of ``u_refine_1``
+``rst_n`` at FF
+Minimum delay of ``out_`` and ``buf_`` at FF    10      -18.2 ps   ``out_`` of ``u_refine_2``
+Maximum delay of ``scan_in`` at SS              8       -205.4 ps  ``u_refine_2``, ``shift``
+Minimum delay of ``scan_in`` at FF              4       -33.2 ps   ``u_refine_1``, ``shift``
+Maximum delay of ``scan_out`` at SS             6       -188.7 ps  ``u_refine_3``, ``shift``
+Slew at the inputs against the budget's BUFx2   16      -311.7 ps  ``scan_in`` of ``u_refine_2``
+Load on the outputs against 5 fF                10      -16.58 fF  ``scan_out`` of ``u_refine_2``
+=============================================== ======= ========== ===============================
 
-The worst top-side delay of each port group at SS on the final databases of both
-levels (run F2, ``func``, extracted parasitics) is given in the following table, in ps
-against 600 ps.
-
-=============== ========== ========== ========== ==========
-Group           u_refine_0 u_refine_1 u_refine_2 u_refine_3
-=============== ========== ========== ========== ==========
-``wr_`` in      360.6      425.8      449.4      340.1
-``job_`` in     419.3      492.8      697.5      319.5
-``rst_n`` in    348.6      374.9      293.6      228.7
-``out_`` out    319.5      211.5      269.2      254.1
-``buf_`` out    149.1      198.2      183.0      181.1
-=============== ========== ========== ========== ==========
-
-Every group but ``job_`` of ``u_refine_2`` is inside its budget at SS. That one uses
-697.5 ps, from the second station of the far instance's forward bus (Fanlight-FME
-instance bus plan, section 8). The hold margins of the output groups are negative for
-instances 1 to 3, down to -123.5 ps for ``out_`` of instance 1, where the top's tree
-reaches the return stations later than the partitions' own registers.
+The scan ports miss because the top's chains enter each partition straight from the
+``scan_in`` ports and leave it straight to the ``scan_out`` ports, whose own budgets
+leave 100 ps of the partition's 600 ps in ``func`` and none of its 5,000 ps in
+``shift`` for the wire across the top. Every input group misses the slew of the
+budget's driver, because one INVx1 from synthesis at the far station drives each
+functional input over the whole last segment (up to 309.3 ps on ``wr_`` of
+``u_refine_1``). The top loads ``out_`` and ``buf_`` with up to 14.1 fF.
 
 9 SRAM views
 ============
@@ -485,60 +556,94 @@ and of the GDS.
 12 Open items
 =============
 
-The last sign-off runs ended OPEN for ``fme_refine`` (run R2) and FAIL for
-``fme_top`` (run T2, which also reports ``levels`` open because the partition's run is
-open). Each miss stands in ``signoff/pending``, and the items are given in the
-following table.
+The partition's whole sign-off run (R2) ended ``SIGNOFF PASS fme_refine``, with 28
+checks passed and frozen, antenna, rebuilt, levels, faults and record not applicable,
+so ``fme_refine`` is signed off. The top's run (T2) ended ``SIGNOFF FAIL fme_top (not
+signed off)``, with 24 checks passed, ir, clocks and levels failed, and slack and
+electrical open. Its levels check was judged when the run started, before the
+partition's run had written its report, and it passed when run again alone
+(``--only levels``, 1 of 1). The engine is therefore not signed off. Each miss stands in
+``signoff/pending``, and the items are given in the following table.
 
-================================== ============================================================ ====
-Item                               Figure                                                       Run
-================================== ============================================================ ====
-``fme_refine:slack:setup/func/SS`` setup -8.9 ps at SS on 8 of 16,502 endpoints, ``wr_data``    R2
-                                   into the current banks through hold buffers
-``fme_top:slack``                  setup -37.0 ps at SS (29 endpoints), hold -65.2 ps at SS     T2
-                                   and -43.6 ps at FF (620 endpoints)
-``fme_top:ir``                     7.0% on VDD and 7.1% on VSS against 2.25%                    T2
-``fme_top:clocks``                 clock slew 202.4 ps at TT against 60 ps, port registers up   T2
-                                   to 74.8 ps from the mean arrival against 50 ps
-``fme_top:electrical``             ``scan_en`` drives 10,093 loads unbuffered (slew 442.6 ns    T2
-                                   at SS), 53 ports meet logic without a buffer
-``fme_top:structure``              5 constant outputs and 64 unread inputs not yet listed with  T2
-                                   their reasons
-``fme_top:gatesim``                the partition's buffer-occupancy assertion fires before the  T2
-                                   partition's reset arrives
-``clock_skew_levels``              70 to 131 ps between the levels' boundary registers at SS    C1
-                                   against 60 ps
-================================== ============================================================ ====
+========================= =================================================================== ====
+Item                      Figure                                                              Run
+========================= =================================================================== ====
+``fme_top:slack``         setup -13.6 ps at SS on 27 endpoints (``cost_valid`` into the cost  T2
+                          rank's buffer flags, the decision's shape costs), hold -9.4 ps at
+                          FF on 51 endpoints and -5.2 ps at TT on 3 (cost-rank data into the
+                          decision queues' scan inputs), and hold down to -18.6 ps in
+                          ``shift`` (``s_axi_bready`` into ``bvalid_q``)
+``fme_top:ir``            2.44% on VDD against 2.25% at a hold buffer in the hub's steering   T2
+                          block (175.0, 310.2), VSS within at 1.90%, both with no current
+                          in the partitions (section 4.2)
+``fme_top:clocks``        clock slew 93.4 ps at TT against 60 ps on 2 register pins           T2
+                          (``u_decision.res_last_q_reg`` and one more)
+``fme_top:electrical``    slew over 320 ps on 43 pins at SS, worst 535.5 ps at                T2
+                          ``output5775/A``: the inputs of output-port buffers far from their
+                          drivers, the core reset synchronizer's input and gates behind it
+``clock_skew_levels``     boundary skew at SS of 48.4, 70.9, 28.4 and 57.3 ps for instances   C1
+                          0 to 3 against 60 ps (section 5)
+``flat_timing``           ``FLAT TIMING FAIL``, given in the next table                       F2
+``port_budgets``          ``PORT BUDGETS FAIL``, 68 margins below zero (section 8.4)          P1
+========================= =================================================================== ====
 
-Flat timing across both levels (run F2) ends with ``FLAT TIMING FAIL``. Setup misses
-by 158.8 ps at SS into ``u_refine_2`` (26 endpoints), and hold misses out of
-``u_refine_1`` (-57.5 ps at SS, -47.8 ps at FF) and in the top's own logic (-96.0 ps at
-SS, -43.3 ps at FF).
-The scan shift simulation of the top's chains and of their joins with the partitions
-(``make scan-sim-top``) has not been run. The partition's four chains pass their shift
-simulation (run C1). The release bars (``signoff run --release``) have not been run.
+The top's ECO stage (``top-eco``), which would mend the slack items, swapped 47 cells
+and put 336 hold cells on the top's route, then stopped in detailed route on a flop pin
+without an access point (``DRT-1231``). It stays out of the chain, and the top's final
+database is its route without an ECO (Timing closure, section 7).
+
+Flat timing across both levels (run F2) ends with ``FLAT TIMING FAIL``. Its misses are
+given in the following table.
+
+====== ====== ============================== ========= =========
+Mode   Corner Context                        Slack     Endpoints
+====== ====== ============================== ========= =========
+func   SS     setup into ``u_refine_2``      -25.2 ps  2
+func   SS     setup in the top alone         -23.8 ps  72
+func   FF     hold into ``u_refine_1``       -6.9 ps   10
+func   FF     hold in the top alone          -9.4 ps   50
+shift  SS     hold in the top alone          -16.1 ps  8
+shift  FF     hold into ``u_refine_0``       -1.0 ps   1
+shift  FF     hold into ``u_refine_1``       -6.9 ps   11
+shift  FF     hold in the top alone          -10.0 ps  66
+====== ====== ============================== ========= =========
+
+Every path out of the partitions and inside them meets timing in F2, inside with at
+least 32.1 ps of setup at SS and 6.0 ps of hold at FF. The top's own setup reads about
+10 ps worse flat than in T2, which times the partitions by their Liberty views.
+
+The project's own checks on the closure databases pass apart from the skew across the
+levels (run C1): the four-state reset run, the SLVT share (0% at both levels),
+utilization (58.0% in the partition, 34.4% in the top) and the channels (10.8 um). The
+scan shift simulations pass on both levels, and the testbench's workload passes on the
+closure netlists of both levels with the RTL's five figures (Gate-level testbench
+workload). The release bars (``signoff run --release``) have not been run.
 
 13 Runs
 =======
 
-The figures of this document come from the runs in the following table.
+The figures of this document come from the runs in the following table. The closure
+runs are described in the records "Partition timing closure" and "Timing closure".
+Figures of the first full pass, given for comparison, come from its runs at commit
+76806a4 (record "First full pass to GDS") and from the grid study on its database
+(record "Top power grid and static IR drop").
 
 ==== ====================================================== =========== ================================================
 Run  Command                                                Commit      Results
 ==== ====================================================== =========== ================================================
-R1   ``make refine-gds refine-abstract``                    4dd2a88     ``build/fme_refine/9_final.*``,
-                                                                        ``build/fme_refine/views/``,
+R1   partition flow from placement through the ECO to GDS   ce27c78     ``build/fme_refine/9_final.*``,
+     and views, closure database                                        ``build/fme_refine/views/``,
                                                                         ``build/fme_refine/reports/scan_chains.txt``
-R2   ``signoff run signoff/fme_refine.toml -j 4`` on R1     4dd2a88     ``build/signoff/fme_refine/report.json``
-T1   ``make top-gds THREADS=8``, first full pass            76806a4     ``build/fme_top/9_final.*``,
-                                                                        ``build/fme_top/reports/floorplan.json``,
-                                                                        ``power_sources.txt``, ``scan_chains.txt``
-T2   ``signoff run signoff/fme_top.toml --record -j 6``     76806a4     ``build/signoff/fme_top/report.json``
-     on T1
-F1   ``make flat-timing`` on the placed databases with      530529a     Fanlight-FME instance bus plan, section 7
-     estimated parasitics
-F2   ``make flat-timing THREADS=4`` on the final netlists   76806a4     ``build/flat/summary.txt``
-     and SPEF of R1 and T1
-C1   ``make checks`` and ``make scan-sim-refine`` on R1     76806a4     ``build/checks/``, ``build/scan/fme_refine/``
-     and T1
+R2   ``signoff run signoff/fme_refine.toml --record`` on R1 ce27c78     ``build/signoff/fme_refine/report.json``
+T1   top flow from floorplan to GDS on 8 threads, closure   02cb8fd,    ``build/fme_top/9_final.*``,
+     run                                                    RTL at      ``build/fme_top/reports/floorplan.json``,
+                                                            3ec8532     ``power_sources.txt``, ``scan_chains.txt``,
+                                                                        ``bus_stations.txt``,
+                                                                        ``6_cts_partition_balance.txt``
+T2   ``signoff run signoff/fme_top.toml --record`` on T1    02cb8fd     ``build/signoff/fme_top/report.json``
+F2   ``make flat-timing`` on the final netlists and SPEF    9d6f18c     ``build/flat/summary.txt``
+     of R1 and T1, in a checkout with local changes
+P1   ``make port-budgets`` on F2                            fe4b965     ``runs/port_budgets_closure.txt``
+C1   ``make checks`` and the scan shift simulations of      02cb8fd     ``build/checks/``, ``build/scan/``
+     both levels on R1 and T1
 ==== ====================================================== =========== ================================================
