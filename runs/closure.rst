@@ -24,7 +24,8 @@ instance 1's return station, -158.8 ps of setup on instance 2's forward bus and 
 of -43.6 ps at FF on 620 endpoints from partition outputs.
 
 The partition's views now carry the insertion from its clock pin to its port registers
-per corner (``fme_refine_insertion.json``, 335.2 ps mean at SS). After the tree,
+per corner (``fme_refine_insertion.json``, 335.2 ps mean at SS in the views that the closure run
+read, 336.3 ps in the signed-off partition's). After the tree,
 ``flow/top/cts.tcl`` puts delay buffers in front of each partition's clock pin, one a
 round, until its port registers stand on the mean arrival of its far and return
 stations. The stage's own report (``6_cts_partition_balance.txt``, SS, placement
@@ -64,9 +65,9 @@ so the control flops, whose inputs pass a reset gate, stayed where global placem
 left them, 85 to 160 um from their data flops. The stations are now found by name in
 the kept station module, data and control flops together, and held at their points
 through global placement, so that their reset gates and repeaters gather round them.
-The far station stands 15 um out of the partition's pin edge and the near one half way
-from the hub, and the hub's 272 steering registers form one block beside the CTU
-buffer at (165.6, 312.6) um. The places are in ``build/fme_top/reports/bus_stations.txt``
+The far station stands 15 um of path before a point 8 um outside the partition's pin
+edge, the near one half way from the hub, and the hub's 272 steering registers form
+one block beside the CTU buffer at (165.6, 312.6) um. The places are in ``build/fme_top/reports/bus_stations.txt``
 and the bus plan.
 
 4 Clock-gate enables and counters

@@ -155,7 +155,7 @@ proc station_flops {leg station} {
   return $found
 }
 
-# The far station sits just outside the partition's pin edge, so the last hop
+# The far station sits 15 um of path before the point 8 um out of the pin edge, so the last hop
 # into the partition is short, and the near station halves the rest. The leg
 # of each partition is read from the flops that drive its pins.
 set far_gap 15.0
