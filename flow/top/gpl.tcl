@@ -155,9 +155,10 @@ proc station_flops {leg station} {
   return $found
 }
 
-# The far station sits 15 um of path before the point 8 um out of the pin edge, so the last hop
-# into the partition is short, and the near station halves the rest. The leg
-# of each partition is read from the flops that drive its pins.
+# The far station sits 15 um of path before the point 8 um out of the pin
+# edge, so the last hop into the partition is short, and the near station
+# halves the rest. The leg of each partition is read from the flops that
+# drive its pins.
 set far_gap 15.0
 set stations {}
 foreach part [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fme_refine" ? $inst : [continue]}}] {
