@@ -272,13 +272,16 @@ Top cells over the free L area  18.8%
 
 Top signals run on M1 to M7, and M8 and M9 carry power only. The instance buses leave
 the hub on M6 and M7, which the partitions do not use, so no feedthrough is needed.
-Bus stations are placed by script at one third and two thirds of each bus's path, and
-the return stations on the path toward decision. The grid drops onto the partitions'
-M5 pins through M6 and M7 straps that take about 7% of the M6 tracks and 6% of M7, and
-is fed on its M9 straps over the footprint of each bump on a 50 um pitch per rail.
+Bus stations are placed by script, found by name and held through global placement:
+the far station 15 um of path before a point 8 um outside the partition's pin edge,
+the near one half way from the hub, and the return station on the path toward
+decision. The grid drops onto the partitions' M5 pins through M6 and M7 straps of their
+own at a 2.16 um pitch over each partition, and outside the partitions its straps take
+about 4.5% of the M5, 8.0% of the M6 and 8.5% of the M7 tracks. It is fed on its M9
+straps over the footprint of each bump on a 50 um pitch per rail.
 
 The rectangle is about twice the plan's first estimate of 100,000 um2, because the
-partition is. The outlines are not frozen yet.
+partition is. The outlines are frozen with the RTL (section 9).
 
 8 Budgets
 =========
