@@ -161,27 +161,24 @@ Level        Share Rail  Drop             Worst place                           
 ============ ===== ===== ================ ============================================== ====
 fme_refine   0.75% VDD   0.206% (1.44 mV) ``g_window[3].u_bank.u_macro``                 R2
 fme_refine   0.75% VSS   0.553% (3.87 mV) ``clkbuf_macro_4``                             R2
-fme_top      2.25% VDD   2.44% (17.1 mV)  ``hold13974`` at (175.0, 310.2)                T2
-fme_top      2.25% VSS   1.90% (13.3 mV)  ``clkbuf_leaf_53_clk_regs`` at (175.1, 310.0)  T2
+fme_top      2.25% VDD   2.45% (17.2 mV)  ``hold13974`` at (175.0, 310.2)                T2
+fme_top      2.25% VSS   1.91% (13.4 mV)  ``clkbuf_leaf_53_clk_regs`` at (175.1, 310.0)  T2
 ============ ===== ===== ================ ============================================== ====
 
 The partition's run feeds its 48 M5 pin shapes per rail ideally and passes. The top's
-run feeds the 564 VDD and 539 VSS points of section 4.1 and fails on VDD by 0.19% of
+run feeds the 564 VDD and 539 VSS points of section 4.1 and fails on VDD by 0.2% of
 the supply. Both of its worst places lie in the hub's steering block beside the CTU
 buffer, where the closure pass placed the 272 steering registers together
 (Fanlight-FME instance bus plan, section 2).
 
-Note that run T2 draws no current in the four partitions. The partition's Liberty views
-of the closure database carry no power figures, and the top's sign-off configuration
-gives the partition no power of its own, so the run's total is the top's own 35.1 mW
-(section 4.3), where the first full pass counted about 262 mW in the partitions. The
-top's drop on the way to the partitions' pins is therefore not measured in T2. With the
-partitions at their workload power on the first pass's placement, the same grid gave
-1.51% on VDD and 1.49% on VSS at the top and 4.4 to 7.7 mV at the partitions' pins (Top
-power grid and static IR drop, section 4), an estimate that the placement of the
-closure run has not confirmed. Per rail the worst drops of the two levels add to 2.65%
-on VDD and 2.45% on VSS against 3%, but the top's part leaves out the partitions'
-current and the two worst places are not the same point, so the sum is not a bound.
+Run T2 drew no current in the four partitions, because its power and ir checks ran
+before the partition's own run had written its report (35.1 mW in all). Run again once
+that report existed (``signoff run --only power,ir``), each partition counted with the
+65.6 mW of its own run, 297.4 mW in all, and the top's drop read 2.451% (17.2 mV) on
+VDD at the same hold buffer and 1.908% (13.4 mV) on VSS. The table gives this second
+run's figures. Per rail the worst drops of the two
+levels add to 2.66% on VDD against 3%, but the two worst places are not the same
+point, so the sum is not a bound.
 
 4.3 Power
 ---------
@@ -573,9 +570,9 @@ Item                      Figure                                                
                           FF on 51 endpoints and -5.2 ps at TT on 3 (cost-rank data into the
                           decision queues' scan inputs), and hold down to -18.6 ps in
                           ``shift`` (``s_axi_bready`` into ``bvalid_q``)
-``fme_top:ir``            2.44% on VDD against 2.25% at a hold buffer in the hub's steering   T2
-                          block (175.0, 310.2), VSS within at 1.90%, both with no current
-                          in the partitions (section 4.2)
+``fme_top:ir``            2.45% on VDD against 2.25% at a hold buffer in the hub's steering   T2
+                          block (175.0, 310.2), VSS within at 1.91%, with each partition
+                          at its own run's power (section 4.2)
 ``fme_top:clocks``        clock slew 93.4 ps at TT against 60 ps on 2 register pins           T2
                           (``u_decision.res_last_q_reg`` and one more)
 ``fme_top:electrical``    slew over 320 ps on 43 pins at SS, worst 535.5 ps at                T2

@@ -169,7 +169,13 @@ with setup +27.0 ps at SS, hold +6.0 ps, port skew 21.7 ps, clock slew 35.1 ps, 
 
 The levels check of the top is judged when the run starts, and the partition's run had
 not yet written its report then. Run again alone once the partition's run had ended
-(``--only levels``), it passed (1 of 1). drc, lvs, equiv, structure, gatesim, crossings,
+(``--only levels``), it passed (1 of 1). The top's power and ir checks of the same run
+also found no report of the partition and counted the four partitions at 0 W (35.1 mW
+in all). Run again once the partition's run had ended (``--only power,ir``), each
+partition counted with the 65.6 mW of its own run, 297.4 mW in all, and the drop read
+2.451% on VDD at the same place (17.2 mV), VSS within::
+
+    fail drop/VDD: 2.4511 % (at most 2.25), 17.2 mV at hold13974 (174.987, 310.23) drc, lvs, equiv, structure, gatesim, crossings,
 routing, grid, macros, power, sdc, constrained, goals (die 192,081 um2 against 192,100)
 and the function checks pass at the top. The checks that the first pass failed and
 this pass mends are given in the following table.

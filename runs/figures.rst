@@ -75,8 +75,8 @@ SRAMs' typical-only views, so it is an estimate.
      - top sign-off, closure run
    * - ``fme_top`` static IR drop
      - at most 2.25%
-     - 2.44% (VDD), VSS within
-     - top sign-off, closure run
+     - 2.45% (VDD), VSS within
+     - top sign-off, closure run, ``--only power,ir`` with the partitions' power
    * - ``fme_top`` clock slew at TT
      - at most 60 ps
      - 93.4 ps on 2 pins
