@@ -173,11 +173,13 @@ not yet written its report then. Run again alone once the partition's run had en
 also found no report of the partition and counted the four partitions at 0 W (35.1 mW
 in all). Run again once the partition's run had ended (``--only power,ir``), each
 partition counted with the 65.6 mW of its own run, 297.4 mW in all, and the drop read
-2.451% on VDD at the same place (17.2 mV), VSS within::
+2.451% on VDD at the same place (17.2 mV) and 1.908% on VSS::
 
-    fail drop/VDD: 2.4511 % (at most 2.25), 17.2 mV at hold13974 (174.987, 310.23) drc, lvs, equiv, structure, gatesim, crossings,
-routing, grid, macros, power, sdc, constrained, goals (die 192,081 um2 against 192,100)
-and the function checks pass at the top. The checks that the first pass failed and
+    fail drop/VDD: 2.4511 % (at most 2.25), 17.2 mV at hold13974 (174.987, 310.23)
+
+drc, lvs, equiv, structure, gatesim, crossings, routing, grid, macros, power, sdc,
+constrained, goals (die 192,081 um2 against 192,100) and the function checks pass at
+the top. The checks that the first pass failed and
 this pass mends are given in the following table.
 
 =============== ============================================= ==============================
@@ -187,7 +189,7 @@ structure       5 constant outputs, 64 unread inputs          pass
 gatesim         stops on the partition's credit assertion     pass, 20 of 20
 electrical      scan_en unbuffered (442 ns), 53 bare ports    43 pins over slew, ports pass
 clocks          202 ps clock slew on 44 pins, port skew 75 ps 93.4 ps on 2 pins, port skew 38.1
-ir              7.0% VDD, 7.1% VSS                            2.44% VDD, VSS within
+ir              7.0% VDD, 7.1% VSS                            2.45% VDD, 1.91% VSS
 slack           setup -37.0 ps, hold -65.2 ps (SS)            setup -13.6 ps, hold -18.6 ps
 =============== ============================================= ==============================
 
