@@ -30,11 +30,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # covers two or three M9 straps of its net, and the first VDD strap is centred
 # under the first column of VDD bumps (x = 25 um). The 1.2 um spacing clears
 # the kit's 1.0 um rule for wide parallel metal.
+# M5 stands at half the M6 pitch: at 10.8 um, a third of the drop at the
+# hub's dense register blocks was in the cell rails between two M5 straps.
 define_pdn_grid -name top -voltage_domains CORE -starts_with GROUND
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8 -offset 1.512
+add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 1.512
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.016
 add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 3.024
 add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.200 -pitch 5.6  -offset 3.24
