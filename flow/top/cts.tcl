@@ -100,6 +100,52 @@ foreach clone $clones {
 puts "cts: $converted cloned clock gates turned into clock buffers"
 
 # -----------------------------------------------------------------------------
+# Long leaves
+# -----------------------------------------------------------------------------
+
+# The tree builder clustered a gated branch's few flops over 130 um into one
+# leaf, 93 ps of clock slew at TT against the 60 ps limit. Flops more than
+# 50 um from their leaf buffer get a buffer of their own at their centroid.
+set leaf_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set far_limit [expr {50 * $dbu}]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} { lappend far $iterm }
+  }
+  if {![llength $far]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name clksplit_[incr split]
+  set buffer [odb::dbInst_create $block $leaf_buffer ${name}_buf]
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts [format "cts: %s splits %d flops off %s" $name [llength $far] [$net getName]]
+}
+puts "cts: $split long leaves split"
+
+# -----------------------------------------------------------------------------
 # Gated branches
 # -----------------------------------------------------------------------------
 
@@ -263,49 +309,6 @@ foreach {iterm net} $sram_clocks {
 # bus segment meet the skew bar between the levels.
 set port_insertion [view_port_insertion SS]
 
-proc station_mean {leg} {
-  set arrivals {}
-  foreach station {u_station_2 u_return} {
-    foreach pin [get_pins -quiet "u_pixel_hub.g_leg?$leg?.$station.*_reg/CLK"] {
-      set late  [clock_arrival $pin SS max]
-      set early [clock_arrival $pin SS min]
-      if {$late ne "" && $early ne ""} { lappend arrivals [expr {($late + $early) / 2}] }
-    }
-  }
-  if {![llength $arrivals]} {
-    error "no clocked station register found on leg $leg"
-  }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-proc partition_arrival {part} {
-  set pin [get_pins $part/clk]
-  return [expr {([clock_arrival $pin SS max] + [clock_arrival $pin SS min]) / 2}]
-}
-
-proc delay_partition {part count} {
-  global block delay_cell delay_index
-  set inst [$block findInst $part]
-  set clock_pin [$inst findITerm clk]
-  set box [$clock_pin getBBox]
-  set x [expr {[$box xMin] - ([$inst getOrient] eq "MY" ? -2000 : 2000)}]
-  set y [$box yMin]
-  for {set index 0} {$index < $count} {incr index} {
-    set net [$clock_pin getNet]
-    set name partdelay_[incr delay_index]
-    set buffer [odb::dbInst_create $block $delay_cell ${name}_buf]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    $clock_pin disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $clock_pin connect $output
-  }
-}
-
-set delay_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 estimate_parasitics -placement
 sta::worst_slack -max
 set balance {}
@@ -323,7 +326,7 @@ for {set round 1} {$round <= 12} {incr round} {
   foreach part [dict keys $balance] {
     set now [expr {[partition_arrival $part] + $port_insertion}]
     if {[dict get $balance $part target] - $now < 11.0} continue
-    delay_partition $part 1
+    delay_partition $part 1 partdelay
     dict set balance $part count [expr {[dict get $balance $part count] + 1}]
     incr added
   }
@@ -366,9 +369,9 @@ repair_clock_nets
 unset_case_analysis [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports scan_en]
 set_input_delay 0 -clock clk [get_ports scan_en]
-repair_design
+repair_design -max_wire_length 80 -slew_margin 30
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -setup -setup_margin 30 -repair_tns 100
 
 detailed_placement
 optimize_mirroring

@@ -154,3 +154,76 @@ proc write_clock_summary {stage} {
   }
   close $handle
 }
+
+# -----------------------------------------------------------------------------
+# Partition clock balance
+# -----------------------------------------------------------------------------
+
+# Mean SS arrival at the far and return stations of one leg, the registers
+# that talk to the partition's ports
+proc station_mean {leg} {
+  set arrivals {}
+  foreach station {u_station_2 u_return} {
+    foreach pin [get_pins -quiet "u_pixel_hub.g_leg?$leg?.$station.*_reg/CLK"] {
+      set late  [clock_arrival $pin SS max]
+      set early [clock_arrival $pin SS min]
+      if {$late ne "" && $early ne ""} { lappend arrivals [expr {($late + $early) / 2}] }
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no clocked station register found on leg $leg"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc partition_arrival {part} {
+  set pin [get_pins $part/clk]
+  return [expr {([clock_arrival $pin SS max] + [clock_arrival $pin SS min]) / 2}]
+}
+
+# Delay buffers go 2 um out of the clock pin, one behind the other.
+proc delay_partition {part count prefix} {
+  set block [ord::get_db_block]
+  set cell  [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set inst  [$block findInst $part]
+  set clock_pin [$inst findITerm clk]
+  set box [$clock_pin getBBox]
+  set x [expr {[$box xMin] - ([$inst getOrient] eq "MY" ? -2000 : 2000)}]
+  set y [$box yMin]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$clock_pin getNet]
+    set number 1
+    while {[$block findInst ${prefix}_${number}_buf] ne "NULL"} { incr number }
+    set name ${prefix}_$number
+    set buffer [odb::dbInst_create $block $cell ${name}_buf]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $clock_pin connect $output
+  }
+}
+
+# Takes out the delay buffer that drives the clock pin, if it is one
+proc undelay_partition {part} {
+  set block [ord::get_db_block]
+  set clock_pin [[$block findInst $part] findITerm clk]
+  set output [$clock_pin getNet]
+  set driver [$output getFirstOutput]
+  if {$driver eq "NULL" || ![string match partdelay* [[$driver getInst] getName]]} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  set input [[$buffer findITerm A] getNet]
+  if {[llength [$output getITerms]] != 2 || [llength [$output getBTerms]]} {
+    return 0
+  }
+  $clock_pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $clock_pin connect $input
+  return 1
+}
