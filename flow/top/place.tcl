@@ -18,8 +18,10 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # are skipped by buffer_ports, and scan_en gets its tree after the clock tree.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# Placement parasitics read a 150 um net at 315 ps of slew that extraction
+# puts at 535 ps, so long nets are split by length and slew keeps a margin.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 80 -slew_margin 30
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 

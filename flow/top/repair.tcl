@@ -13,7 +13,19 @@ set parasitics $::env(REPAIR_PARASITICS)
 read_db $::env(LEVEL_DIR)/$::env(REPAIR_IN)
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
+
 read_constraints constraints/fme_top.func.sdc
+
+# In shift the AXI inputs count from clk's mean and land on clk_axi registers,
+# which the tree clocks about 80 ps later, and sign-off reads hold -18.6 ps
+# there at SS. The shift SDC itself leaves every register behind a clock gate
+# untimed in OpenSTA (the gates' test enable is held at 1), so this session
+# adds the shift reference to the func SDC for those inputs instead.
+if {$mode eq "shift"} {
+  set stage ${stage}_shift
+  set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay [get_ports -filter "direction == input" s_axi_*]
+}
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_wire_rc -clock -layers {M4 M5 M6 M7}
@@ -40,8 +52,11 @@ if {$routed && $mode ne "report"} {
 
 switch $mode {
   setup {
-    repair_timing -setup -setup_margin 10 -repair_tns 100
+    repair_timing -setup -setup_margin 30 -repair_tns 100
     repair_timing -hold -hold_margin 0 -max_buffer_percent 60
+  }
+  shift {
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 10
   }
   hold {
     # Every scan hop needs a hold buffer at this margin, more than the

@@ -70,9 +70,10 @@ $(TOP)/5_place.odb: $(TOP)/place.hash
 
 # From the tree on, each session loads one corner, because OpenSTA mixes the
 # corners in clk_axi's latency when both are loaded. A stage's own script
-# repairs setup at SS, then repair.tcl repairs hold at FF, setup at SS again
-# and reports FF. Its arguments are stage, mode, parasitics, input and output.
-top_repair = $(top_env) CORNERS=$(if $(filter setup,$(2)),SS,FF) REPAIR_STAGE=$(1) REPAIR_MODE=$(2) \
+# repairs setup at SS, then repair.tcl repairs hold at FF (and in shift at SS
+# after global route), setup at SS again and reports FF. Its arguments are
+# stage, mode, parasitics, input and output.
+top_repair = $(top_env) CORNERS=$(if $(filter setup shift,$(2)),SS,FF) REPAIR_STAGE=$(1) REPAIR_MODE=$(2) \
              REPAIR_PARASITICS=$(3) REPAIR_IN=$(4) REPAIR_OUT=$(5) $(call timer,$(TOP),$(1)_$(2)) \
              $(OPENROAD) flow/top/repair.tcl 2>&1 | tee $(call top_log,$(1)_$(2))
 
@@ -91,7 +92,8 @@ $(TOP)/grt.hash: $(TOP)/6_cts.odb FORCE
 $(TOP)/7_grt.odb: $(TOP)/grt.hash
 	$(top_env) CORNERS=SS $(call timer,$(TOP),7_grt) $(OPENROAD) flow/top/grt.tcl 2>&1 | tee $(call top_log,7_grt)
 	$(call top_repair,7_grt,hold,placement_reroute,7_grt_setup.odb,7_grt_hold.odb)
-	$(call top_repair,7_grt,setup,placement_reroute,7_grt_hold.odb,7_grt.odb)
+	$(call top_repair,7_grt,shift,placement_reroute,7_grt_hold.odb,7_grt_shift.odb)
+	$(call top_repair,7_grt,setup,placement_reroute,7_grt_shift.odb,7_grt.odb)
 	$(call top_repair,7_grt,report,global_routing,7_grt.odb,)
 
 $(TOP)/route.hash: $(TOP)/7_grt.odb FORCE
