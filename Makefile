@@ -245,17 +245,42 @@ include flow/mk/scan.mk flow/mk/checks.mk flow/mk/flat.mk flow/mk/handoff.mk flo
 # -----------------------------------------------------------------------------
 
 # Both levels to GDS, the sign-off command on each level (the partition first,
-# since the top's run reads its verdict), then the project's own checks. Every
-# step runs, and the target fails at the end if any of them failed.
-SIGNOFF ?= signoff
+# since the top's run reads its verdict), then the project's own checks. With
+# make -j the partition's run goes on beside the top's flow, and flat timing,
+# the checks and the scan simulations beside the top's run. Every step runs,
+# each leaves its exit status in build/signoff_steps, and the target fails at
+# the end if any of them failed.
+SIGNOFF       ?= signoff
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_STEPS := build/signoff_steps
 
-.PHONY: signoff
-signoff: refine-gds refine-abstract top-gds
+# The step's status is written inside the pipe, since the shell gives the
+# status of tee for the pipe as a whole.
+signoff_step = @mkdir -p $(SIGNOFF_STEPS); echo "== $(2)"; \
+               { $(2); echo $$? > $(SIGNOFF_STEPS)/$(1).status; } 2>&1 | tee $(SIGNOFF_STEPS)/$(1).log; \
+               echo "== $(1) exit $$(cat $(SIGNOFF_STEPS)/$(1).status)"
+
+.PHONY: signoff signoff-refine signoff-top signoff-flat signoff-checks signoff-scan
+signoff-refine: refine-gds refine-abstract
+	$(call signoff_step,refine,$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/fme_refine.toml)
+
+signoff-top: top-gds signoff-refine
+	$(call signoff_step,top,$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/fme_top.toml)
+
+signoff-flat: refine-gds top-gds
+	$(call signoff_step,flat,$(MAKE) flat-timing)
+
+signoff-checks: refine-gds top-gds
+	$(call signoff_step,checks,$(MAKE) -k checks checks-bad)
+
+signoff-scan: refine-gds top-gds
+	$(call signoff_step,scan,$(MAKE) -k scan-sim-refine scan-sim-refine-bad scan-sim-top)
+
+signoff: signoff-refine signoff-top signoff-flat signoff-checks signoff-scan
 	@failed=""; \
-	for step in "$(SIGNOFF) run signoff/fme_refine.toml" "$(SIGNOFF) run signoff/fme_top.toml" \
-	            "$(MAKE) flat-timing" "$(MAKE) checks" "$(MAKE) checks-bad" \
-	            "$(MAKE) scan-sim-refine" "$(MAKE) scan-sim-refine-bad" "$(MAKE) scan-sim-top"; do \
-	  echo "== $$step"; \
-	  $$step || failed="$$failed; $$step"; \
+	for step in refine top flat checks scan; do \
+	  status=$$(cat $(SIGNOFF_STEPS)/$$step.status 2>/dev/null || echo missing); \
+	  echo "step $$step: exit $$status"; \
+	  [ "$$status" = 0 ] || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "failed$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -23,19 +23,31 @@ flat_env = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLAT_DIR=$(FLAT) \
 # -----------------------------------------------------------------------------
 
 # One session per mode and corner, so only one corner's Liberty is loaded at a
-# time. The summary fails on negative slack in any context. The final netlists
-# and SPEF are plain inputs, not targets, so that a timing run never restarts
-# either level's flow (refine-final and top-final come first).
+# time. The four sessions run side by side, FLAT_THREADS threads each. The
+# summary fails on negative slack in any context. The final netlists and SPEF
+# are plain inputs, not targets, so that a timing run never restarts either
+# level's flow (refine-final and top-final come first).
+FLAT_THREADS ?= 2
+
 .PHONY: flat-timing
 flat-timing: $(FLAT_INPUTS) $(PLATFORM_STAMP)
 	@mkdir -p $(FLAT)/logs
 	rm -rf $(addprefix $(FLAT)/,$(foreach mode,$(FLAT_MODES),$(addprefix $(mode)_,$(FLAT_CORNERS))))
+	jobs=""; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(flat_env) $(call timer,$(FLAT),flat_$${mode}_$$corner) \
-	      $(STA) scripts/flat/flat_timing.tcl 2>&1 | tee $(FLAT)/logs/$${mode}_$$corner.log; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(flat_env) THREADS=$(FLAT_THREADS) \
+	      $(call timer,$(FLAT),flat_$${mode}_$$corner) $(STA) scripts/flat/flat_timing.tcl \
+	      > $(FLAT)/logs/$${mode}_$$corner.log 2>&1 & \
+	    jobs="$$jobs $$!:$${mode}_$$corner"; \
 	  done; \
-	done
+	done; \
+	failed=""; \
+	for job in $$jobs; do \
+	  wait $${job%%:*} || failed="$$failed $${job#*:}"; \
+	done; \
+	for job in $$jobs; do tail -n 5 $(FLAT)/logs/$${job#*:}.log; done; \
+	if [ -n "$$failed" ]; then echo "flat timing sessions failed:$$failed"; exit 1; fi
 	$(PYTHON) scripts/flat/flat_summary.py $(FLAT) $(FLAT_INPUTS)
 
 # -----------------------------------------------------------------------------
