@@ -250,7 +250,9 @@ include flow/mk/scan.mk flow/mk/checks.mk flow/mk/flat.mk flow/mk/handoff.mk flo
 # the checks and the scan simulations beside the top's run. Every step runs,
 # each leaves its exit status in build/signoff_steps, and the target fails at
 # the end if any of them failed.
+# Both levels' runs write their figures to runs/signoff.csv (--record).
 SIGNOFF       ?= signoff
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_STEPS := build/signoff_steps
 
@@ -262,10 +264,10 @@ signoff_step = @mkdir -p $(SIGNOFF_STEPS); echo "== $(2)"; \
 
 .PHONY: signoff signoff-refine signoff-top signoff-flat signoff-checks signoff-scan
 signoff-refine: refine-gds refine-abstract
-	$(call signoff_step,refine,$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/fme_refine.toml)
+	$(call signoff_step,refine,$(SIGNOFF) run $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) signoff/fme_refine.toml)
 
 signoff-top: top-gds signoff-refine
-	$(call signoff_step,top,$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/fme_top.toml)
+	$(call signoff_step,top,$(SIGNOFF) run $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) signoff/fme_top.toml)
 
 signoff-flat: refine-gds top-gds
 	$(call signoff_step,flat,$(MAKE) flat-timing)
