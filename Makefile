@@ -250,16 +250,20 @@ include flow/mk/scan.mk flow/mk/checks.mk flow/mk/flat.mk flow/mk/handoff.mk flo
 # the checks and the scan simulations beside the top's run. Every step runs,
 # each leaves its exit status in build/signoff_steps, and the target fails at
 # the end if any of them failed.
-# Both levels' runs write their figures to runs/signoff.csv (--record).
-SIGNOFF       ?= signoff
-SIGNOFF_FLAGS ?= --record
-SIGNOFF_JOBS  ?= 4
-SIGNOFF_STEPS := build/signoff_steps
+# Both levels' runs write their figures to runs/signoff.csv (--record). The
+# top's run starts once its flow has ended, and its drc (395 windows) takes
+# most of it, so it gets most of the machine.
+SIGNOFF          ?= signoff
+SIGNOFF_FLAGS    ?= --record
+SIGNOFF_JOBS     ?= 4
+SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_STEPS    := build/signoff_steps
 
-# The step's status is written inside the pipe, since the shell gives the
-# status of tee for the pipe as a whole.
+# The step's status is caught inside the pipe, since the recipe shell stops
+# on the first failing command, and the target judges every step at the end.
 signoff_step = @mkdir -p $(SIGNOFF_STEPS); echo "== $(2)"; \
-               { $(2); echo $$? > $(SIGNOFF_STEPS)/$(1).status; } 2>&1 | tee $(SIGNOFF_STEPS)/$(1).log; \
+               { status=0; $(2) || status=$$?; echo $$status > $(SIGNOFF_STEPS)/$(1).status; } 2>&1 \
+                 | tee $(SIGNOFF_STEPS)/$(1).log; \
                echo "== $(1) exit $$(cat $(SIGNOFF_STEPS)/$(1).status)"
 
 .PHONY: signoff signoff-refine signoff-top signoff-flat signoff-checks signoff-scan
@@ -267,7 +271,7 @@ signoff-refine: refine-gds refine-abstract
 	$(call signoff_step,refine,$(SIGNOFF) run $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) signoff/fme_refine.toml)
 
 signoff-top: top-gds signoff-refine
-	$(call signoff_step,top,$(SIGNOFF) run $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) signoff/fme_top.toml)
+	$(call signoff_step,top,$(SIGNOFF) run $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_JOBS) signoff/fme_top.toml)
 
 signoff-flat: refine-gds top-gds
 	$(call signoff_step,flat,$(MAKE) flat-timing)
