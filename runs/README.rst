@@ -215,6 +215,46 @@ routing overflow, DRC count, and area (cell area, and core area).
      - 0
      - 0
      - 
+   * - release 1.0, tree
+     - 458c1a5
+     - fme_top
+     - clock tree
+     - +16.4
+     - 0
+     - -37.4
+     - 
+     - 
+     - 
+   * - release 1.0, global route
+     - 458c1a5
+     - fme_top
+     - global route
+     - -23.3
+     - -0.09
+     - -3.8
+     - 0
+     - 
+     - 
+   * - release 1.0, final
+     - 458c1a5
+     - fme_top
+     - GDS
+     - -17.8
+     - -0.09
+     - -17.2
+     - 0
+     - 0
+     - 8,102 / 125,377 (L)
+   * - release 1.0, final
+     - 458c1a5
+     - fme_refine
+     - GDS, after ECO
+     - +27.0
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 10,033 / 20,354
 
 Overflow and DRC are empty until the first routing. Hold of the top is not reported
 before its clock tree. The partition's final row is OpenROAD's, with SS and FF in one
@@ -223,5 +263,6 @@ own registers, with the partitions by their views. The records are ``first_synth
 sizing parameter), ``trial_placement.rst`` (both levels placed), ``mutants.rst`` and
 ``first_full_pass.rst`` (clock trees, routing, ECO and sign-off of both levels),
 ``closure.rst``, ``refine_closure.rst``, ``rtl_closure.rst``, ``top_grid.rst`` and
-``gate_level_workload.rst`` (the closure pass). The closure rows give the top's hold at
+``gate_level_workload.rst`` (the closure pass), and ``release_1.0.rst`` (release 1.0,
+built whole from a clean checkout). The closure rows give the top's hold at
 the worse of SS and FF.
