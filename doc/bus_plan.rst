@@ -26,13 +26,14 @@ Return   data     ``out_data``                                      96    1
 
 The four instances have 4 x (199 + 99) = 1,192 bus bits in all.
 
-Every figure in this plan is measured on the top's closure run, built by the flow at
-commit 02cb8fd with the RTL of 3ec8532, with the partition's closure database (flow at
-ce27c78) in its four places (section 6). The closure pass placed every station whole,
-found by name, with the far station held just outside the partition's pin edge
-(section 2), and it delayed each partition's clock pin until the partition's port
-registers stood on the mean clock arrival of its far and return stations (Timing
-closure, sections 1 and 3).
+Every figure in this plan is measured on release 1.0, built whole from a clean checkout
+of commit 458c1a5 with the RTL of 3ec8532, with the partition's database of the same
+run in its four places (section 6). The flow places every station whole, found by name,
+with the far station held just outside the partition's pin edge (section 2). It delays
+each partition's clock pin in clock tree synthesis until the partition's port registers
+stand on the mean clock arrival of its far and return stations (Timing closure,
+sections 1 and 3). In release 1.0 it also balances each clock pin again after the first
+global route, one BUFx12 at a time (section 3.2).
 
 2 Stations
 ==========
@@ -58,10 +59,11 @@ module, data and valid flops together, and holds them as one block at a point on
 bus's path, so that their reset gates and repeaters gather round them. The far station
 stands 15 um along the path before a point 8 um out of the partition's pin edge, the
 near station half way from the hub to the far station, and the return station three
-tenths of the way from that point to decision. The points of the closure run
-(``build/fme_top/reports/bus_stations.txt``) are given in the following table, in um
-from the die's lower-left corner. Detailed placement then legalizes each block around
-its point, and the cell centres that result are those of the bus tables of section 3.
+tenths of the way from that point to decision. The points of release 1.0
+(``build/fme_top/reports/bus_stations.txt``, unchanged from the closure run) are given
+in the following table, in um from the die's lower-left corner. Detailed placement then
+legalizes each block around its point, and the cell centres that result are those of the
+bus tables of section 3.
 
 ========== ================ ================ ================
 Instance   Near station     Far station      Return station
@@ -122,69 +124,78 @@ figures of the bus tables are defined as follows.
   hold. The skew of the segment's worst path is given as well.
 
 The segment slack in the summary of ``make flat-timing`` counts the scan inputs as well,
-so on some segments it reads less hold slack than the tables here (3.5 ps against
-11.6 ps from the return station of ``u_refine_0`` into decision).
+so on some segments it reads less hold slack than the tables here (4.0 ps against
+24.5 ps from the hub to the near station of ``u_refine_3``).
 
 3.2 Summary
 -----------
 
-The headline figures of the eight buses on the top's closure run (flow at 02cb8fd with
-the RTL of 3ec8532, partition closure database with its flow at ce27c78, ``make
-bus-plan`` as run R1 and ``make flat-timing`` as run R2) are given in the following
-table: the routed wire of all segments, the cells on it, the hold buffers among them,
-the worst slack of the bus with its segment, and the skew of the segment at the
-partition's pins (ps).
+The headline figures of the eight buses in release 1.0 (commit 458c1a5, built from a
+clean checkout, ``make bus-plan`` as run R1 and ``make flat-timing`` as run R2) are
+given in the following table: the routed wire of all segments, the cells on it, the hold
+buffers among them, the worst slack of the bus with its segment, and the skew of the
+segment at the partition's pins (ps).
 
-========== ======= ========= ===== ==== ========================== ========================= ======= =======
-Instance   Bus     Wire (um) Cells Hold Worst setup, SS            Worst hold, FF            Skew SS Skew FF
-========== ======= ========= ===== ==== ========================== ========================= ======= =======
-u_refine_0 forward 50,857    535   0    174.9 (hub to near)        13.5 (near to far)        16.6    14.0
-u_refine_0 return  6,699     362   261  489.8 (return to decision) 11.6 (return to decision) -37.7   -30.8
-u_refine_1 forward 65,239    535   0    162.3 (hub to near)        -6.9 (far to partition)   51.8    49.5
-u_refine_1 return  6,370     360   259  405.0 (return to decision) -7.8 (return to decision) -50.2   -46.7
-u_refine_2 forward 36,275    318   0    144.1 (hub to near)        10.3 (far to partition)   10.7    16.8
-u_refine_2 return  13,053    387   230  289.6 (return to decision) 1.8 (return to decision)  -7.0    -18.6
-u_refine_3 forward 29,084    234   0    159.4 (hub to near)        11.6 (far to partition)   23.2    25.8
-u_refine_3 return  7,535     356   257  461.8 (return to decision) -7.2 (return to decision) -34.4   -34.0
-========== ======= ========= ===== ==== ========================== ========================= ======= =======
+========== ======= ========= ===== ==== ========================== =========================== ======= =======
+Instance   Bus     Wire (um) Cells Hold Worst setup, SS            Worst hold, FF              Skew SS Skew FF
+========== ======= ========= ===== ==== ========================== =========================== ======= =======
+u_refine_0 forward 51,050    866   0    163.8 (hub to near)        21.3 (hub to near)          -12.5   -8.4
+u_refine_0 return  6,961     467   361  414.1 (return to decision) -16.0 (partition to return) 2.8     -1.3
+u_refine_1 forward 65,424    961   0    171.0 (hub to near)        7.7 (hub to near)           -10.0   8.6
+u_refine_1 return  6,422     471   365  331.3 (return to decision) -6.6 (partition to return)  5.3     -13.0
+u_refine_2 forward 36,411    396   1    112.7 (hub to near)        7.2 (far to partition)      28.4    21.5
+u_refine_2 return  12,904    395   196  283.1 (return to decision) 13.4 (return to decision)   -20.8   -21.3
+u_refine_3 forward 29,245    263   0    162.4 (hub to near)        24.5 (hub to near)          7.4     11.9
+u_refine_3 return  7,807     484   384  351.1 (return to decision) -11.5 (partition to return) 9.3     -0.6
+========== ======= ========= ===== ==== ========================== =========================== ======= =======
 
 The first-pass figures quoted below for comparison are those of this plan on the first
 full pass (top at commit 76806a4, record "First full pass to GDS").
 
-Every segment meets setup at SS. The worst keeps 144.1 ps, from the hub to the near
+Every segment meets setup at SS. The worst keeps 112.7 ps, from the hub to the near
 station of ``u_refine_2``, on the bus whose last segment missed by 158.8 ps in the first
-full pass. Hold at FF misses on three segments, by up to 7.8 ps: the last forward
-segment of ``u_refine_1`` (-6.9 ps into the partition) and the segments from the return
-station into decision of ``u_refine_1`` (-7.8 ps) and ``u_refine_3`` (-7.2 ps). Every
-other segment keeps at least 1.8 ps of hold slack.
+full pass. Hold at FF misses on three segments, by up to 16.0 ps, all from the
+partition's output register into the return station: at ``u_refine_0`` (-16.0 ps),
+``u_refine_1`` (-6.6 ps) and ``u_refine_3`` (-11.5 ps). The same three segments miss
+hold at SS as well (-9.2, -14.7 and -7.2 ps in the summary of ``make flat-timing``).
+Every other segment keeps at least 7.2 ps of hold slack at FF. At the closure run the
+misses lay on the last forward segment of ``u_refine_1`` and on the segments from the
+return station into decision of ``u_refine_1`` and ``u_refine_3``, which now pass.
 
-With the partition clock pins delayed onto their stations, the skew at the partitions'
-pins has changed sign. At SS it is +10.7 to +51.8 ps on the forward buses and -7.0 to
--50.2 ps on the return buses, where the first pass had -23.9 to -76.4 ps and +63.4 to
-+116.9 ps. The forward buses therefore pay a little hold at the pins and the return
-buses a little setup, of which they keep at least 594.6 ps. ``u_refine_1`` is the
-latest (+51.8 ps at SS and +49.5 ps at FF on its forward bus), because its clock-pin
-delay was set on placement parasitics and its long clock route reads later once
-extracted (item ``clock_skew_levels`` of ``signoff/pending``), and it carries the hold
-miss into the partition.
+The partition clock pins are delayed onto their stations in clock tree synthesis and
+balanced again after the first global route. That second step took one BUFx12 off the
+pins of ``u_refine_1`` and ``u_refine_3`` and added one at ``u_refine_2``, and after the
+second route every partition's port registers stand within 12.2 ps of the mean arrival
+of its stations (``build/fme_top/reports/7_grt_partition_balance.txt``). The skew at the
+partitions' pins is therefore small. At SS it is -12.5 to +28.4 ps on the forward buses
+and -20.8 to +9.3 ps on the return buses, where the closure run had +10.7 to +51.8 ps
+and -7.0 to -50.2 ps and the first pass -23.9 to -76.4 ps and +63.4 to +116.9 ps. The
+first return segments keep at least 583.2 ps of setup. Skew explains little of their
+hold misses, since the skew of the worst hold path on the three failing segments is
+-11.8 to +4.2 ps at FF. These paths lack delay, and hold repair put only 7 buffers on
+them (item ``flat_timing`` of ``signoff/pending``).
 
-The return buses hold 1,007 hold buffers, all on the short segments from the return
-station into decision (spans of 4.3 to 19.2 um), and the forward buses none, where the
-first pass needed 2,665 on the return buses and 9 on the forward ones. Repair put one
-repeater on every bit of the segments between the near and the far station of
-``u_refine_0`` and ``u_refine_1`` (spans of 114.9 and 161.7 um), and none on those of
-``u_refine_2`` and ``u_refine_3`` (about 35 um). The buses carry 181,455 um of routed
-wire forward and 33,657 um back, against 222,772 um and 61,746 um in the first pass.
-Most of it runs on M3 and M5. M6 carries at most 4% of a segment's wire and M7 at most
-21%, except on the south leg, where the last two segments of ``u_refine_1`` have 17% and
-32% on M6. Because every station is placed whole, its valid flops stand within 6.6 um
-of its data flops' centre, where the first pass had them up to 166 um apart.
+The return buses hold 1,306 hold buffers, 1,299 of them on the short segments from the
+return station into decision (spans of 4.3 to 19.0 um), and the forward buses one (on
+the last segment of ``u_refine_2``), where the first pass needed 2,665 on the return
+buses and 9 on the forward ones. Repair put about two repeaters on every bit of the
+segments between the near and the far station of ``u_refine_0`` and ``u_refine_1`` (397
+and 470 over spans of 114.9 and 161.7 um, from placement and long-wire buffering), where
+the closure run had one, and none on those of ``u_refine_2`` and ``u_refine_3`` (about
+35 um). The segments from the hub to the near stations carry 268, 267, 148 and 62
+repeaters, against 135, 135, 88 and 33 at the closure run. The buses carry 182,130 um of
+routed wire forward and 34,094 um back, against 222,772 um and 61,746 um in the first
+pass. Most of it runs on M3 and M5. M6 carries at most 4% of a segment's wire and M7 at
+most 23%, except on the south leg, where the last two forward segments of ``u_refine_1``
+have 14% and 31% on M6. Because every station is placed whole, its valid flops stand
+within 7.0 um of its data flops' centre, where the first pass had them up to 166 um
+apart.
 
 3.3 Instance 0
 --------------
 
-The forward bus of ``u_refine_0`` on the closure run (runs R1 and R2, top at 02cb8fd,
-partition at ce27c78) is given in the following table.
+The forward bus of ``u_refine_0`` in release 1.0 (runs R1 and R2, commit 458c1a5) is
+given in the following table.
 
 =========================== =========== ============ =========== =========== ================
 Figure                      Hub to near Near station Near to far Far station Far to partition
@@ -192,43 +203,44 @@ Figure                      Hub to near Near station Near to far Far station Far
 Edge holding the beat                   2                        3
 Flops, data + valid                     197 + 2                  197 + 2
 Data flops, centre (um)                 161.4, 201.6             157.7, 90.3
-Data flops, extent (um)                 14.3 x 13.5              12.4 x 13.0
-Valid flops, centre (um)                155.4, 195.1             152.3, 83.7
-Valid flops, extent (um)                2.0 x 0.0                0.4 x 0.3
-Span (um)                   77.7                     114.9                   20.6
-Routed wire (um)            20,372                   23,522                  6,963
-Wire per bit (um)           102.4                    118.2                   35.0
-M2 share (%)                2                        1                       10
-M3 share (%)                24                       24                      70
-M4 share (%)                12                       3                       19
-M5 share (%)                46                       67                      2
-M6 share (%)                3                        0                       0
-M7 share (%)                12                       4                       0
+Data flops, extent (um)                 14.1 x 13.0              12.4 x 13.0
+Valid flops, centre (um)                155.4, 194.9             152.3, 83.7
+Valid flops, extent (um)                2.0 x 0.3                0.4 x 0.3
+Span (um)                   78.1                     114.9                   20.6
+Routed wire (um)            20,515                   23,562                  6,973
+Wire per bit (um)           103.1                    118.4                   35.0
+M2 share (%)                2                        2                       9
+M3 share (%)                28                       47                      70
+M4 share (%)                12                       3                       20
+M5 share (%)                43                       44                      2
+M6 share (%)                4                        0                       0
+M7 share (%)                12                       3                       0
 Over own partition (um)     0.0                      0.0                     2.4
 Over other partitions (um)  0.0                      0.0                     0.0
 Pins of other partitions    0                        0                       0
-Cells on the wire           135                      201                     199
+Cells on the wire           268                      399                     199
 Cells from synthesis        0                        2                       199
-Repeaters from repair       135                      199                     0
+Repeaters from repair       268                      397                     0
 Hold buffers                0                        0                       0
-Cell types                  BUFx5 128                BUFx3 196               INVx1 199
-                            BUFx3 6                  BUFx2 2
-                            BUFx6f 1                 INVx1 2
-                                                     BUFx5 1
-Setup slack, SS (ps)        174.9                    687.8                   525.4
-Hold slack, FF (ps)         14.0                     13.5                    20.9
-Launch clock, SS (ps)       706.2                    688.5                   704.2
-Capture clock, SS (ps)      688.6                    704.2                   720.8
-Skew of the means, SS (ps)  -17.6                    15.7                    16.6
-Skew, worst setup path (ps) -9.5                     -10.9                   21.9
-Launch clock, FF (ps)       409.8                    396.5                   410.1
-Capture clock, FF (ps)      396.6                    410.2                   424.1
-Skew of the means, FF (ps)  -13.2                    13.7                    14.0
-Skew, worst hold path (ps)  19.3                     21.7                    16.3
+Cell types                  BUFx5 130                BUFx3 205               INVx1 199
+                            BUFx12 65                BUFx6f 189
+                            BUFx10 57                BUFx2 2
+                            BUFx3 8                  INVx1 2
+                            BUFx6f 8                 BUFx5 1
+Setup slack, SS (ps)        163.8                    661.9                   518.1
+Hold slack, FF (ps)         21.3                     23.7                    43.3
+Launch clock, SS (ps)       676.8                    650.7                   669.7
+Capture clock, SS (ps)      650.7                    669.7                   657.2
+Skew of the means, SS (ps)  -26.1                    19.0                    -12.5
+Skew, worst setup path (ps) -29.9                    14.9                    -12.5
+Launch clock, FF (ps)       398.0                    381.6                   398.7
+Capture clock, FF (ps)      381.7                    398.7                   390.3
+Skew of the means, FF (ps)  -16.3                    17.1                    -8.4
+Skew, worst hold path (ps)  -11.8                    22.1                    -9.8
 =========================== =========== ============ =========== =========== ================
 
-The return bus of ``u_refine_0`` on the closure run (runs R1 and R2, top at 02cb8fd,
-partition at ce27c78) is given in the following table.
+The return bus of ``u_refine_0`` in release 1.0 (runs R1 and R2, commit 458c1a5) is
+given in the following table.
 
 =========================== =================== ============== ==================
 Figure                      Partition to return Return station Return to decision
@@ -236,88 +248,91 @@ Figure                      Partition to return Return station Return to decisio
 Edge holding the beat                           1
 Flops, data + valid                             96 + 3
 Data flops, centre (um)                         175.9, 56.2
-Data flops, extent (um)                         10.0 x 8.9
+Data flops, extent (um)                         10.0 x 8.6
 Valid flops, centre (um)                        172.8, 51.9
 Valid flops, extent (um)                        4.0 x 0.3
 Span (um)                   49.9                               4.3
-Routed wire (um)            4,903                              1,796
-Wire per bit (um)           49.5                               18.1
-M2 share (%)                23                                 16
-M3 share (%)                37                                 49
-M4 share (%)                30                                 21
-M5 share (%)                11                                 13
+Routed wire (um)            4,899                              2,062
+Wire per bit (um)           49.5                               20.8
+M2 share (%)                20                                 21
+M3 share (%)                35                                 44
+M4 share (%)                33                                 18
+M5 share (%)                12                                 16
 M6 share (%)                0                                  0
 M7 share (%)                0                                  0
 Over own partition (um)     1.2                                0.0
 Over other partitions (um)  0.0                                0.0
 Pins of other partitions    0                                  0
-Cells on the wire           97                                 265
+Cells on the wire           98                                 369
 Cells from synthesis        96                                 0
-Repeaters from repair       1                                  4
-Hold buffers                0                                  261
-Cell types                  INVx1 96                           BUFx2 264
-                            BUFx2 1                            BUFx3 1
-Setup slack, SS (ps)        624.3                              489.8
-Hold slack, FF (ps)         14.4                               11.6
-Launch clock, SS (ps)       733.1                              695.6
-Capture clock, SS (ps)      695.4                              672.8
-Skew of the means, SS (ps)  -37.7                              -22.8
-Skew, worst setup path (ps) -24.5                              -24.9
-Launch clock, FF (ps)       434.7                              404.0
-Capture clock, FF (ps)      403.9                              392.5
-Skew of the means, FF (ps)  -30.8                              -11.5
-Skew, worst hold path (ps)  -32.2                              -8.9
+Repeaters from repair       1                                  9
+Hold buffers                1                                  360
+Cell types                  INVx1 96                           BUFx2 363
+                            BUFx2 2                            BUFx6f 4
+                                                               BUFx3 2
+Setup slack, SS (ps)        673.1                              414.1
+Hold slack, FF (ps)         -16.0                              24.2
+Launch clock, SS (ps)       669.6                              672.6
+Capture clock, SS (ps)      672.4                              654.1
+Skew of the means, SS (ps)  2.8                                -18.5
+Skew, worst setup path (ps) 16.4                               -17.2
+Launch clock, FF (ps)       400.9                              399.6
+Capture clock, FF (ps)      399.6                              382.5
+Skew of the means, FF (ps)  -1.3                               -17.1
+Skew, worst hold path (ps)  -2.3                               -15.4
 =========================== =================== ============== ==================
 
 3.4 Instance 1
 --------------
 
-The forward bus of ``u_refine_1`` on the closure run (runs R1 and R2, top at 02cb8fd,
-partition at ce27c78) is given in the following table.
+The forward bus of ``u_refine_1`` in release 1.0 (runs R1 and R2, commit 458c1a5) is
+given in the following table.
 
 =========================== =========== ============ =========== =========== ================
 Figure                      Hub to near Near station Near to far Far station Far to partition
 =========================== =========== ============ =========== =========== ================
 Edge holding the beat                   2                        3
 Flops, data + valid                     197 + 2                  197 + 2
-Data flops, centre (um)                 182.2, 188.5             238.8, 83.5
-Data flops, extent (um)                 14.0 x 13.8              26.0 x 35.9
-Valid flops, centre (um)                176.2, 182.1             237.4, 79.5
-Valid flops, extent (um)                2.0 x 0.0                1.7 x 0.0
-Span (um)                   98.3                     161.7                   42.5
-Routed wire (um)            21,048                   32,663                  11,528
-Wire per bit (um)           105.8                    164.1                   57.9
-M2 share (%)                2                        4                       6
-M3 share (%)                23                       21                      27
-M4 share (%)                14                       14                      9
-M5 share (%)                44                       42                      23
-M6 share (%)                4                        17                      32
-M7 share (%)                13                       2                       3
+Data flops, centre (um)                 182.2, 188.6             238.7, 83.4
+Data flops, extent (um)                 14.0 x 13.2              26.6 x 35.6
+Valid flops, centre (um)                176.2, 181.6             237.4, 79.5
+Valid flops, extent (um)                2.0 x 0.5                1.7 x 0.0
+Span (um)                   98.3                     161.7                   42.6
+Routed wire (um)            21,141                   32,742                  11,541
+Wire per bit (um)           106.2                    164.5                   58.0
+M2 share (%)                2                        6                       6
+M3 share (%)                27                       23                      28
+M4 share (%)                13                       15                      10
+M5 share (%)                42                       38                      22
+M6 share (%)                4                        14                      31
+M7 share (%)                11                       3                       3
 Over own partition (um)     0.0                      0.0                     2.4
 Over other partitions (um)  0.0                      0.0                     0.0
 Pins of other partitions    0                        0                       0
-Cells on the wire           135                      201                     199
+Cells on the wire           267                      472                     222
 Cells from synthesis        0                        2                       199
-Repeaters from repair       135                      199                     0
+Repeaters from repair       267                      470                     23
 Hold buffers                0                        0                       0
-Cell types                  BUFx5 128                BUFx3 196               INVx1 199
-                            BUFx3 5                  BUFx2 3
-                            BUFx2 1                  INVx1 2
-                            BUFx6f 1
-Setup slack, SS (ps)        162.3                    553.6                   488.4
-Hold slack, FF (ps)         17.2                     67.8                    -6.9
-Launch clock, SS (ps)       706.4                    704.8                   705.1
-Capture clock, SS (ps)      704.8                    705.1                   756.9
-Skew of the means, SS (ps)  -1.6                     0.3                     51.8
-Skew, worst setup path (ps) 6.5                      -5.0                    36.4
-Launch clock, FF (ps)       410.7                    409.6                   410.5
-Capture clock, FF (ps)      409.6                    410.5                   460.0
-Skew of the means, FF (ps)  -1.1                     0.9                     49.5
-Skew, worst hold path (ps)  10.4                     -3.8                    52.7
+Cell types                  BUFx5 130                BUFx3 359               INVx1 199
+                            BUFx12 65                BUFx6f 101              BUFx3 13
+                            BUFx10 57                BUFx4f 7                BUFx4f 10
+                            BUFx6f 9                 BUFx2 3
+                            BUFx3 5                  INVx1 2
+                            BUFx2 1
+Setup slack, SS (ps)        171.0                    591.6                   431.8
+Hold slack, FF (ps)         7.7                      59.5                    32.7
+Launch clock, SS (ps)       676.9                    674.2                   682.3
+Capture clock, SS (ps)      674.3                    682.3                   672.3
+Skew of the means, SS (ps)  -2.6                     8.1                     -10.0
+Skew, worst setup path (ps) -10.5                    9.1                     -16.9
+Launch clock, FF (ps)       399.2                    400.6                   404.5
+Capture clock, FF (ps)      400.6                    404.5                   413.1
+Skew of the means, FF (ps)  1.4                      3.9                     8.6
+Skew, worst hold path (ps)  27.6                     19.3                    -1.8
 =========================== =========== ============ =========== =========== ================
 
-The return bus of ``u_refine_1`` on the closure run (runs R1 and R2, top at 02cb8fd,
-partition at ce27c78) is given in the following table.
+The return bus of ``u_refine_1`` in release 1.0 (runs R1 and R2, commit 458c1a5) is
+given in the following table.
 
 =========================== =================== ============== ==================
 Figure                      Partition to return Return station Return to decision
@@ -325,45 +340,47 @@ Figure                      Partition to return Return station Return to decisio
 Edge holding the beat                           1
 Flops, data + valid                             96 + 3
 Data flops, centre (um)                         243.7, 56.3
-Data flops, extent (um)                         10.2 x 8.6
+Data flops, extent (um)                         10.0 x 8.9
 Valid flops, centre (um)                        240.7, 52.0
 Valid flops, extent (um)                        4.0 x 0.0
-Span (um)                   42.0                               6.8
-Routed wire (um)            4,203                              2,167
-Wire per bit (um)           42.5                               21.9
-M2 share (%)                10                                 19
-M3 share (%)                41                                 42
-M4 share (%)                35                                 24
-M5 share (%)                14                                 13
-M6 share (%)                0                                  2
-M7 share (%)                0                                  0
+Span (um)                   42.0                               6.4
+Routed wire (um)            4,212                              2,210
+Wire per bit (um)           42.5                               22.3
+M2 share (%)                10                                 18
+M3 share (%)                44                                 46
+M4 share (%)                34                                 26
+M5 share (%)                11                                 4
+M6 share (%)                1                                  2
+M7 share (%)                0                                  5
 Over own partition (um)     1.2                                0.0
 Over other partitions (um)  0.0                                0.0
 Pins of other partitions    0                                  0
-Cells on the wire           96                                 264
+Cells on the wire           96                                 375
 Cells from synthesis        96                                 0
-Repeaters from repair       0                                  5
-Hold buffers                0                                  259
-Cell types                  INVx1 96                           BUFx2 259
-                                                               BUFx3 4
+Repeaters from repair       0                                  10
+Hold buffers                0                                  365
+Cell types                  INVx1 96                           BUFx2 365
+                                                               BUFx3 5
+                                                               BUFx6f 3
+                                                               BUFx4f 1
                                                                BUFx5 1
-Setup slack, SS (ps)        606.6                              405.0
-Hold slack, FF (ps)         20.8                               -7.8
-Launch clock, SS (ps)       768.5                              718.0
-Capture clock, SS (ps)      718.3                              705.0
-Skew of the means, SS (ps)  -50.2                              -13.0
-Skew, worst setup path (ps) -38.6                              -
-Launch clock, FF (ps)       468.9                              421.9
-Capture clock, FF (ps)      422.2                              413.0
-Skew of the means, FF (ps)  -46.7                              -8.9
-Skew, worst hold path (ps)  -43.2                              8.2
+Setup slack, SS (ps)        677.7                              331.3
+Hold slack, FF (ps)         -6.6                               18.5
+Launch clock, SS (ps)       684.0                              689.3
+Capture clock, SS (ps)      689.3                              661.7
+Skew of the means, SS (ps)  5.3                                -27.6
+Skew, worst setup path (ps) 3.7                                -39.8
+Launch clock, FF (ps)       422.2                              409.1
+Capture clock, FF (ps)      409.2                              391.2
+Skew of the means, FF (ps)  -13.0                              -17.9
+Skew, worst hold path (ps)  -11.8                              -5.1
 =========================== =================== ============== ==================
 
 3.5 Instance 2
 --------------
 
-The forward bus of ``u_refine_2`` on the closure run (runs R1 and R2, top at 02cb8fd,
-partition at ce27c78) is given in the following table.
+The forward bus of ``u_refine_2`` in release 1.0 (runs R1 and R2, commit 458c1a5) is
+given in the following table.
 
 =========================== =========== ============ =========== ============ ================
 Figure                      Hub to near Near station Near to far Far station  Far to partition
@@ -374,86 +391,89 @@ Data flops, centre (um)                 161.9, 344.1             158.6, 376.0
 Data flops, extent (um)                 14.0 x 13.0              13.4 x 13.0
 Valid flops, centre (um)                155.8, 337.6             152.8, 369.5
 Valid flops, extent (um)                2.0 x 0.0                1.4 x 0.0
-Span (um)                   66.4                     35.2                     51.1
-Routed wire (um)            18,028                   7,590                    10,657
-Wire per bit (um)           90.6                     38.1                     53.6
-M2 share (%)                1                        12                       7
-M3 share (%)                22                       85                       79
-M4 share (%)                6                        1                        13
-M5 share (%)                48                       1                        2
+Span (um)                   66.3                     35.2                     51.1
+Routed wire (um)            18,147                   7,576                    10,688
+Wire per bit (um)           91.2                     38.1                     53.7
+M2 share (%)                1                        12                       6
+M3 share (%)                21                       85                       79
+M4 share (%)                7                        1                        14
+M5 share (%)                58                       2                        1
 M6 share (%)                2                        0                        0
-M7 share (%)                21                       0                        0
+M7 share (%)                10                       0                        0
 Over own partition (um)     0.0                      0.0                      2.4
 Over other partitions (um)  0.0                      0.0                      0.0
 Pins of other partitions    0                        0                        0
-Cells on the wire           88                       2                        228
+Cells on the wire           148                      2                        246
 Cells from synthesis        0                        2                        199
-Repeaters from repair       88                       0                        29
-Hold buffers                0                        0                        0
-Cell types                  BUFx3 57                 INVx1 2                  INVx1 199
-                            BUFx2 28                                          BUFx2 29
-                            BUFx5 2
-                            BUFx6f 1
-Setup slack, SS (ps)        144.1                    772.6                    515.8
-Hold slack, FF (ps)         27.6                     23.1                     10.3
-Launch clock, SS (ps)       706.3                    695.5                    688.5
-Capture clock, SS (ps)      695.5                    688.5                    699.2
-Skew of the means, SS (ps)  -10.8                    -7.0                     10.7
-Skew, worst setup path (ps) 1.2                      -8.1                     12.0
-Launch clock, FF (ps)       410.4                    403.7                    399.1
-Capture clock, FF (ps)      403.6                    399.1                    415.9
-Skew of the means, FF (ps)  -6.8                     -4.6                     16.8
-Skew, worst hold path (ps)  -11.0                    -2.2                     14.1
+Repeaters from repair       148                      0                        46
+Hold buffers                0                        0                        1
+Cell types                  BUFx3 77                 INVx1 2                  INVx1 199
+                            BUFx6f 39                                         BUFx2 30
+                            BUFx2 27                                          BUFx3 15
+                            BUFx5 3                                           BUFx4f 2
+                            BUFx12f 1
+                            BUFx16f 1
+Setup slack, SS (ps)        112.7                    760.7                    538.0
+Hold slack, FF (ps)         21.8                     20.2                     7.2
+Launch clock, SS (ps)       678.4                    661.4                    655.0
+Capture clock, SS (ps)      661.4                    655.0                    683.4
+Skew of the means, SS (ps)  -17.0                    -6.4                     28.4
+Skew, worst setup path (ps) -17.7                    -9.5                     25.7
+Launch clock, FF (ps)       399.7                    391.4                    387.6
+Capture clock, FF (ps)      391.4                    387.6                    409.1
+Skew of the means, FF (ps)  -8.3                     -3.8                     21.5
+Skew, worst hold path (ps)  -1.0                     -0.9                     18.6
 =========================== =========== ============ =========== ============ ================
 
-The return bus of ``u_refine_2`` on the closure run (runs R1 and R2, top at 02cb8fd,
-partition at ce27c78) is given in the following table.
+The return bus of ``u_refine_2`` in release 1.0 (runs R1 and R2, commit 458c1a5) is
+given in the following table.
 
 =========================== =================== ============== ==================
 Figure                      Partition to return Return station Return to decision
 =========================== =================== ============== ==================
 Edge holding the beat                           1
 Flops, data + valid                             96 + 3
-Data flops, centre (um)                         171.2, 276.1
-Data flops, extent (um)                         8.3 x 8.9
+Data flops, centre (um)                         171.2, 276.0
+Data flops, extent (um)                         8.3 x 9.2
 Valid flops, centre (um)                        168.5, 271.8
 Valid flops, extent (um)                        4.0 x 0.0
-Span (um)                   94.2                               19.2
-Routed wire (um)            9,356                              3,697
-Wire per bit (um)           94.5                               37.3
-M2 share (%)                8                                  13
-M3 share (%)                21                                 69
-M4 share (%)                15                                 5
-M5 share (%)                36                                 12
-M6 share (%)                1                                  0
-M7 share (%)                19                                 0
+Span (um)                   94.2                               19.0
+Routed wire (um)            9,395                              3,509
+Wire per bit (um)           94.9                               35.4
+M2 share (%)                6                                  12
+M3 share (%)                24                                 67
+M4 share (%)                15                                 7
+M5 share (%)                29                                 12
+M6 share (%)                3                                  0
+M7 share (%)                23                                 2
 Over own partition (um)     1.2                                0.0
 Over other partitions (um)  0.0                                0.0
 Pins of other partitions    0                                  0
-Cells on the wire           154                                233
+Cells on the wire           192                                203
 Cells from synthesis        96                                 0
-Repeaters from repair       58                                 3
-Hold buffers                0                                  230
-Cell types                  INVx1 96                           BUFx2 231
-                            BUFx2 38                           BUFx3 2
-                            BUFx3 20
-Setup slack, SS (ps)        597.1                              289.6
-Hold slack, FF (ps)         18.0                               1.8
-Launch clock, SS (ps)       711.7                              704.4
-Capture clock, SS (ps)      704.7                              710.4
-Skew of the means, SS (ps)  -7.0                               6.0
-Skew, worst setup path (ps) -12.7                              15.5
-Launch clock, FF (ps)       426.7                              408.2
-Capture clock, FF (ps)      408.1                              407.9
-Skew of the means, FF (ps)  -18.6                              -0.3
-Skew, worst hold path (ps)  -15.1                              11.5
+Repeaters from repair       96                                 7
+Hold buffers                0                                  196
+Cell types                  INVx1 96                           BUFx2 197
+                            BUFx3 45                           BUFx3 4
+                            BUFx2 37                           BUFx6f 2
+                            BUFx6f 14
+Setup slack, SS (ps)        583.2                              283.1
+Hold slack, FF (ps)         22.5                               13.4
+Launch clock, SS (ps)       695.9                              675.2
+Capture clock, SS (ps)      675.1                              680.3
+Skew of the means, SS (ps)  -20.8                              5.1
+Skew, worst setup path (ps) -34.2                              16.0
+Launch clock, FF (ps)       420.0                              398.7
+Capture clock, FF (ps)      398.7                              391.4
+Skew of the means, FF (ps)  -21.3                              -7.3
+Skew, worst hold path (ps)  -17.7                              -4.8
 =========================== =================== ============== ==================
 
 3.6 Instance 3
 --------------
 
-The forward bus of ``u_refine_3`` on the closure run (runs R1 and R2, top at 02cb8fd,
-partition at ce27c78) is given in the following table.
+The forward bus of ``u_refine_3`` in release 1.0 (runs R1 and R2, commit 458c1a5) is
+given in the following table.
 
 =========================== =========== ============ =========== ============ ================
 Figure                      Hub to near Near station Near to far Far station  Far to partition
@@ -461,42 +481,45 @@ Figure                      Hub to near Near station Near to far Far station  Fa
 Edge holding the beat                   2                        3
 Flops, data + valid                     197 + 2                  197 + 2
 Data flops, centre (um)                 161.9, 280.4             158.6, 248.0
-Data flops, extent (um)                 14.2 x 13.0              13.4 x 13.0
+Data flops, extent (um)                 14.0 x 13.0              13.4 x 13.0
 Valid flops, centre (um)                155.8, 273.9             152.8, 241.5
 Valid flops, extent (um)                2.0 x 0.0                1.4 x 0.0
-Span (um)                   5.4                      35.7                     21.4
-Routed wire (um)            14,289                   7,645                    7,150
-Wire per bit (um)           71.8                     38.4                     35.9
-M2 share (%)                2                        8                        14
+Span (um)                   5.5                      35.7                     21.4
+Routed wire (um)            14,442                   7,645                    7,158
+Wire per bit (um)           72.6                     38.4                     36.0
+M2 share (%)                2                        7                        12
 M3 share (%)                28                       78                       58
-M4 share (%)                8                        5                        17
-M5 share (%)                58                       9                        12
-M6 share (%)                1                        0                        0
-M7 share (%)                3                        0                        0
+M4 share (%)                8                        5                        18
+M5 share (%)                56                       10                       12
+M6 share (%)                2                        0                        0
+M7 share (%)                4                        0                        0
 Over own partition (um)     0.0                      0.0                      2.4
 Over other partitions (um)  0.0                      0.0                      0.0
 Pins of other partitions    0                        0                        0
-Cells on the wire           33                       2                        199
+Cells on the wire           62                       2                        199
 Cells from synthesis        0                        2                        199
-Repeaters from repair       33                       0                        0
+Repeaters from repair       62                       0                        0
 Hold buffers                0                        0                        0
 Cell types                  BUFx2 31                 INVx1 2                  INVx1 199
+                            BUFx3 27
+                            BUFx12f 1
+                            BUFx16f 1
                             BUFx5 1
                             BUFx6f 1
-Setup slack, SS (ps)        159.4                    737.5                    549.6
-Hold slack, FF (ps)         25.6                     17.4                     11.6
-Launch clock, SS (ps)       706.7                    705.8                    699.7
-Capture clock, SS (ps)      705.8                    699.7                    722.9
-Skew of the means, SS (ps)  -0.9                     -6.1                     23.2
-Skew, worst setup path (ps) 14.1                     -0.2                     26.4
-Launch clock, FF (ps)       410.1                    409.6                    404.7
-Capture clock, FF (ps)      409.6                    404.7                    430.5
-Skew of the means, FF (ps)  -0.5                     -4.9                     25.8
-Skew, worst hold path (ps)  5.4                      -1.5                     25.7
+Setup slack, SS (ps)        162.4                    704.1                    535.2
+Hold slack, FF (ps)         24.5                     29.6                     27.1
+Launch clock, SS (ps)       678.4                    675.6                    650.9
+Capture clock, SS (ps)      675.5                    650.9                    658.3
+Skew of the means, SS (ps)  -2.9                     -24.7                    7.4
+Skew, worst setup path (ps) -8.0                     -30.2                    9.5
+Launch clock, FF (ps)       399.4                    399.3                    382.9
+Capture clock, FF (ps)      399.3                    382.9                    394.8
+Skew of the means, FF (ps)  -0.1                     -16.4                    11.9
+Skew, worst hold path (ps)  10.3                     -9.2                     13.0
 =========================== =========== ============ =========== ============ ================
 
-The return bus of ``u_refine_3`` on the closure run (runs R1 and R2, top at 02cb8fd,
-partition at ce27c78) is given in the following table.
+The return bus of ``u_refine_3`` in release 1.0 (runs R1 and R2, commit 458c1a5) is
+given in the following table.
 
 =========================== =================== ============== ==================
 Figure                      Partition to return Return station Return to decision
@@ -504,37 +527,38 @@ Figure                      Partition to return Return station Return to decisio
 Edge holding the beat                           1
 Flops, data + valid                             96 + 3
 Data flops, centre (um)                         175.9, 166.9
-Data flops, extent (um)                         10.0 x 8.9
-Valid flops, centre (um)                        172.8, 162.9
-Valid flops, extent (um)                        4.0 x 0.3
-Span (um)                   50.3                               10.0
-Routed wire (um)            4,897                              2,638
-Wire per bit (um)           49.5                               26.6
-M2 share (%)                8                                  15
-M3 share (%)                33                                 66
-M4 share (%)                42                                 8
-M5 share (%)                16                                 11
-M6 share (%)                2                                  0
-M7 share (%)                0                                  0
+Data flops, extent (um)                         10.1 x 8.9
+Valid flops, centre (um)                        172.8, 162.7
+Valid flops, extent (um)                        4.0 x 0.0
+Span (um)                   50.3                               9.5
+Routed wire (um)            4,902                              2,905
+Wire per bit (um)           49.5                               29.3
+M2 share (%)                10                                 15
+M3 share (%)                35                                 65
+M4 share (%)                39                                 11
+M5 share (%)                13                                 7
+M6 share (%)                3                                  0
+M7 share (%)                0                                  2
 Over own partition (um)     1.2                                0.0
 Over other partitions (um)  0.0                                0.0
 Pins of other partitions    0                                  0
-Cells on the wire           96                                 260
+Cells on the wire           102                                382
 Cells from synthesis        96                                 0
-Repeaters from repair       0                                  3
-Hold buffers                0                                  257
-Cell types                  INVx1 96                           BUFx2 259
-                                                               BUFx3 1
-Setup slack, SS (ps)        594.6                              461.8
-Hold slack, FF (ps)         16.8                               -7.2
-Launch clock, SS (ps)       735.3                              701.1
-Capture clock, SS (ps)      700.9                              713.0
-Skew of the means, SS (ps)  -34.4                              11.9
-Skew, worst setup path (ps) -53.7                              3.8
-Launch clock, FF (ps)       441.2                              407.1
-Capture clock, FF (ps)      407.2                              410.4
-Skew of the means, FF (ps)  -34.0                              3.3
-Skew, worst hold path (ps)  -29.4                              2.3
+Repeaters from repair       0                                  4
+Hold buffers                6                                  378
+Cell types                  INVx1 96                           BUFx2 380
+                            BUFx2 6                            BUFx3 1
+                                                               BUFx6f 1
+Setup slack, SS (ps)        639.3                              351.1
+Hold slack, FF (ps)         -11.5                              17.2
+Launch clock, SS (ps)       670.8                              680.0
+Capture clock, SS (ps)      680.1                              689.2
+Skew of the means, SS (ps)  9.3                                9.2
+Skew, worst setup path (ps) 6.7                                -6.5
+Launch clock, FF (ps)       405.7                              404.8
+Capture clock, FF (ps)      405.1                              398.2
+Skew of the means, FF (ps)  -0.6                               -6.6
+Skew, worst hold path (ps)  4.2                                -2.5
 =========================== =================== ============== ==================
 
 4 Feedthroughs
@@ -549,9 +573,11 @@ partition but its own.
 The partition's abstract blocks M1 to M5, so top wire may pass over a partition on M6
 and M7. In run R1 no bus wire lies over another partition, where the first pass ran the
 two buses of ``u_refine_2`` over ``u_refine_3`` for 1,122 um. Inside its own partition's
-outline every last forward segment has 2.4 um of wire and every first return segment
-1.2 um, at the pins. The top's detailed route of the closure run ended with no
-violation, and the top's sign-off DRC passes (Timing closure, sections 7 and 8).
+outline every last forward segment has 2.4 um of wire and every first return segment 1.2
+um, at the pins. The top's detailed route in release 1.0 ended with no violation
+(``build/fme_top/reports/8_route_drc.rpt`` is empty). The top's sign-off DRC was not
+measured in release 1.0, since the run's build holds no sign-off report of the top. The
+closure run's top passed its sign-off DRC (Timing closure, sections 7 and 8).
 
 5 Partition port budgets
 ========================
@@ -599,92 +625,95 @@ The limit of an input is the latest arrival (its max delay) at SS and the earlie
 arrival (its min delay) at FF. The limit of an output is the earliest required time
 (the period less its max delay) at SS and the latest hold requirement (its min delay,
 negated) at FF. A negative margin is a budget that the context does not meet. The four
-contexts in func on the closure run (runs R2 and R3, top at 02cb8fd, partition at
-ce27c78) are given in the following table (ps).
+contexts in func in release 1.0 (runs R2 and R3, commit 458c1a5) are given in the
+following table (ps).
 
 ========== ======== === ======== ====== ====== ======== ====== ======
 Instance   Group    Dir Limit SS Top SS Margin Limit FF Top FF Margin
 ========== ======== === ======== ====== ====== ======== ====== ======
-u_refine_0 wr       in  600.0    204.8  395.2  0.0      1.1    1.1
-u_refine_0 job      in  600.0    156.9  443.1  0.0      1.0    1.0
-u_refine_0 rst_n    in  600.0    127.7  472.3  0.0      4.8    4.8
-u_refine_0 scan_in  in  600.0    605.6  -5.6   0.0      -8.4   -8.4
-u_refine_0 out      out 400.0    799.7  399.7  0.0      12.7   -12.7
-u_refine_0 buf      out 400.0    820.1  420.1  0.0      -18.5  18.5
-u_refine_0 scan_out out 400.0    463.2  63.2   0.0      -35.6  35.6
-u_refine_1 wr       in  600.0    240.6  359.4  0.0      -21.5  -21.5
-u_refine_1 job      in  600.0    153.5  446.5  0.0      -25.4  -25.4
-u_refine_1 rst_n    in  600.0    115.1  484.9  0.0      -20.0  -20.0
-u_refine_1 scan_in  in  600.0    601.0  -1.0   0.0      -25.9  -25.9
-u_refine_1 out      out 400.0    800.9  400.9  0.0      1.9    -1.9
-u_refine_1 buf      out 400.0    807.3  407.3  0.0      -20.6  20.6
-u_refine_1 scan_out out 400.0    405.8  5.8    0.0      -80.9  80.9
-u_refine_2 wr       in  600.0    238.7  361.3  0.0      11.2   11.2
-u_refine_2 job      in  600.0    173.3  426.7  0.0      -1.7   -1.7
-u_refine_2 rst_n    in  600.0    166.8  433.2  0.0      17.7   17.7
-u_refine_2 scan_in  in  600.0    711.9  -111.9 0.0      52.9   52.9
-u_refine_2 out      out 400.0    758.9  358.9  0.0      18.2   -18.2
-u_refine_2 buf      out 400.0    840.8  440.8  0.0      -4.6   4.6
-u_refine_2 scan_out out 400.0    354.4  -45.6  0.0      -69.2  69.2
-u_refine_3 wr       in  600.0    208.5  391.5  0.0      -10.0  -10.0
-u_refine_3 job      in  600.0    165.3  434.7  0.0      -10.2  -10.2
-u_refine_3 rst_n    in  600.0    127.0  473.0  0.0      -3.7   -3.7
-u_refine_3 scan_in  in  600.0    703.9  -103.9 0.0      40.4   40.4
-u_refine_3 out      out 400.0    779.3  379.3  0.0      5.9    -5.9
-u_refine_3 buf      out 400.0    833.3  433.3  0.0      0.5    -0.5
-u_refine_3 scan_out out 400.0    317.7  -82.3  0.0      -114.3 114.3
+u_refine_0 wr       in  600.0    237.2  362.8  0.0      22.2   22.2
+u_refine_0 job      in  600.0    180.3  419.7  0.0      22.5   22.5
+u_refine_0 rst_n    in  600.0    153.8  446.2  0.0      26.0   26.0
+u_refine_0 scan_in  in  600.0    612.9  -12.9  0.0      1.3    1.3
+u_refine_0 out      out 400.0    850.9  450.9  0.0      43.2   -43.2
+u_refine_0 buf      out 400.0    864.6  464.6  0.0      25.5   -25.5
+u_refine_0 scan_out out 400.0    469.5  69.5   0.0      -25.8  25.8
+u_refine_1 wr       in  600.0    300.9  299.1  0.0      17.3   17.3
+u_refine_1 job      in  600.0    225.5  374.5  0.0      16.8   16.8
+u_refine_1 rst_n    in  600.0    171.6  428.4  0.0      20.4   20.4
+u_refine_1 scan_in  in  600.0    666.2  -66.2  0.0      9.2    9.2
+u_refine_1 out      out 400.0    855.1  455.1  0.0      32.0   -32.0
+u_refine_1 buf      out 400.0    871.6  471.6  0.0      14.8   -14.8
+u_refine_1 scan_out out 400.0    405.4  5.4    0.0      -69.5  69.5
+u_refine_2 wr       in  600.0    220.9  379.1  0.0      4.8    4.8
+u_refine_2 job      in  600.0    146.5  453.5  0.0      -5.6   -5.6
+u_refine_2 rst_n    in  600.0    139.4  460.6  0.0      10.6   10.6
+u_refine_2 scan_in  in  600.0    686.8  -86.8  0.0      34.5   34.5
+u_refine_2 out      out 400.0    745.3  345.3  0.0      14.3   -14.3
+u_refine_2 buf      out 400.0    830.4  430.4  0.0      -19.4  19.4
+u_refine_2 scan_out out 400.0    317.5  -82.5  0.0      -87.5  87.5
+u_refine_3 wr       in  600.0    211.2  388.8  0.0      4.2    4.2
+u_refine_3 job      in  600.0    174.7  425.3  0.0      3.6    3.6
+u_refine_3 rst_n    in  600.0    139.5  460.5  0.0      11.2   11.2
+u_refine_3 scan_in  in  600.0    719.0  -119.0 0.0      56.2   56.2
+u_refine_3 out      out 400.0    833.9  433.9  0.0      36.0   -36.0
+u_refine_3 buf      out 400.0    855.9  455.9  0.0      21.1   -21.1
+u_refine_3 scan_out out 400.0    312.3  -87.7  0.0      -90.2  90.2
 ========== ======== === ======== ====== ====== ======== ====== ======
 
-The four contexts in shift on the closure run (runs R2 and R3, top at 02cb8fd,
-partition at ce27c78) are given in the following table (ps).
+The four contexts in shift in release 1.0 (runs R2 and R3, commit 458c1a5) are given
+in the following table (ps).
 
 ========== ======== === ======== ====== ====== ======== ====== ======
 Instance   Group    Dir Limit SS Top SS Margin Limit FF Top FF Margin
 ========== ======== === ======== ====== ====== ======== ====== ======
-u_refine_0 wr       in  600.0    204.8  395.2  0.0      1.1    1.1
-u_refine_0 job      in  600.0    156.9  443.1  0.0      1.0    1.0
-u_refine_0 rst_n    in  600.0    127.7  472.3  0.0      4.8    4.8
-u_refine_0 scan_in  in  5000.0   5099.1 -99.1  0.0      -15.7  -15.7
-u_refine_0 out      out 9400.0   9799.7 399.7  0.0      12.7   -12.7
-u_refine_0 buf      out 9400.0   9820.1 420.1  0.0      -18.5  18.5
-u_refine_0 scan_out out 5000.0   4956.7 -43.3  0.0      -43.0  43.0
-u_refine_1 wr       in  600.0    240.6  359.4  0.0      -21.5  -21.5
-u_refine_1 job      in  600.0    153.5  446.5  0.0      -25.4  -25.4
-u_refine_1 rst_n    in  600.0    115.1  484.9  0.0      -20.0  -20.0
-u_refine_1 scan_in  in  5000.0   5094.5 -94.5  0.0      -33.2  -33.2
-u_refine_1 out      out 9400.0   9800.9 400.9  0.0      1.9    -1.9
-u_refine_1 buf      out 9400.0   9807.3 407.3  0.0      -20.6  20.6
-u_refine_1 scan_out out 5000.0   4899.3 -100.7 0.0      -88.2  88.2
-u_refine_2 wr       in  600.0    238.7  361.3  0.0      11.2   11.2
-u_refine_2 job      in  600.0    173.3  426.7  0.0      -1.7   -1.7
-u_refine_2 rst_n    in  600.0    166.8  433.2  0.0      17.7   17.7
-u_refine_2 scan_in  in  5000.0   5205.4 -205.4 0.0      45.6   45.6
-u_refine_2 out      out 9400.0   9758.9 358.9  0.0      18.2   -18.2
-u_refine_2 buf      out 9400.0   9840.8 440.8  0.0      -4.6   4.6
-u_refine_2 scan_out out 5000.0   4847.9 -152.1 0.0      -76.5  76.5
-u_refine_3 wr       in  600.0    208.5  391.5  0.0      -10.0  -10.0
-u_refine_3 job      in  600.0    165.3  434.7  0.0      -10.2  -10.2
-u_refine_3 rst_n    in  600.0    127.0  473.0  0.0      -3.7   -3.7
-u_refine_3 scan_in  in  5000.0   5197.4 -197.4 0.0      33.1   33.1
-u_refine_3 out      out 9400.0   9779.3 379.3  0.0      5.9    -5.9
-u_refine_3 buf      out 9400.0   9833.3 433.3  0.0      0.5    -0.5
-u_refine_3 scan_out out 5000.0   4811.3 -188.7 0.0      -121.7 121.7
+u_refine_0 wr       in  600.0    237.2  362.8  0.0      22.2   22.2
+u_refine_0 job      in  600.0    180.3  419.7  0.0      22.5   22.5
+u_refine_0 rst_n    in  600.0    153.8  446.2  0.0      26.0   26.0
+u_refine_0 scan_in  in  5000.0   5120.3 -120.3 0.0      1.8    1.8
+u_refine_0 out      out 9400.0   9850.9 450.9  0.0      43.2   -43.2
+u_refine_0 buf      out 9400.0   9864.6 464.6  0.0      25.5   -25.5
+u_refine_0 scan_out out 5000.0   4976.9 -23.1  0.0      -25.3  25.3
+u_refine_1 wr       in  600.0    300.9  299.1  0.0      17.3   17.3
+u_refine_1 job      in  600.0    225.5  374.5  0.0      16.8   16.8
+u_refine_1 rst_n    in  600.0    171.6  428.4  0.0      20.4   20.4
+u_refine_1 scan_in  in  5000.0   5173.6 -173.6 0.0      9.7    9.7
+u_refine_1 out      out 9400.0   9855.1 455.1  0.0      32.0   -32.0
+u_refine_1 buf      out 9400.0   9871.6 471.6  0.0      14.8   -14.8
+u_refine_1 scan_out out 5000.0   4912.8 -87.2  0.0      -69.0  69.0
+u_refine_2 wr       in  600.0    220.9  379.1  0.0      4.8    4.8
+u_refine_2 job      in  600.0    146.5  453.5  0.0      -5.6   -5.6
+u_refine_2 rst_n    in  600.0    139.4  460.6  0.0      10.6   10.6
+u_refine_2 scan_in  in  5000.0   5194.2 -194.2 0.0      35.0   35.0
+u_refine_2 out      out 9400.0   9745.3 345.3  0.0      14.3   -14.3
+u_refine_2 buf      out 9400.0   9830.4 430.4  0.0      -19.4  19.4
+u_refine_2 scan_out out 5000.0   4824.9 -175.1 0.0      -86.9  86.9
+u_refine_3 wr       in  600.0    211.2  388.8  0.0      4.2    4.2
+u_refine_3 job      in  600.0    174.7  425.3  0.0      3.6    3.6
+u_refine_3 rst_n    in  600.0    139.5  460.5  0.0      11.2   11.2
+u_refine_3 scan_in  in  5000.0   5226.4 -226.4 0.0      56.8   56.8
+u_refine_3 out      out 9400.0   9833.9 433.9  0.0      36.0   -36.0
+u_refine_3 buf      out 9400.0   9855.9 455.9  0.0      21.1   -21.1
+u_refine_3 scan_out out 5000.0   4819.7 -180.3 0.0      -89.7  89.7
 ========== ======== === ======== ====== ====== ======== ====== ======
 
-Every functional input and output group meets its setup budget, with at least 358.9 ps
-to spare (``out_`` of ``u_refine_2``), where the first pass missed on ``job_`` of
-``u_refine_2`` by 97.5 ps. The functional groups now miss on hold. The inputs miss their
-minimum delay at FF at ``u_refine_1`` (``wr_``, ``job_`` and ``rst_n``, down to
--25.4 ps), at ``u_refine_3`` (down to -10.2 ps) and on ``job_`` of ``u_refine_2``
-(-1.7 ps), where the partitions' registers stand after their far stations
-(section 3.2). ``out_`` misses its hold budget at every instance, by up to 18.2 ps, and
-``buf_`` at ``u_refine_3`` by 0.5 ps. ``scan_in`` misses its setup budget at every
-instance in both modes (down to -111.9 ps in func and -205.4 ps in shift) and its hold
-budget at ``u_refine_0`` and ``u_refine_1``, since the top's chains enter each partition
-straight from the ``scan_in`` ports, whose own budgets (500 ps in func, 5,000 ps in
-shift) leave 100 ps and nothing for the wire across the top. ``scan_out`` misses setup
-at ``u_refine_2`` and ``u_refine_3`` in func and at every instance in shift, by up to
-188.7 ps.
+Every functional input and output group meets its setup budget, with at least 299.1 ps
+to spare (``wr_`` of ``u_refine_1``), where the first pass missed on ``job_`` of
+``u_refine_2`` by 97.5 ps. The functional groups miss only on hold. With the clock pins
+balanced again after global route (section 3.2), the inputs meet their minimum delay at
+FF at every instance but one. ``job_`` of ``u_refine_2`` misses by 5.6 ps, and every
+other functional input keeps at least 3.6 ps. At the closure run the inputs of
+``u_refine_1`` and ``u_refine_3`` missed by up to 25.4 ps. ``out_`` misses its hold
+budget at every instance, by up to 43.2 ps (``u_refine_0``), and ``buf_`` at
+``u_refine_0``, ``u_refine_1`` and ``u_refine_3``, by up to 25.5 ps. These are the
+partitions' output registers that launch into the return stations (section 3.2).
+``scan_in`` misses its setup budget at every instance in both modes (down to -119.0 ps
+in func and -226.4 ps in shift), since the top's chains enter each partition straight
+from the ``scan_in`` ports, whose own budgets (500 ps in func, 5,000 ps in shift) leave
+100 ps and nothing for the wire across the top. Its hold budget is now met at every
+instance. ``scan_out`` misses setup at ``u_refine_2`` and ``u_refine_3`` in func and at
+every instance in shift, by up to 180.3 ps. In all, 56 margins are below zero, against
+68 at the closure run.
 
 5.3 Driver and load
 -------------------
@@ -694,94 +723,102 @@ The partition's stand-alone session in run R3 gives the slew that the budget's d
 produces at the first cell behind each input pin, and its own share of each output's
 load. Run R2 gives the same slew with the top's real driver, and the whole load of each
 output's driver, from which the top's share follows. The worst pin of each group at SS
-on the closure run (runs R2 and R3, top at 02cb8fd, partition at ce27c78) is given in
-the following table (slew in ps, load in fF).
+in release 1.0 (runs R2 and R3, commit 458c1a5) is given in the following table (slew
+in ps, load in fF).
 
 ========== ======== === ========= ====== ====== ======= ============
 Instance   Group    Dir Top cells Budget Top    Margin  Worst pin
 ========== ======== === ========= ====== ====== ======= ============
-u_refine_0 wr       in  INVx1 132 14.90  211.90 -197.00 wr_kind
-u_refine_0 job      in  INVx1 66  15.40  94.90  -79.50  job_data[50]
-u_refine_0 rst_n    in  INVx1 1   15.00  37.20  -22.20  rst_n
-u_refine_0 scan_in  in  BUFx2 4   13.30  21.00  -7.70   scan_in[3]
-u_refine_0 out      out INVx1 95  5.00   9.41   -4.41   out_data[82]
+u_refine_0 wr       in  INVx1 132 16.00  197.20 -181.20 wr_first
+u_refine_0 job      in  INVx1 66  15.40  83.00  -67.60  job_data[50]
+u_refine_0 rst_n    in  INVx1 1   15.00  49.60  -34.60  rst_n
+u_refine_0 scan_in  in  BUFx2 4   13.80  22.90  -9.10   scan_in[2]
+u_refine_0 out      out INVx1 95  5.00   10.04  -5.04   out_data[88]
+                        BUFx2 2
+u_refine_0 buf      out AND2x2 2  5.00   7.89   -2.89   buf_free
+u_refine_0 scan_out out BUFx2 4   5.00   4.27   0.73    scan_out[1]
+u_refine_1 wr       in  INVx1 122 14.80  193.80 -179.00 wr_data[17]
+                        BUFx3 10
+u_refine_1 job      in  INVx1 66  14.90  102.10 -87.20  job_data[32]
+u_refine_1 rst_n    in  INVx1 1   15.00  74.00  -59.00  rst_n
+u_refine_1 scan_in  in  BUFx6f 4  14.00  25.90  -11.90  scan_in[1]
+u_refine_1 out      out INVx1 96  5.00   8.49   -3.49   out_data[95]
                         AND2x2 1
-                        BUFx2 1
-u_refine_0 buf      out AND2x2 2  5.00   11.33  -6.33   buf_busy
-u_refine_0 scan_out out BUFx2 4   5.00   4.16   0.84    scan_out[0]
-u_refine_1 wr       in  INVx1 132 15.10  309.30 -294.20 wr_valid
-u_refine_1 job      in  INVx1 66  14.20  100.10 -85.90  job_data[19]
-u_refine_1 rst_n    in  INVx1 1   15.00  72.90  -57.90  rst_n
-u_refine_1 scan_in  in  BUFx2 4   13.80  136.00 -122.20 scan_in[2]
-u_refine_1 out      out INVx1 96  5.00   12.47  -7.47   out_data[84]
-                        AND2x2 1
-u_refine_1 buf      out AND2x2 2  5.00   9.00   -4.00   buf_free
-u_refine_1 scan_out out BUFx2 4   5.00   10.01  -5.01   scan_out[0]
-u_refine_2 wr       in  INVx1 132 15.30  228.20 -212.90 wr_data[39]
-u_refine_2 job      in  INVx1 66  14.00  91.30  -77.30  job_valid
-u_refine_2 rst_n    in  INVx1 1   15.00  48.20  -33.20  rst_n
-u_refine_2 scan_in  in  BUFx3 3   14.60  326.30 -311.70 scan_in[0]
-                        BUFx12 1
-u_refine_2 out      out INVx1 94  5.00   13.80  -8.80   out_data[83]
+u_refine_1 buf      out AND2x2 2  5.00   6.44   -1.44   buf_busy
+u_refine_1 scan_out out BUFx3 4   5.00   5.30   -0.30   scan_out[3]
+u_refine_2 wr       in  INVx1 130 13.70  216.30 -202.60 wr_data[38]
+                        BUFx3 2
+u_refine_2 job      in  INVx1 66  14.00  102.30 -88.30  job_valid
+u_refine_2 rst_n    in  INVx1 1   15.00  45.00  -30.00  rst_n
+u_refine_2 scan_in  in  BUFx10 4  13.30  78.40  -65.10  scan_in[3]
+u_refine_2 out      out INVx1 94  5.00   13.87  -8.87   out_data[69]
                         BUFx2 2
                         BUFx3 1
-u_refine_2 buf      out AND2x2 2  5.00   14.13  -9.13   buf_free
-u_refine_2 scan_out out BUFx3 2   5.00   21.58  -16.58  scan_out[3]
-                        BUFx12f 1
-                        BUFx2 1
-u_refine_3 wr       in  INVx1 132 13.80  189.20 -175.40 wr_data[18]
-u_refine_3 job      in  INVx1 66  12.90  135.20 -122.30 job_data[53]
-u_refine_3 rst_n    in  INVx1 1   15.00  43.80  -28.80  rst_n
-u_refine_3 scan_in  in  BUFx12 2  13.80  243.20 -229.40 scan_in[2]
-                        BUFx3 2
-u_refine_3 out      out INVx1 96  5.00   11.96  -6.96   out_valid
+u_refine_2 buf      out AND2x2 2  5.00   14.04  -9.04   buf_busy
+u_refine_2 scan_out out BUFx3 2   5.00   8.99   -3.99   scan_out[1]
+                        BUFx4f 1
+                        BUFx6f 1
+u_refine_3 wr       in  INVx1 132 14.10  201.20 -187.10 wr_data[16]
+u_refine_3 job      in  INVx1 66  15.30  132.10 -116.80 job_data[52]
+u_refine_3 rst_n    in  INVx1 1   15.00  42.90  -27.90  rst_n
+u_refine_3 scan_in  in  BUFx10 4  14.00  80.30  -66.30  scan_in[1]
+u_refine_3 out      out INVx1 91  5.00   11.49  -6.49   out_data[11]
+                        BUFx2 5
                         AND2x2 1
-u_refine_3 buf      out AND2x2 2  5.00   1.11   3.89    buf_busy
-u_refine_3 scan_out out BUFx3 2   5.00   14.74  -9.74   scan_out[3]
-                        BUFx12f 1
-                        BUFx16f 1
+u_refine_3 buf      out AND2x2 1  5.00   1.53   3.47    buf_free
+                        BUFx2 1
+u_refine_3 scan_out out BUFx3 2   5.00   9.39   -4.39   scan_out[2]
+                        BUFx6f 2
 ========== ======== === ========= ====== ====== ======= ============
 
 No instance meets the driver budget on any input group. The far station's INVx1 of
 section 2 drives each functional input over the whole last segment, which gives up to
-309.3 ps (``wr_`` of ``u_refine_1``) where the budget's driver gives 13 to 15 ps, and
-``scan_in`` reaches 326.3 ps at ``u_refine_2``. The top loads ``out_`` with 9.4 to
-13.8 fF, ``buf_`` with up to 14.1 fF and ``scan_out``, whose wires run to the top's
-ports, with up to 21.6 fF. Only ``scan_out`` of ``u_refine_0`` and ``buf_`` of
-``u_refine_3`` keep within 5 fF. ``scan_en`` has no budget and is left out of the table.
-The closure run gives it a buffer tree (Timing closure, section 5), and none of its pins
-is among those over the slew limit in the top's sign-off run.
+216.3 ps (``wr_`` of ``u_refine_2``) where the budget's driver gives 13.3 to 16.0 ps. In
+release 1.0 repair put BUFx3 repeaters on 10 of the ``wr_`` bits of ``u_refine_1`` and 2
+of ``u_refine_2``, and the worst ``wr_`` slew of ``u_refine_1`` is 193.8 ps, against
+309.3 ps at the closure run. ``scan_in`` is now driven by BUFx6f and BUFx10 cells at
+``u_refine_1`` to ``u_refine_3`` and reaches 80.3 ps at ``u_refine_3``, against 326.3 ps
+at ``u_refine_2`` at the closure run. The top loads ``out_`` with 8.5 to 13.9 fF,
+``buf_`` with up to 14.0 fF and ``scan_out``, whose wires run to the top's ports, with
+up to 9.4 fF. Only ``scan_out`` of ``u_refine_0`` and ``buf_`` of ``u_refine_3`` keep
+within 5 fF. ``scan_en`` has no budget and is left out of the table. The flow gives it a
+buffer tree (Timing closure, section 5). The 20 pins over the slew limit in release 1.0
+(``build/fme_top/reports/9_final_electrical.txt``) are all inputs of wire buffers on the
+nets from the AXI input ports and to the output-port buffers (item
+``fme_top:electrical`` of ``signoff/pending``), and none is on the ``scan_en`` tree.
 
 6 Runs
 ======
 
 The figures of this plan come from the runs in the following table. The bus tables
-combine R1 and R2, and the budget tables R2 and R3. Each run was made on the closure
-databases of both levels: the top's built by the flow at 02cb8fd with the RTL of
-3ec8532, and the partition's built by the flow at ce27c78.
+combine R1 and R2, and the budget tables R2 and R3. Every run was made in the release
+1.0 run, a clean checkout of commit 458c1a5 built whole by ``make -k -j5 THREADS=8
+signoff`` and then ``make -k THREADS=8 handoff bus-plan port-budgets glsim-workload``,
+on the final databases of both levels that this run built with the RTL of 3ec8532.
 
 ==== ======================= ===================== ================================================
 Run  Command                 Commit of the run     Inputs
 ==== ======================= ===================== ================================================
-R1   ``make bus-plan``       fe4b965               ``fme_top`` final database of the closure run
-                                                   (sha256 1d1afe18ea92), and R2
-R2   ``make flat-timing``    9d6f18c, with local   final netlist and SPEF of the top's closure run
-                             changes               (sha256 e1b433bbf280, 858e00296f46) and of the
-                                                   partition's closure database (9f95be20b3d6,
-                                                   81bafededa31)
-R3   ``make port-budgets``   fe4b965               the partition's netlist and SPEF of R2, its
+R1   ``make bus-plan``       458c1a5               ``fme_top`` final database of release 1.0
+                                                   (sha256 6b0c0c4d4266), and R2
+R2   ``make flat-timing``    458c1a5               final netlist and SPEF of the top in release 1.0
+                                                   (sha256 6b7562ee2e4e, 40b5e7206151) and of the
+                                                   partition in the same run (9f95be20b3d6,
+                                                   fe57e08bdf2b)
+R3   ``make port-budgets``   458c1a5               the partition's netlist and SPEF of R2, its
                                                    constraints, and R2
 ==== ======================= ===================== ================================================
 
 ``make bus-plan`` runs ``make bus-routes`` first and writes ``build/flat/bus_plan.txt``.
 ``make port-budgets`` writes ``build/flat/port_budgets.txt`` and ends with ``PORT BUDGETS
-FAIL`` while any margin is negative, as it does in run R3 (68 margins below zero). Both
+FAIL`` while any margin is negative, as it does in run R3 (56 margins below zero). Both
 read the sessions of ``make flat-timing`` and refuse any that are older than their
 inputs, so ``make flat-timing`` must run first. Its own ``FLAT TIMING FAIL``, which R2
-ends with, does not stop them. R2 times one corner and mode a session, in 746 to
-1,288 s each. The outputs of R1 and R3 are kept as ``runs/bus_plan_closure.txt`` and
-``runs/port_budgets_closure.txt``, each with its commit and the checksums of its inputs.
-Every figure rests on the SRAMs' typical-only views, so all timing here is an estimate.
+ends with, does not stop them. R2 times one corner and mode a session, in 1,506 to
+1,576 s each. The outputs of R1 and R3 are kept as ``runs/bus_plan_release.txt`` and
+``runs/port_budgets_release.txt``, each with its commit and the checksums of its
+inputs. R2's output is ``build/flat/summary.txt`` of the release 1.0 run. Every figure
+rests on the SRAMs' typical-only views, so all timing here is an estimate.
 
 7 Fixed latencies
 =================
@@ -808,7 +845,9 @@ top-level testbench (module ``fme_tb``) measures both. At the end of every run i
 that edge is the fifth in every instance. In every run that holds ``res_ready`` high its
 task ``check_result_latency`` requires the last result of a case at ``res_`` exactly 13
 edges after the last read of any partition memory, 8 of them in the partition
-(interface, section 12.4) and 5 in the top. The workload run reports
+(interface, section 12.4) and 5 in the top. In release 1.0 the workload test reports
 ``pixel_latency_cycles`` 5, ``pixel_latency_spread_cycles`` 0 and
-``result_latency_cycles`` 5, on the RTL and on the closure netlists of both levels
+``result_latency_cycles`` 5 on the RTL and, with four seeds, on the final netlist of
+the top flattened with the partition's, in the top's sign-off simulations
+(``build/signoff/fme_top/gatesim/final``). The closure run gave the same figures
 (Gate-level testbench workload, section 4).
