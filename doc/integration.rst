@@ -11,9 +11,10 @@ It contains four copies of the hardened partition ``fme_refine`` (``u_refine_0``
 Its ports, links and registers are specified in the interface document (Fanlight-FME
 interface), and its floorplan and clocking in the design plan (Fanlight-FME design
 plan). The partition is signed off and the top is not. Section 12 lists what is open,
-and every figure below names the run that produced it (section 13). The runs are those
-of the closure pass, in which the top was built by the flow at commit 02cb8fd with the
-RTL of 3ec8532 on the partition's closure database (flow at ce27c78).
+and every figure below names the run that produced it (section 13). The figures come
+from release 1.0 at commit 458c1a5, in which both levels were built from a clean
+checkout of that commit with the RTL frozen at 3ec8532. Figures that release 1.0 did
+not measure are marked as such and keep the run that measured them.
 
 ``make handoff`` builds every view that chip integration takes and collects them with
 a manifest in ``build/handoff/`` (section 11).
@@ -22,7 +23,8 @@ a manifest in ``build/handoff/`` (section 11).
 =======================
 
 The die is the L itself. Its corners are given in the following table, in um from the
-block's origin, taken from the top's floorplan report of run T1.
+block's origin, taken from the top's floorplan report of release 1.0 (run T1 at
+458c1a5).
 
 ====== =========== ===========
 Corner x (um)      y (um)
@@ -42,8 +44,8 @@ edge of the L. The engine uses every layer from M1 to M9 over the whole L (M8 an
 for its supply straps), so the SoC routes around it, and it has no placement or
 routing of its own inside the notch.
 
-The hard instances inside the block are given in the following table (run T1). Their
-boxes are the placed outlines in um.
+The hard instances inside the block are given in the following table (release 1.0,
+run T1). Their boxes are the placed outlines in um.
 
 =========================================== ================== ===================== ===================== ====== ========
 Instance                                    Master             Lower left            Upper right           Orient Pin edge
@@ -67,8 +69,9 @@ columns of three along its west and east sides.
 
 Every signal pin is a 0.240 x 0.024 um shape on M4 (vertical edges) or 0.024 x
 0.240 um on M5 (horizontal edges), lying just inside the die edge. The pins of each
-interface are given in the following table, from the routed DEF of run T1. The span
-runs between the centres of the first and the last pin of the group.
+interface are given in the following table, from the routed DEF of release 1.0
+(run T1). The span runs between the centres of the first and the last pin of the
+group.
 
 ================================================ ===== =================================== ===== ==================================
 Ports                                            Pins  Edge                                Layer Span (um)
@@ -98,16 +101,16 @@ section 4.
 ------------------
 
 The block has one supply, VDD and VSS, and no power switch. The straps of its grid are
-given in the following table (``flow/top/pdn.tcl``, run T1). Outside the partitions
-and the SRAMs, M5 to M7 also carry signals, so their straps are sparse there. No signal
-crosses a partition, so M6 and M7 over each partition form a dense grid of their own,
-and each SRAM of the top has its own M5 to M7.
+given in the following table (``flow/top/pdn.tcl``, release 1.0, run T1). Outside the
+partitions and the SRAMs, M5 to M7 also carry signals, so their straps are sparse
+there. No signal crosses a partition, so M6 and M7 over each partition form a dense
+grid of their own, and each SRAM of the top has its own M5 to M7.
 
 ========== ===== ========== ========== ==============================================
 Region     Layer Width (um) Pitch (um) Connects
 ========== ===== ========== ========== ==============================================
 Core       M1/M2 0.018      0.54       cell rails
-Core       M5    0.120      10.8       M2, M6
+Core       M5    0.120      5.4        M2, M6
 Core       M6    0.288      10.8       M7
 Core       M7    0.288      10.8       M8
 Core       M8    1.600      5.6        M9
@@ -119,7 +122,9 @@ SRAMs      M6    0.544      4.32       M7
 SRAMs      M7    0.544      4.32       M8
 ========== ===== ========== ========== ==============================================
 
-M8 and M9 keep 1.2 um between straps. Over each partition the VDD and VSS M6 straps
+M5 stands at half the M6 pitch, because at 10.8 um a third of the closure run's drop
+at the hub's dense register blocks lay in the cell rails between two M5 straps. M8 and
+M9 keep 1.2 um between straps. Over each partition the VDD and VSS M6 straps
 nearest the middle of the partition's M5 pins stand either side of that line, where
 the top's analysis loads a hardened block, and every pin is within 1.08 um of an M6
 strap.
@@ -130,8 +135,8 @@ grid with this offset. Each bump's 16 um square pad covers two or three M9 strap
 its net, and every piece of M9 strap under a pad is a supply pin of the block.
 Sign-off feeds the grid at points about 4 um apart along each pin. A pad that lands
 only partly on the die feeds the straps under that part, and a pad that lies wholly
-over the notch feeds nothing. The bumps and feed points of run T1 are given in the
-following table.
+over the notch feeds nothing. The bumps and feed points of release 1.0 (run T1) are
+given in the following table.
 
 ===== ============================= ===== =========== ========================================
 Rail  Bump centres (um)             Bumps Feed points Notes
@@ -153,32 +158,28 @@ they stand in the top's sign-off configuration. The first full pass fed 192 VDD 
 Static drop is limited to 3% per rail across both levels, of which 0.75% belongs to the
 partition (from its M5 pins to its cells) and 2.25% to the top (from the bumps to the
 partitions' M5 pins and the top's own cells). The two levels' drops add. The drops of
-the closure pass are given in the following table, from the ir check of each level's
-whole sign-off run, static, with the workload's power at TT (0.70 V).
+release 1.0 are given in the following table, from the ir check of each level's whole
+sign-off run, static, with the workload's power at TT (0.70 V).
 
 ============ ===== ===== ================ ============================================== ====
 Level        Share Rail  Drop             Worst place                                    Run
 ============ ===== ===== ================ ============================================== ====
 fme_refine   0.75% VDD   0.206% (1.44 mV) ``g_window[3].u_bank.u_macro``                 R2
 fme_refine   0.75% VSS   0.553% (3.87 mV) ``clkbuf_macro_4``                             R2
-fme_top      2.25% VDD   2.45% (17.2 mV)  ``hold13974`` at (175.0, 310.2)                T2
-fme_top      2.25% VSS   1.91% (13.4 mV)  ``clkbuf_leaf_53_clk_regs`` at (175.1, 310.0)  T2
+fme_top      2.25% VDD   1.07% (7.46 mV)  ``clkbuf_leaf_51_clk_regs`` at (175.1, 309.2)  T2
+fme_top      2.25% VSS   1.10% (7.71 mV)  load point of ``u_refine_1`` at (335.7, 75.6)  T2
 ============ ===== ===== ================ ============================================== ====
 
 The partition's run feeds its 48 M5 pin shapes per rail ideally and passes. The top's
-run feeds the 564 VDD and 539 VSS points of section 4.1 and fails on VDD by 0.2% of
-the supply. Both of its worst places lie in the hub's steering block beside the CTU
-buffer, where the closure pass placed the 272 steering registers together
-(Fanlight-FME instance bus plan, section 2).
-
-Run T2 drew no current in the four partitions, because its power and ir checks ran
-before the partition's own run had written its report (35.1 mW in all). Run again once
-that report existed (``signoff run --only power,ir``), each partition counted with the
-65.6 mW of its own run, 297.4 mW in all, and the top's drop read 2.451% (17.2 mV) on
-VDD at the same hold buffer and 1.908% (13.4 mV) on VSS. The table gives this second
-run's figures. Per rail the worst drops of the two
-levels add to 2.66% on VDD against 3%, but the two worst places are not the same
-point, so the sum is not a bound.
+run feeds the 564 VDD and 539 VSS points of section 4.1, counts each partition with the
+65.56 mW of its own run (297 mW in all) and passes on both rails. The worst VDD node
+lies in the hub's steering block beside the CTU buffer, where the closure run missed
+with 2.45%, and the worst VSS node is the point at which the analysis loads
+``u_refine_1``. The top's worst places are read from the voltage maps of the ir check
+(``build/signoff/fme_top/ir/VDD.voltage.csv`` and ``VSS.voltage.csv``), because the
+top's ``report.json`` had not been written when this document was updated. Per rail the
+worst drops of the two levels add to 1.28% on VDD and 1.65% on VSS against 3%, but the
+worst places of the two levels are not the same point, so the sum is not a bound.
 
 4.3 Power
 ---------
@@ -187,16 +188,18 @@ The workload power at TT is given in the following table. The SRAMs' share rests
 the kit's typical view and the estimates of section 9, so these figures are
 estimates.
 
-===================================== ========== ======
+===================================== ========== ==============
 Figure                                Power (mW) Run
-===================================== ========== ======
+===================================== ========== ==============
 One ``fme_refine``                    65.6       R2
-``fme_top``, its own cells and SRAMs  35.1       T2
-Engine, with four partitions at 65.6  297.3      R2, T2
-===================================== ========== ======
+``fme_top``, its own cells and SRAMs  35.1       CT2
+Engine, with four partitions at 65.6  297        T2
+===================================== ========== ==============
 
-Run T2 counts each partition at 0 mW (section 4.2), so the engine's figure is the sum of
-the two runs and was not measured in one.
+The engine's figure is the total power of the top's ir analysis in release 1.0, which
+counts each partition at 65.56 mW. The top's own share was not measured in release
+1.0 (its sign-off ``report.json`` was not yet written), so that row keeps the figure of
+the closure run's top sign-off (run CT2 at 02cb8fd).
 
 5 Clocks
 ========
@@ -227,11 +230,15 @@ units' registers must be clocked at the same time to within the port budgets.
 ================================ ========= ========= ========= ====
 Clock pins                       SS (ps)   TT (ps)   FF (ps)   Run
 ================================ ========= ========= ========= ====
-Top registers, ``clk``           708.6     516.4     410.5     T2
-Top registers, ``clk_axi``       701.6     509.1     402.8     T2
+Top registers, ``clk``           679.2     499.3     398.4     T2
+Top registers, ``clk_axi``       662.9     484.4     384.3     T2
 Partition registers, from the    395.1     284.6     223.4     R2
 partition's own ``clk`` pin
 ================================ ========= ========= ========= ====
+
+The top's figures are the means of the register clock arrivals that the sign-off timing
+of release 1.0 writes for mode ``func`` (``build/signoff/fme_top/timing/func/*/sta.tsv``),
+9,866 sinks of ``clk`` and 184 of ``clk_axi``.
 
 The partition's timing views carry the insertion from its clock pin to its 289 port
 registers (the 191 that capture inputs and the 98 that launch outputs) in the clock
@@ -253,31 +260,42 @@ FF     193.6          217.7          203.9          199.9
 The top balances each partition against these views. After its tree, the clock-tree
 stage puts delay buffers in front of each partition's clock pin, one a round, until the
 partition's port registers stand on the mean arrival of its far and return stations
-(Timing closure, section 1). The buffers and the arrival at each
-partition's clock pin are given in the following table, at SS on placement parasitics
-from the stage's own report (run T1), and at SS and FF on extracted parasitics from the
-flat skew check (run C1), nominal, in ps. The stage balanced the tree on the views of
-the partition build before R1, whose port mean at SS was 335.2 ps, 1.1 ps below R1's.
+(Timing closure, section 1). After global route the balance is checked again on
+global-route parasitics, and one BUFx12 at a time is taken off or added in front of
+the clock pin. The buffers and the
+arrival at each partition's clock pin are given in the following table, at SS on
+placement parasitics from the clock-tree stage's own report
+(``6_cts_partition_balance.txt``), and at SS and FF on extracted parasitics from the
+flat skew check (run C1), nominal, in ps. All figures are from release 1.0.
 
-=========== ======= ============== ============== ==============
-Instance    Buffers SS, placement  SS, extracted  FF, extracted
-=========== ======= ============== ============== ==============
-u_refine_0  4       372.2          385.6          223.4
-u_refine_1  5       382.6          415.1          254.2
-u_refine_2  3       343.9          364.2          215.5
-u_refine_3  4       354.9          387.8          230.0
-=========== ======= ============== ============== ==============
+=========== ======= ========== ============== ============== ==============
+Instance    Buffers Change at  SS, placement  SS, extracted  FF, extracted
+            at CTS  global
+                    route
+=========== ======= ========== ============== ============== ==============
+u_refine_0  3       0          350.3          322.1          189.7
+u_refine_1  4       -1         360.4          330.7          207.6
+u_refine_2  3       +1         343.8          348.6          208.9
+u_refine_3  4       -1         355.0          323.4          194.7
+=========== ======= ========== ============== ============== ==============
+
+The global-route stage's report (``7_grt_partition_balance.txt``) puts the ports of the
+four instances 8.6, 12.2, 10.5 and 3.4 ps from their stations' mean after its second
+route.
 
 The skew across the levels is judged at SS on the worst pair of registers at the two
-ends of a path across a partition's pins, against 60 ps. Run C1 reads 48.4, 70.9, 28.4
-and 57.3 ps for instances 0 to 3, where the first full pass had 70 to 131 ps.
-``u_refine_1`` misses because its clock-pin delay was set on placement parasitics and
-its long clock route reads later once extracted. Its registers stand 40.9 ps after the
-top's at SS (749.5 against 708.6 ps, run F2), and those of the other three within 16 ps.
+ends of a path across a partition's pins, against 60 ps. Run C1 reads 21.5, 27.7, 41.8
+and 28.2 ps for instances 0 to 3, so every instance passes. The closure run had 48.4,
+70.9, 28.4 and 57.3 ps, and the first full pass 70 to 131 ps. At SS the mean arrival at
+the partitions' registers stands 27.5, 13.2, 1.3 and 26.5 ps before that at the top's
+registers (660.2, 674.6, 686.5 and 661.2 against 687.7 ps, run C1).
 
-In run T2 the top's tree keeps its port registers within 38.1 ps of their mean arrival
-at SS (limit 50 ps) and misses its clock slew on 2 register pins, with 93.4 ps at TT
-(limit 60 ps).
+In release 1.0 the top's clocks check (run T2) passes every item that measures the
+tree: the port registers stand within 50 ps of their mean arrival at SS, and the clock
+slew is within 60 ps on every register pin at TT. The worst figures of these two items
+were not read for release 1.0, because the top's ``report.json`` had not been written
+when this document was updated. The closure run (CT2) had 38.1 ps and a clock slew of
+93.4 ps on 2 register pins.
 
 6 Resets
 ========
@@ -321,10 +339,10 @@ Chains 0 to 15 run straight from the top's ports to the partition's chain of the
 index modulo 4. The longest chain needs 2,512 shift cycles, 25.12 us at 100 MHz. The
 lengths are read from the scan reports of each level's placement, and the chains are
 stitched by location after placement, so a new placement can change the top's four
-lengths. The closure run of the top gave its chains 2,512, 2,512, 2,511 and 2,511 flops,
-8 more each than the first full pass, and the shift simulation of all 20 chains, through
-the partitions' netlists, passes (run C1). Only the ``func`` and ``shift`` modes are
-constrained. Capture is not timed at speed.
+lengths. Release 1.0 gives the top's chains 2,512, 2,512, 2,511 and 2,511 flops, the
+same as the closure run, and the shift simulation of all 20 chains, through the
+partitions' netlists, passes (run C1, 10,160 shift cycles). Only the ``func`` and
+``shift`` modes are constrained. Capture is not timed at speed.
 
 8 Port budgets
 ==============
@@ -351,11 +369,11 @@ Ports                                                       Clock        Externa
 ``rst_n``, ``axi_rst_n``                                    none         see section 6
 =========================================================== ============ =========================
 
-In ``shift`` the functional ports keep their ``func`` budgets at the 10 ns clock. In run
-T2 the worst setup path starts at ``cost_valid`` and misses by 13.6 ps at SS into the
-cost rank's buffer flags (``u_cost_rank.buffer_present[5]_reg``), and the worst hold
-path of ``shift`` starts at ``s_axi_bready`` and misses by 18.6 ps at SS
-(``u_registers.bvalid_q_reg``).
+In ``shift`` the functional ports keep their ``func`` budgets at the 10 ns clock. In
+release 1.0 (run T2) the worst setup and hold paths of the top start at registers
+inside the block (section 12). The closure run's port paths, setup from ``cost_valid``
+at SS (-13.6 ps) and ``shift`` hold from ``s_axi_bready`` at SS (-18.6 ps), are no
+longer the worst, and the shift hold repair on the AXI inputs mends the latter.
 
 8.2 Partition ports
 -------------------
@@ -379,11 +397,11 @@ earliest arrival at the first cell, and that of an output is the latest hold
 requirement at the last cell subtracted from the mean clock arrival. It carries the
 top's 10 ps hold uncertainty, which the partition's own check counts as well.
 
-8.3 Margins on the closure run
-------------------------------
+8.3 Margins in release 1.0
+--------------------------
 
-The margin of each functional port group against its budget on the closure run (run P1,
-on the flat sessions of run F2) is given in the following table, in ps, as the setup
+The margin of each functional port group against its budget in release 1.0 (run P1, on
+the flat sessions of run F1) is given in the following table, in ps, as the setup
 margin at SS and the hold margin at FF. A negative margin is a budget that the context
 does not meet. In ``shift`` the bus groups give the same figures. The tables of both
 modes, with the slew and load at the worst pin of every group, are in the instance bus
@@ -392,47 +410,51 @@ plan (Fanlight-FME instance bus plan, section 5).
 =============== ============== ============== ============== ==============
 Group           u_refine_0     u_refine_1     u_refine_2     u_refine_3
 =============== ============== ============== ============== ==============
-``wr_`` in      395.2 / 1.1    359.4 / -21.5  361.3 / 11.2   391.5 / -10.0
-``job_`` in     443.1 / 1.0    446.5 / -25.4  426.7 / -1.7   434.7 / -10.2
-``rst_n`` in    472.3 / 4.8    484.9 / -20.0  433.2 / 17.7   473.0 / -3.7
-``out_`` out    399.7 / -12.7  400.9 / -1.9   358.9 / -18.2  379.3 / -5.9
-``buf_`` out    420.1 / 18.5   407.3 / 20.6   440.8 / 4.6    433.3 / -0.5
-``scan_in``     -5.6 / -8.4    -1.0 / -25.9   -111.9 / 52.9  -103.9 / 40.4
-``scan_out``    63.2 / 35.6    5.8 / 80.9     -45.6 / 69.2   -82.3 / 114.3
+``wr_`` in      362.8 / 22.2   299.1 / 17.3   379.1 / 4.8    388.8 / 4.2
+``job_`` in     419.7 / 22.5   374.5 / 16.8   453.5 / -5.6   425.3 / 3.6
+``rst_n`` in    446.2 / 26.0   428.4 / 20.4   460.6 / 10.6   460.5 / 11.2
+``out_`` out    450.9 / -43.2  455.1 / -32.0  345.3 / -14.3  433.9 / -36.0
+``buf_`` out    464.6 / -25.5  471.6 / -14.8  430.4 / 19.4   455.9 / -21.1
+``scan_in``     -12.9 / 1.3    -66.2 / 9.2    -86.8 / 34.5   -119.0 / 56.2
+``scan_out``    69.5 / 25.8    5.4 / 69.5     -82.5 / 87.5   -87.7 / 90.2
 =============== ============== ============== ============== ==============
 
-Every bus group meets its setup budget with at least 358.9 ps to spare, where the first
-full pass used 697.5 ps of the 600 ps on ``job_`` of ``u_refine_2``. The bus groups
-now miss on hold. ``u_refine_1``, whose registers stand about 41 ps after the top's
-(section 5), misses on every input group, and ``u_refine_0`` meets its input hold
-budgets by only 1.0 to 4.8 ps.
+Every bus group meets its setup budget with at least 299.1 ps to spare, where the first
+full pass used 697.5 ps of the 600 ps on ``job_`` of ``u_refine_2``. The input groups
+now meet their hold budgets apart from ``job_`` of ``u_refine_2`` (-5.6 ps), where the
+closure run missed on every input group of ``u_refine_1``. The output groups miss on
+hold instead, ``out_`` at every instance and ``buf_`` at all but ``u_refine_2``, by up
+to 43.2 ps. These are the partitions' output registers into the top's capture
+registers, which flat timing reports as well (section 12).
 
 8.4 Margins below zero
 ----------------------
 
-Run P1 ends in ``PORT BUDGETS FAIL`` with 68 margins below zero. The timing classes
-count both modes. The classes are given in the following table.
+Run P1 ends in ``PORT BUDGETS FAIL`` with 56 margins below zero, where the closure run
+had 68. The timing classes count both modes. The classes are given in the following
+table.
 
 =============================================== ======= ========== ===============================
 Class                                           Margins Worst      Where
 =============================================== ======= ========== ===============================
-Minimum delay of ``wr_``, ``job_`` and          14      -25.4 ps   ``job_`` of ``u_refine_1``
+Minimum delay of ``wr_``, ``job_`` and          2       -5.6 ps    ``job_`` of ``u_refine_2``
 ``rst_n`` at FF
-Minimum delay of ``out_`` and ``buf_`` at FF    10      -18.2 ps   ``out_`` of ``u_refine_2``
-Maximum delay of ``scan_in`` at SS              8       -205.4 ps  ``u_refine_2``, ``shift``
-Minimum delay of ``scan_in`` at FF              4       -33.2 ps   ``u_refine_1``, ``shift``
-Maximum delay of ``scan_out`` at SS             6       -188.7 ps  ``u_refine_3``, ``shift``
-Slew at the inputs against the budget's BUFx2   16      -311.7 ps  ``scan_in`` of ``u_refine_2``
-Load on the outputs against 5 fF                10      -16.58 fF  ``scan_out`` of ``u_refine_2``
+Minimum delay of ``out_`` and ``buf_`` at FF    14      -43.2 ps   ``out_`` of ``u_refine_0``
+Maximum delay of ``scan_in`` at SS              8       -226.4 ps  ``u_refine_3``, ``shift``
+Maximum delay of ``scan_out`` at SS             6       -180.3 ps  ``u_refine_3``, ``shift``
+Slew at the inputs against the budget's BUFx2   16      -202.6 ps  ``wr_`` of ``u_refine_2``
+Load on the outputs against 5 fF                10      -9.04 fF   ``buf_`` of ``u_refine_2``
 =============================================== ======= ========== ===============================
 
 The scan ports miss because the top's chains enter each partition straight from the
 ``scan_in`` ports and leave it straight to the ``scan_out`` ports, whose own budgets
 leave 100 ps of the partition's 600 ps in ``func`` and none of its 5,000 ps in
-``shift`` for the wire across the top. Every input group misses the slew of the
-budget's driver, because one INVx1 from synthesis at the far station drives each
-functional input over the whole last segment (up to 309.3 ps on ``wr_`` of
-``u_refine_1``). The top loads ``out_`` and ``buf_`` with up to 14.1 fF.
+``shift`` for the wire across the top. The minimum delay of ``scan_in`` at FF, which
+missed on 4 margins at the closure run, now meets its budget by at least 1.3 ps. Every
+input group misses the slew of the budget's driver, because one INVx1 from synthesis at
+the far station drives each functional input over the whole last segment (up to
+216.3 ps on ``wr_`` of ``u_refine_2``). The top loads ``out_`` and ``buf_`` with up to
+14.04 fF.
 
 9 SRAM views
 ============
@@ -553,94 +575,119 @@ and of the GDS.
 12 Open items
 =============
 
-The partition's whole sign-off run (R2) ended ``SIGNOFF PASS fme_refine``, with 28
-checks passed and frozen, antenna, rebuilt, levels, faults and record not applicable,
-so ``fme_refine`` is signed off. The top's run (T2) ended ``SIGNOFF FAIL fme_top (not
-signed off)``, with 24 checks passed, ir, clocks and levels failed, and slack and
-electrical open. Its levels check was judged when the run started, before the
-partition's run had written its report, and it passed when run again alone
-(``--only levels``, 1 of 1). The engine is therefore not signed off. Each miss stands in
+The partition's whole sign-off run in release 1.0 (R2) ended ``SIGNOFF PASS
+fme_refine``, with 27 checks passed and lock, frozen, antenna, rebuilt, levels, faults
+and record not applicable, so ``fme_refine`` is signed off. The top's run (T2) had not
+ended when this document was updated, and its verdict line was not read. Of the checks
+it had reported, electrical and slack are open, and clocks and ir fail only on their
+rows in ``signoff/pending``, under which nothing failed any more. Both rows have since
+been removed. The engine is therefore not signed off. Each miss stands in
 ``signoff/pending``, and the items are given in the following table.
 
 ========================= =================================================================== ====
 Item                      Figure                                                              Run
 ========================= =================================================================== ====
-``fme_top:slack``         setup -13.6 ps at SS on 27 endpoints (``cost_valid`` into the cost  T2
-                          rank's buffer flags, the decision's shape costs), hold -9.4 ps at
-                          FF on 51 endpoints and -5.2 ps at TT on 3 (cost-rank data into the
-                          decision queues' scan inputs), and hold down to -18.6 ps in
-                          ``shift`` (``s_axi_bready`` into ``bvalid_q``)
-``fme_top:ir``            2.45% on VDD against 2.25% at a hold buffer in the hub's steering   T2
-                          block (175.0, 310.2), VSS within at 1.91%, with each partition
-                          at its own run's power (section 4.2)
-``fme_top:clocks``        clock slew 93.4 ps at TT against 60 ps on 2 register pins           T2
-                          (``u_decision.res_last_q_reg`` and one more)
-``fme_top:electrical``    slew over 320 ps on 43 pins at SS, worst 535.5 ps at                T2
-                          ``output5775/A``: the inputs of output-port buffers far from their
-                          drivers, the core reset synchronizer's input and gates behind it
-``clock_skew_levels``     boundary skew at SS of 48.4, 70.9, 28.4 and 57.3 ps for instances   C1
-                          0 to 3 against 60 ps (section 5)
-``flat_timing``           ``FLAT TIMING FAIL``, given in the next table                       F2
-``port_budgets``          ``PORT BUDGETS FAIL``, 68 margins below zero (section 8.4)          P1
+``fme_top:slack``         setup -17.8 ps at SS on 14 endpoints (``u_cost_rank.lane_tag`` into  T2
+                          the cost-rank sums), hold -17.2 ps at FF on 112 endpoints inside
+                          ``u_cost_rank`` (the tree clocks ``picked_sum`` 90 ps after the
+                          sums that feed it) and -0.3 ps at SS on one
+                          (``u_decision.res_last_q`` into the decision state's scan input)
+``fme_top:electrical``    slew over 320 ps on 20 pins at SS, worst 461.8 ps at                T2
+                          ``wire21189/A``, on chains of wire buffers from the AXI input
+                          ports (``s_axi_wdata``) and to the output-port buffers, where a
+                          BUFx10 of a later repair is driven by a BUFx3 of an earlier one
+                          over the same 80 um span
+``flat_timing``           ``FLAT TIMING FAIL``, given in the next table                       F1
+``port_budgets``          ``PORT BUDGETS FAIL``, 56 margins below zero (section 8.4)          P1
 ========================= =================================================================== ====
 
-The top's ECO stage (``top-eco``), which would mend the slack items, swapped 47 cells
-and put 336 hold cells on the top's route, then stopped in detailed route on a flop pin
-without an access point (``DRT-1231``). It stays out of the chain, and the top's final
-database is its route without an ECO (Timing closure, section 7).
+The closure run had 43 pins over the slew limit (535.5 ps), setup -13.6 ps and hold
+-9.4 ps at FF, with -18.6 ps in ``shift``. The top's ECO stage (``top-eco``) stopped in
+detailed route on a flop pin without an access point (``DRT-1231``) at the closure run
+and stays out of the chain (Timing closure, section 7). Release 1.0 keeps 30 ps of
+setup margin in repair and repairs shift hold after global route, which mends
+``shift`` but not the clock skew inside the cost rank. Detailed route of the top ended
+with 0 violations, and global route with no overflow.
 
-Flat timing across both levels (run F2) ends with ``FLAT TIMING FAIL``. Its misses are
+Flat timing across both levels (run F1) ends with ``FLAT TIMING FAIL``. Its misses are
 given in the following table.
 
 ====== ====== ============================== ========= =========
 Mode   Corner Context                        Slack     Endpoints
 ====== ====== ============================== ========= =========
-func   SS     setup into ``u_refine_2``      -25.2 ps  2
-func   SS     setup in the top alone         -23.8 ps  72
-func   FF     hold into ``u_refine_1``       -6.9 ps   10
-func   FF     hold in the top alone          -9.4 ps   50
-shift  SS     hold in the top alone          -16.1 ps  8
-shift  FF     hold into ``u_refine_0``       -1.0 ps   1
-shift  FF     hold into ``u_refine_1``       -6.9 ps   11
-shift  FF     hold in the top alone          -10.0 ps  66
+func   SS     setup in the top alone         -17.8 ps  13
+func   SS     hold out of ``u_refine_0``     -9.2 ps   4
+func   SS     hold out of ``u_refine_1``     -14.7 ps  28
+func   SS     hold out of ``u_refine_3``     -7.2 ps   7
+func   SS     hold in the top alone          -0.3 ps   1
+func   FF     hold out of ``u_refine_0``     -16.0 ps  60
+func   FF     hold out of ``u_refine_1``     -6.6 ps   22
+func   FF     hold out of ``u_refine_3``     -11.5 ps  30
+func   FF     hold in the top alone          -17.2 ps  112
+shift  SS     hold out of ``u_refine_0``     -9.2 ps   4
+shift  SS     hold out of ``u_refine_1``     -14.7 ps  28
+shift  SS     hold out of ``u_refine_3``     -7.2 ps   7
+shift  SS     hold in the top alone          -0.3 ps   1
+shift  FF     hold out of ``u_refine_0``     -16.0 ps  60
+shift  FF     hold out of ``u_refine_1``     -6.6 ps   22
+shift  FF     hold out of ``u_refine_3``     -11.5 ps  30
+shift  FF     hold in the top alone          -17.2 ps  112
 ====== ====== ============================== ========= =========
 
-Every path out of the partitions and inside them meets timing in F2, inside with at
-least 32.1 ps of setup at SS and 6.0 ps of hold at FF. The top's own setup reads about
-10 ps worse flat than in T2, which times the partitions by their Liberty views.
+Every path into the partitions and inside them meets setup and hold in F1, inside with
+at least 32.1 ps of setup at SS and 6.0 ps of hold at FF. The hold misses out of the
+partitions run from their output registers into the top's capture registers at
+instances 0, 1 and 3. The top's own setup reads -17.8 ps both flat and in T2, which
+times the partitions by their Liberty views, although flat timing counts 13 failing
+endpoints and T2 counts 14.
 
-The project's own checks on the closure databases pass apart from the skew across the
-levels (run C1): the four-state reset run, the SLVT share (0% at both levels),
-utilization (58.0% in the partition, 34.4% in the top) and the channels (10.8 um). The
-scan shift simulations pass on both levels, and the testbench's workload passes on the
-closure netlists of both levels with the RTL's five figures (Gate-level testbench
-workload). The release bars (``signoff run --release``) have not been run.
+The project's own checks on the release 1.0 databases pass (run C1): the four-state
+reset run, the SLVT share (0% at both levels), utilization (58.0% in the partition,
+35.0% in the top), the channels (10.8 um) and the skew across the levels. The scan shift
+simulations pass on both levels. The testbench's workload on the release 1.0 netlists
+(``make glsim-workload``) had not run when this document was updated, and the closure
+netlists' result (Gate-level testbench workload) is the latest. The release bars
+(``signoff run --release``) have not been run.
 
 13 Runs
 =======
 
-The figures of this document come from the runs in the following table. The closure
-runs are described in the records "Partition timing closure" and "Timing closure".
-Figures of the first full pass, given for comparison, come from its runs at commit
-76806a4 (record "First full pass to GDS") and from the grid study on its database
-(record "Top power grid and static IR drop").
+The figures of this document come from the runs of release 1.0 in the following table.
+All of them were made in a fresh clone of commit 458c1a5 with an empty ``build/``, by
+``make -k -j5 THREADS=8 signoff`` and then ``make -k THREADS=8 handoff bus-plan
+port-budgets glsim-workload``. The run is described in the record "Release 1.0". Figures
+of the closure run, given for comparison, come from its runs at commits 02cb8fd (top)
+and ce27c78 (partition), described in the records "Partition timing closure" and
+"Timing closure". Figures of the first full pass come from its runs at commit 76806a4
+(record "First full pass to GDS") and from the grid study on its database (record "Top
+power grid and static IR drop").
 
 ==== ====================================================== =========== ================================================
 Run  Command                                                Commit      Results
 ==== ====================================================== =========== ================================================
-R1   partition flow from placement through the ECO to GDS   ce27c78     ``build/fme_refine/9_final.*``,
-     and views, closure database                                        ``build/fme_refine/views/``,
-                                                                        ``build/fme_refine/reports/scan_chains.txt``
-R2   ``signoff run signoff/fme_refine.toml --record`` on R1 ce27c78     ``build/signoff/fme_refine/report.json``
-T1   top flow from floorplan to GDS on 8 threads, closure   02cb8fd,    ``build/fme_top/9_final.*``,
-     run                                                    RTL at      ``build/fme_top/reports/floorplan.json``,
+R1   partition flow from synthesis to GDS and views, part   458c1a5,    ``build/fme_refine/9_final.*``,
+     of ``make signoff``                                    RTL at      ``build/fme_refine/views/``,
+                                                            3ec8532     ``build/fme_refine/reports/scan_chains.txt``
+R2   ``signoff run --record -j 4 signoff/fme_refine.toml``  458c1a5     ``build/signoff/fme_refine/report.json``,
+     on R1                                                              ``build/signoff_steps/refine.log``
+T1   top flow from synthesis to GDS on 8 threads, part of   458c1a5,    ``build/fme_top/9_final.*``,
+     ``make signoff``                                       RTL at      ``build/fme_top/reports/floorplan.json``,
                                                             3ec8532     ``power_sources.txt``, ``scan_chains.txt``,
-                                                                        ``bus_stations.txt``,
-                                                                        ``6_cts_partition_balance.txt``
-T2   ``signoff run signoff/fme_top.toml --record`` on T1    02cb8fd     ``build/signoff/fme_top/report.json``
-F2   ``make flat-timing`` on the final netlists and SPEF    9d6f18c     ``build/flat/summary.txt``
-     of R1 and T1, in a checkout with local changes
-P1   ``make port-budgets`` on F2                            fe4b965     ``runs/port_budgets_closure.txt``
-C1   ``make checks`` and the scan shift simulations of      02cb8fd     ``build/checks/``, ``build/scan/``
-     both levels on R1 and T1
+                                                                        ``6_cts_partition_balance.txt``,
+                                                                        ``7_grt_partition_balance.txt``
+T2   ``signoff run --record -j 4 signoff/fme_top.toml`` on  458c1a5     ``build/signoff_steps/top.log``,
+     T1, still running when this document was updated                   ``build/signoff/fme_top/ir/``,
+                                                                        ``build/signoff/fme_top/timing/``
+F1   ``make flat-timing`` on the final netlists and SPEF    458c1a5     ``build/flat/summary.txt``
+     of R1 and T1
+P1   ``make port-budgets`` on F1                            458c1a5     ``runs/port_budgets_release.txt``
+C1   ``make checks`` and the scan shift simulations of      458c1a5     ``build/checks/``, ``build/scan/``,
+     both levels on R1 and T1                                           ``build/signoff_steps/checks.log``,
+                                                                        ``scan.log``
+CT2  closure run's ``signoff run signoff/fme_top.toml       02cb8fd     ``build/signoff/fme_top/report.json`` of that
+     --record``                                                         run
 ==== ====================================================== =========== ================================================
+
+The hand-off (``make handoff``) and the workload on the gate-level netlists (``make
+glsim-workload``) of release 1.0 had not run when this document was updated, so no
+figure here comes from them.
