@@ -1,10 +1,9 @@
 The targets of the specification and the measured figures are given in the following
 table. Bench, coverage and mutant figures come from the sign-off command's function
-checks. The closure run is the partition's whole sign-off run with ``--record`` on its
-closure database (flow at ce27c78) and the top's on its closure database (flow at
-02cb8fd, RTL at 3ec8532), both with extracted parasitics and built trees; their figures
-are in ``runs/signoff.csv`` and ``runs/closure.rst``. Every timing figure rests on the
-SRAMs' typical-only views, so it is an estimate.
+checks. Release 1.0 is the whole run of ``make signoff`` from a clean checkout of commit
+458c1a5 (record "Release 1.0"), with both levels' sign-off runs recorded in
+``runs/signoff.csv``. Every timing, power and IR figure rests on the SRAMs'
+typical-only views, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +35,7 @@ SRAMs' typical-only views, so it is an estimate.
    * - Same five figures on the gate-level netlists
      - equal to RTL
      - equal (1,222 / 10,076 / 5 / 0 / 5)
-     - ``make glsim-workload``, closure netlists of both levels
+     - ``make glsim-workload``, release 1.0 netlists of both levels
    * - ``fme_refine`` cells
      - 66,000, ceiling 132,000
      - 65,691
@@ -44,55 +43,63 @@ SRAMs' typical-only views, so it is an estimate.
    * - ``fme_top`` own cells
      - 30,000, ceiling 60,000
      - 32,025 synthesized, 30,026 logic
-     - top sign-off, size, closure run
+     - top sign-off, size, release 1.0
    * - ``fme_refine`` sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS, 28 checks
-     - partition sign-off, closure run
+     - SIGNOFF PASS, 27 checks (lock N/A in a clone without the locked copy)
+     - partition sign-off, release 1.0
    * - ``fme_refine`` setup and hold slack, routed
      - 0 ps or more
      - +27.0 ps, +6.0 ps
-     - partition sign-off, closure run
+     - partition sign-off, release 1.0
    * - ``fme_refine`` static IR drop
      - at most 0.75%
      - 0.55%
-     - partition sign-off, closure run
+     - partition sign-off, release 1.0
    * - ``fme_refine`` power, workload
      - none given
      - 65.6 mW
-     - partition sign-off, closure run, TT
+     - partition sign-off, release 1.0, TT
    * - ``fme_refine`` die area
      - at most 21,610 um2
      - 21,605.5 um2
-     - partition sign-off, closure run
+     - partition sign-off, release 1.0
+   * - ``fme_top`` sign-off
+     - SIGNOFF PASS
+     - not signed off: slack and electrical open, drc not ended when recorded
+     - top sign-off, release 1.0
+   * - ``fme_top`` maximum slew, routed
+     - at most 320 ps
+     - 461.8 ps on 20 pins
+     - top sign-off, release 1.0, SS
    * - ``fme_top`` setup slack, routed
      - 0 ps or more
-     - -13.6 ps (27 endpoints)
-     - top sign-off, closure run, func at SS
+     - -17.8 ps (14 endpoints)
+     - top sign-off, release 1.0, func at SS
    * - ``fme_top`` hold slack, routed
      - 0 ps or more
-     - -9.4 ps at FF, -18.6 ps in shift
-     - top sign-off, closure run
+     - -17.2 ps at FF (112 endpoints), -0.3 ps at SS (one)
+     - top sign-off, release 1.0
    * - ``fme_top`` static IR drop
      - at most 2.25%
-     - 2.45% (VDD), VSS within
-     - top sign-off, closure run, ``--only power,ir`` with the partitions' power
+     - 1.07% (VDD), 1.10% (VSS) at 297 mW
+     - top sign-off, release 1.0, with the partitions' power
    * - ``fme_top`` clock slew at TT
      - at most 60 ps
-     - 93.4 ps on 2 pins
-     - top sign-off, closure run
+     - within on every pin
+     - top sign-off, release 1.0
    * - Flat setup and hold, all contexts, both modes
      - 0 ps or more
-     - setup -25.2 ps (into instance 2), hold -16.1 ps (top, shift)
-     - ``make flat-timing``, closure run
+     - setup -17.8 ps (top), hold -17.2 ps (top, FF), -16.0 ps (instance 0 outputs, FF)
+     - ``make flat-timing``, release 1.0
    * - Clock skew across levels, boundary registers
      - at most 60 ps
-     - 28.4 to 70.9 ps
-     - ``make check-clock-skew``, closure run, SS
+     - 21.5 to 41.8 ps
+     - ``make check-clock-skew``, release 1.0, SS
    * - ``fme_refine`` utilization
      - 52% at floorplan
      - 51.8% at floorplan, 58.0% routed
-     - ``make checks``, closure run
+     - ``make checks``, release 1.0
    * - ``fme_top`` notch share
      - about a third
      - 34.7%
@@ -100,7 +107,7 @@ SRAMs' typical-only views, so it is an estimate.
    * - Channels between partitions
      - at most 12 um
      - 10.8 um
-     - ``make check-channels``, closure run
+     - ``make check-channels``, release 1.0
    * - Mutants caught, all and control (top)
      - 26 of 30, 14 of 20
      - 28 of 30 (one set aside), 17 of 20
