@@ -175,9 +175,7 @@ run feeds the 564 VDD and 539 VSS points of section 4.1, counts each partition w
 65.56 mW of its own run (297 mW in all) and passes on both rails. The worst VDD node
 lies in the hub's steering block beside the CTU buffer, where the closure run missed
 with 2.45%, and the worst VSS node is the point at which the analysis loads
-``u_refine_1``. The top's worst places are read from the voltage maps of the ir check
-(``build/signoff/fme_top/ir/VDD.voltage.csv`` and ``VSS.voltage.csv``), because the
-top's ``report.json`` had not been written when this document was updated. Per rail the
+``u_refine_1``, as the top's sign-off report gives them. Per rail the
 worst drops of the two levels add to 1.28% on VDD and 1.65% on VSS against 3%, but the
 worst places of the two levels are not the same point, so the sum is not a bound.
 
@@ -192,14 +190,13 @@ estimates.
 Figure                                Power (mW) Run
 ===================================== ========== ==============
 One ``fme_refine``                    65.6       R2
-``fme_top``, its own cells and SRAMs  35.1       CT2
-Engine, with four partitions at 65.6  297        T2
+``fme_top``, its own cells and SRAMs  35.3       T2
+Engine, with four partitions at 65.6  297.5      T2
 ===================================== ========== ==============
 
-The engine's figure is the total power of the top's ir analysis in release 1.0, which
-counts each partition at 65.56 mW. The top's own share was not measured in release
-1.0 (its sign-off ``report.json`` was not yet written), so that row keeps the figure of
-the closure run's top sign-off (run CT2 at 02cb8fd).
+The engine's figure is the total power of the top's sign-off in release 1.0, which
+counts each partition at the 65.56 mW of its own run, and the top's own share is that
+total less the four partitions.
 
 5 Clocks
 ========
@@ -291,11 +288,9 @@ the partitions' registers stands 27.5, 13.2, 1.3 and 26.5 ps before that at the 
 registers (660.2, 674.6, 686.5 and 661.2 against 687.7 ps, run C1).
 
 In release 1.0 the top's clocks check (run T2) passes every item that measures the
-tree: the port registers stand within 50 ps of their mean arrival at SS, and the clock
-slew is within 60 ps on every register pin at TT. The worst figures of these two items
-were not read for release 1.0, because the top's ``report.json`` had not been written
-when this document was updated. The closure run (CT2) had 38.1 ps and a clock slew of
-93.4 ps on 2 register pins.
+tree: the port registers stand within 40.1 ps of their mean arrival at SS (limit
+50 ps), and the clock slew is 44.5 ps at worst at TT (limit 60 ps). The closure run
+(CT2) had 38.1 ps and a clock slew of 93.4 ps on 2 register pins.
 
 6 Resets
 ========
@@ -577,10 +572,10 @@ and of the GDS.
 
 The partition's whole sign-off run in release 1.0 (R2) ended ``SIGNOFF PASS
 fme_refine``, with 27 checks passed and lock, frozen, antenna, rebuilt, levels, faults
-and record not applicable, so ``fme_refine`` is signed off. The top's run (T2) had not
-ended when this document was updated, and its verdict line was not read. Of the checks
-it had reported, electrical and slack are open, and clocks and ir fail only on their
-rows in ``signoff/pending``, under which nothing failed any more. Both rows have since
+and record not applicable, so ``fme_refine`` is signed off. The top's run (T2) ended
+``SIGNOFF FAIL fme_top (not signed off)``, with 24 checks passed, drc, lvs and levels
+among them. Electrical and slack are open, and clocks and ir fail only on their rows in
+``signoff/pending``, under which nothing failed any more. Both rows have since
 been removed. The engine is therefore not signed off. Each miss stands in
 ``signoff/pending``, and the items are given in the following table.
 
@@ -676,7 +671,7 @@ T1   top flow from synthesis to GDS on 8 threads, part of   458c1a5,    ``build/
                                                                         ``6_cts_partition_balance.txt``,
                                                                         ``7_grt_partition_balance.txt``
 T2   ``signoff run --record -j 4 signoff/fme_top.toml`` on  458c1a5     ``build/signoff_steps/top.log``,
-     T1, still running when this document was updated                   ``build/signoff/fme_top/ir/``,
+     T1, SIGNOFF FAIL (section 12)                                      ``build/signoff/fme_top/ir/``,
                                                                         ``build/signoff/fme_top/timing/``
 F1   ``make flat-timing`` on the final netlists and SPEF    458c1a5     ``build/flat/summary.txt``
      of R1 and T1

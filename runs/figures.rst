@@ -66,7 +66,7 @@ typical-only views, so it is an estimate.
      - partition sign-off, release 1.0
    * - ``fme_top`` sign-off
      - SIGNOFF PASS
-     - not signed off: slack and electrical open, drc not ended when recorded
+     - SIGNOFF FAIL: slack and electrical open, clocks and ir on stale pending rows
      - top sign-off, release 1.0
    * - ``fme_top`` maximum slew, routed
      - at most 320 ps
@@ -86,7 +86,7 @@ typical-only views, so it is an estimate.
      - top sign-off, release 1.0, with the partitions' power
    * - ``fme_top`` clock slew at TT
      - at most 60 ps
-     - within on every pin
+     - 44.5 ps
      - top sign-off, release 1.0
    * - Flat setup and hold, all contexts, both modes
      - 0 ps or more

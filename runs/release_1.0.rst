@@ -30,13 +30,15 @@ Step                                        Ended
 Own checks and their bad inputs             16:37
 Scan simulations                            16:39
 Flat timing, four sessions side by side     16:51 (26 min)
-``fme_top`` sign-off                        not ended when this record was written
+``make signoff`` as a whole                 18:50 (6 h 28 min), exit 2
+``fme_top`` sign-off                        18:50 (2 h 25 min)
 =========================================== ===========================================
 
 The partition's flow shared the machine with CI runs of the same tree for most of its
 first 47 minutes. ``make bus-plan port-budgets``, ``make handoff`` and ``make
 glsim-workload`` were run in the same clone while the top's sign-off run was still in
-its drc check, since that check would not have ended within the session (section 3).
+its drc check, which at four windows at a time looked unlikely to end within the
+session (section 3).
 The flat timing step failed, as it should, but the target's step list lacks its status
 file: the recipe shell stops on the first failing command (``-e``), so the status was
 never written. The target now catches each step's status before it is written.
@@ -79,46 +81,25 @@ closure run's sign-off showed (Timing closure, section 8):
 The top reached global route with no overflow and setup -23.3 ps at SS, and detailed
 routing ended with no violation after 52 minutes. The stage figures are in the run
 table (``runs/README.rst``). The top's run
-(``signoff run --record -j 4 signoff/fme_top.toml``) had judged every check but drc
-when this record was written, 1 hour 46 minutes in. Its drc check runs the deck on
-395 windows of the top's GDS, four at a time, and had finished 200 of them, so the
-run had not yet printed its verdict line. Its check lines were::
+(``signoff run --record -j 4 signoff/fme_top.toml``) took 2 hours 25 minutes, most of
+it in drc, which ran the deck on 395 of the die's 1,974 windows four at a time. It
+gave::
 
-    PASS  size         2 of 2 items passed, 89 s
-    PASS  design       14 of 14 items passed, 96 s
-    PASS  structure    7 of 7 items passed, 182 s
-    PASS  crossings    3 of 3 items passed, 324 s
-    PASS  equiv        6 of 6 items passed, 1144 s
-    PASS  placement    4 of 4 items passed, 1174 s
-    PASS  bench        13 of 13 items passed, 1180 s
-    PASS  coverage     3 of 3 items passed, 1181 s
-    PASS  grid         7 of 7 items passed, 1324 s
-    PASS  rtl          6 of 6 items passed, 1472 s
-    PASS  parasitics   3 of 3 items passed, 1539 s
-    OPEN  electrical   7 of 13 items passed, 1540 s
-    OPEN  slack        29 of 36 items passed, 1544 s
-    PASS  corners      11 of 11 items passed, 1544 s
-    PASS  power        3 of 3 items passed, 1577 s
-    PASS  lvs          7 of 7 items passed, 1715 s
-    PASS  macros       15 of 15 items passed, 2027 s
-    PASS  exceptions   3 of 3 items passed, 2135 s
-    PASS  constrained  19 of 19 items passed, 2136 s
-    FAIL  clocks       16 of 17 items passed, 2136 s
-    PASS  sdc          20 of 20 items passed, 2137 s
-    PASS  gatesim      20 of 20 items passed, 2186 s
-    FAIL  ir           2 of 3 items passed, 2367 s
-    PASS  routing      6 of 6 items passed, 3181 s
-    PASS  mutants      2 of 2 items passed, 5254 s
+    SIGNOFF FAIL fme_top (not signed off): 24 passed; failed: ir, clocks; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    fail setup/func/SS: -0.017825 ns (at least 0), u_cost_rank.lane_tag[5]_reg/QN to u_cost_rank.g_sum[0].g_half[1].sum_q[39]_reg/D; 14 of 21323 endpoints miss, by 0.08956 ns in all
+    fail hold/func/FF: -0.017247 ns (at least 0), u_cost_rank.g_sum[0].g_half[0].sum_q[7]_reg/QN to u_cost_rank.picked_sum[7]_reg/D; 112 of 21321 endpoints miss, by 0.8411 ns in all
+    fail slew/func/SS: 20 pins over; worst wire21189/A 0.4618 ns (at most 0.32), wire21155/A 0.4614 ns (at most 0.32)
 
-with lock, frozen, rebuilt and antenna not applicable. Whatever drc gives, the top's
-verdict is FAIL, so release 1.0 is not signed off. The top's run took 52 minutes in
-the closure pass, when it had the machine to itself; here the target gave it 4 cores,
-and the flat timing, checks and scan simulations ran beside it. The sign-off target
-now gives the top's run 12 cores, since the top's flow has ended before it starts.
+drc, lvs, equiv, structure, gatesim, crossings, routing, grid, macros, power, sdc,
+constrained, levels, goals and the function checks pass. The top's run had 4 cores and
+ran beside the flat timing, checks and scan simulations (52 minutes in the closure
+pass, alone). The sign-off target now gives it 12 cores, since the top's flow has
+ended before it starts.
 
 The ``clocks`` and ``ir`` checks fail only on their pending rows, which no longer have
-anything under them: the clock slew at TT is within 60 ps on every pin, and the static
-drop is 1.07% on VDD and 1.10% on VSS at 297 mW, with each partition at the power of
+anything under them: the clock slew at TT is 44.5 ps at worst (limit 60 ps), the port
+registers stand within 40.1 ps of their mean (limit 50 ps), and the static drop is
+1.07% on VDD and 1.10% on VSS at 297.5 mW, with each partition at the power of
 its own run, against the top's 2.25%. Both rows were removed from ``signoff/pending``
 after the run. The misses that remain are:
 
@@ -210,11 +191,18 @@ checked them against their SHA-256 sums: the top's GDS with the partition's GDS 
 Liberty at SS, TT and FF, and the netlists, SPEF and SDC of both levels. The manifest
 names six kit files by path and checksum without copying them, and records the
 partition's verdict (PASS) and the top's as "no report", since the top's run had not
-ended. The partition's netlist is the closure run's (sha256 9f95be20b3d6).
+then ended. The partition's netlist is the closure run's (sha256 9f95be20b3d6).
 
-``make glsim-workload`` (the testbench's workload on both final netlists, beside the
-RTL run) was still building its gate-level bench when this record was first written;
-its result is given below once it ended.
+``make glsim-workload`` ran the testbench's workload on both final netlists (top
+sha256 6b7562ee2e4e, partition 9f95be20b3d6) beside the RTL run and ended with::
+
+    glsim: GLSIM PASS
+
+Both runs gave 1,222, 10,076, 5, 0 and 5 cycles (32x32 CU, CTU, pixel beat to SRAM
+write, its spread, last result to ``res_``) over 30,917 cycles. The gate bench took
+1,481 s to build and 84.8 s to run. The two runs count 3,194 RAM writes each, but the
+gate run counts 4 register-file writes and 10 reads more than the RTL run (42,248 and
+480,552). This was not examined.
 
 7 Against the closure run
 =========================
@@ -248,8 +236,6 @@ left chains in which a large buffer is driven by a small one over the same span.
 8 Not done in this run
 ======================
 
-* The top's sign-off run had not printed its verdict when this record was written
-  (section 3).
 * ``make bus-plan port-budgets``, ``make handoff`` and ``make glsim-workload`` ran
   beside the top's sign-off run, not after it as the release commands give.
 * The lock check reads N/A in a clone without the locked copy beside it.
