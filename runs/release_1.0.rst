@@ -43,9 +43,8 @@ The flat timing step failed, as it should, but the target's step list lacks its 
 file: the recipe shell stops on the first failing command (``-e``), so the status was
 never written. The target now catches each step's status before it is written.
 
-The clone stands beside no ``../shared`` folder, so the sign-off command's ``lock``
-check reads N/A at both levels in this run ("there is no ../shared/lock, so nothing
-was compared"). The limits in ``signoff/`` were compared with the locked copy by
+The clone has no locked copy of the limits beside it, so the sign-off command's
+``lock`` check reads N/A at both levels in this run. The limits in ``signoff/`` were compared with the locked copy by
 ``signoff lock`` in the working checkout at the same commit, which passed.
 
 2 Partition
