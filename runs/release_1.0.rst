@@ -37,15 +37,16 @@ Flat timing, four sessions side by side     16:51 (26 min)
 The partition's flow shared the machine with CI runs of the same tree for most of its
 first 47 minutes. ``make bus-plan port-budgets``, ``make handoff`` and ``make
 glsim-workload`` were run in the same clone while the top's sign-off run was still in
-its drc check, which at four windows at a time looked unlikely to end within the
-session (section 3).
-The flat timing step failed, as it should, but the target's step list lacks its status
+its drc check, which at four windows at a time looked unlikely to end in time
+(section 3). The second command, started once the first had ended, was stopped, since
+its outputs had been written. The flat timing step failed, as it should, but the target's step list lacks its status
 file: the recipe shell stops on the first failing command (``-e``), so the status was
 never written. The target now catches each step's status before it is written.
 
 The clone has no locked copy of the limits beside it, so the sign-off command's
-``lock`` check reads N/A at both levels in this run. The limits in ``signoff/`` were compared with the locked copy by
-``signoff lock`` in the working checkout at the same commit, which passed.
+``lock`` check reads N/A at both levels in this run. The limits in ``signoff/`` were
+compared with the locked copy by ``signoff lock`` in the working checkout at the same
+commit, which passed.
 
 2 Partition
 ===========
@@ -236,5 +237,6 @@ left chains in which a large buffer is driven by a small one over the same span.
 ======================
 
 * ``make bus-plan port-budgets``, ``make handoff`` and ``make glsim-workload`` ran
-  beside the top's sign-off run, not after it as the release commands give.
+  beside the top's sign-off run, not after it as the release commands give, and the
+  second command was stopped.
 * The lock check reads N/A in a clone without the locked copy beside it.
