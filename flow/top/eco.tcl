@@ -540,17 +540,25 @@ if {$moved} {
   global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
 
   # The router can stop on a pin without an access point (DRT-1231) on a net
-  # that the ECO did not touch, whose old wire blocks the pin's new access. It
-  # keeps the database as it was, so that net loses its wire too and the route
-  # runs again, up to five times.
+  # that the ECO did not touch, whose neighbours' old wires block the pin's
+  # new access. It keeps the database as it was. The error that reaches Tcl
+  # holds only the message's number (the first clean-checkout run of 1051e92
+  # stopped here on lambda\[7\]_reg/SE, which no new cell stood beside), so
+  # the route's output is kept in a string too and the pin is read from it.
+  # The nets of every cell within 1 um of the pin's cell lose their wires and
+  # the route runs again, up to five times.
+  set clear [expr {1 * $dbu}]
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {
+    utl::teeStringBegin
+    set failed [catch {
       detailed_route \
         -output_drc $reports/8_eco_drc.rpt \
         -droute_end_iter 64 \
         -verbose 1
-    } message]} break
-    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have (an )?access point} $message -> pin_name]} {
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have (an )?access point} $route_log -> pin_name]} {
       error "eco: detailed route stopped (attempt $attempt): $message"
     }
     set slash [string last / $pin_name]
@@ -558,10 +566,26 @@ if {$moved} {
     if {$inst eq "NULL"} {
       error "eco: detailed route stopped on $pin_name, whose instance is not in the block"
     }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "eco: detailed route attempt $attempt stopped on $pin_name, net [$net getName] is routed again"
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $clear}]
+    set y0 [expr {[$box yMin] - $clear}]
+    set x1 [expr {[$box xMax] + $clear}]
+    set y1 [expr {[$box yMax] + $clear}]
+    set cleared {}
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          dict set cleared [$net getName] 1
+        }
+      }
+    }
+    puts "eco: detailed route attempt $attempt stopped on $pin_name, [dict size $cleared] nets within 1 um of its cell are routed again"
   }
 
   set markers [detailed_route_num_drvs]
