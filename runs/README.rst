@@ -285,6 +285,26 @@ routing overflow, DRC count, and area (cell area, and core area).
      - 
      - 0
      - 8,148 / 125,377 (L)
+   * - port budgets, attempt 2
+     - uncommitted (1051e92)
+     - fme_top
+     - GDS, after ECO
+     - +0.6
+     - 0
+     - -3.0
+     - 
+     - 0
+     - 
+   * - port budgets, attempt 3
+     - uncommitted (1051e92)
+     - fme_refine
+     - sign-off
+     - -10.6
+     - -0.011
+     - +6.0
+     - 
+     - 
+     - 10,047 / 20,354
 
 Overflow and DRC are empty until the first routing. Hold of the top is not reported
 before its clock tree. The partition's final row is OpenROAD's, with SS and FF in one
@@ -295,7 +315,8 @@ sizing parameter), ``trial_placement.rst`` (both levels placed), ``mutants.rst``
 ``closure.rst``, ``refine_closure.rst``, ``rtl_closure.rst``, ``top_grid.rst`` and
 ``gate_level_workload.rst`` (the closure pass), and ``release_1.0.rst`` (release 1.0,
 built whole from a clean checkout), and ``top_eco.rst`` (the top's ECO stage on the
-release 1.0 route). The closure rows give the top's hold at the worse of SS and FF.
+release 1.0 route), and ``port_budgets_attempts.rst`` (three attempts at the port
+budgets, none in the chain). The closure rows give the top's hold at the worse of SS and FF.
 The top ECO rows are the flow's own final reports, whose hold at FF counts the input
 budgets from a mean clock arrival taken before the parasitics are read: sign-off
 found no hold miss on E1 (+2.0 ps at FF) and E2.
