@@ -630,8 +630,11 @@ Noticed and left as they are:
   (``nbr_data[10]`` into ``nbr_vector``), which sign-off passes. The flow's sessions read
   the SDC before the parasitics, so their input budgets count from another mean clock
   arrival than sign-off's.
-* The ECO's retry on a pin without an access point (DRT-1231) has not run, since no
-  route of the three ECO runs stopped on one.
+* The ECO's retry on a pin without an access point (DRT-1231) did not run in the three
+  ECO runs. In the clean-checkout run of 1051e92 (record "Release 1.1") the route
+  stopped on one and the retry could not read the pin from the error; commit 3fa150d
+  reads it from the route's own output and clears the wires around that cell, and the
+  resumed run routed past it on its second attempt.
 * The partition's timing view gives its outputs a clock-to-output about 13 ps later at
   FF than the timer's own path in the same session, for a cause inside
   ``write_timing_model`` that was not found. The ECO's margin covers it at the top.

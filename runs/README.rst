@@ -316,7 +316,8 @@ sizing parameter), ``trial_placement.rst`` (both levels placed), ``mutants.rst``
 ``gate_level_workload.rst`` (the closure pass), and ``release_1.0.rst`` (release 1.0,
 built whole from a clean checkout), and ``top_eco.rst`` (the top's ECO stage on the
 release 1.0 route), and ``port_budgets_attempts.rst`` (three attempts at the port
-budgets, none in the chain). The closure rows give the top's hold at the worse of SS and FF.
+budgets, none in the chain), and ``release_1.1.rst`` (the clean-checkout run of 1051e92,
+resumed at 3fa150d). The closure rows give the top's hold at the worse of SS and FF.
 The top ECO rows are the flow's own final reports, whose hold at FF counts the input
 budgets from a mean clock arrival taken before the parasitics are read: sign-off
 found no hold miss on E1 (+2.0 ps at FF) and E2.
