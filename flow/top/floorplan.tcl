@@ -221,8 +221,23 @@ for {set bit [expr {4 * $top_index}]} {$bit < 4 * $top_index + 4} {incr bit} {
 set north_scan [port_names $north_scan]
 place_edge_pins $north_scan north $die_h [expr {$margin + $part_w + 2.0}] [expr {$west_w - 2.0}]
 
+# Scan of the partition in the middle of the west leg on the notch's west edge
+# at its south end, level with that partition's scan pins at the south end of
+# its east edge, about 50 um away across the hub strip. From the south edge its
+# chains ran about 160 um up the hub strip past the lower partition, and the
+# path from scan_in to the first flop of a chain missed flat setup by 16.5 ps
+# in func at SS (release 1.1).
+set middle_partition [lindex $places 4]
+set middle_index     [string range $middle_partition end end]
+set middle_scan {}
+for {set bit [expr {4 * $middle_index}]} {$bit < 4 * $middle_index + 4} {incr bit} {
+  lappend middle_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set middle_scan [port_names $middle_scan]
+place_edge_pins $middle_scan notch_west $west_w [expr {$south_h + 4.0}] [expr {$south_h + 14.0}]
+
 # Other scan pins below the hub, where the other partitions' chains meet
-set south_scan [lmap name [port_names {scan_*}] {expr {$name in $north_scan ? [continue] : $name}}]
+set south_scan [lmap name [port_names {scan_*}] {expr {$name in $north_scan || $name in $middle_scan ? [continue] : $name}}]
 place_edge_pins $south_scan south 0 [expr {$margin + $part_w + 2.0}] [expr {$west_w - 2.0}]
 
 # Registers on the west edge, in the two channels of the west leg
