@@ -80,9 +80,10 @@ Ports                                            Pins  Edge                     
 ``cost_*``                                       131   notch south inner edge, y = 153.360 M5    x 202.908 to 258.012
 ``res_*``                                        130   south edge, y = 0                   M5    x 200.844 to 239.820
 ``nbr_*``                                        67    south edge, y = 0                   M5    x 240.108 to 260.076
-``scan_en``, ``scan_in``/``scan_out`` 0 to 7     33    south edge, y = 0                   M5    x 151.932 to 195.996
-and 12 to 19
+``scan_en``, ``scan_in``/``scan_out`` 0 to 7     25    south edge, y = 0                   M5    x 152.172 to 195.804
+and 16 to 19
 ``scan_in``/``scan_out`` 8 to 11                 8     north edge, y = 466.560             M5    x 154.092 to 193.884
+``scan_in``/``scan_out`` 12 to 15                8     notch west inner edge, x = 198.720  M4    y 157.980 to 166.716
 ``s_axi_*``, ``axi_phase``, ``axi_rst_n``        106   west edge, x = 0                    M4    y 149.628 to 159.228 and
                                                                                                  307.308 to 316.908
 ================================================ ===== =================================== ===== ==================================
@@ -91,7 +92,10 @@ Along the notch's west edge the order from south to north is ``clk`` (y 272.844)
 ``rst_n``, the pixel link and the start-vector link. The register port is split over
 the two channels of the west leg, with ``axi_phase`` and ``axi_rst_n`` at the top of
 the upper one. The scan pins of ``u_refine_2`` are on the north edge because that
-partition stands at the top of the west leg. The supply pins are described in
+partition stands at the top of the west leg, and those of ``u_refine_3``, in the
+middle of the leg, at the south end of the notch's west edge, level with that
+partition's scan pins across the hub strip. The scan rows come from the floorplan
+of commit cb07ec9 (release 1.2 run); the other rows from release 1.0. The supply pins are described in
 section 4.
 
 4 Power
