@@ -305,6 +305,16 @@ routing overflow, DRC count, and area (cell area, and core area).
      - 
      - 
      - 10,047 / 20,354
+   * - release 1.2, ECO
+     - cb07ec9
+     - fme_top
+     - ECO, route stopped
+     - -14.8
+     - -0.041
+     - -9.5
+     - 
+     - 1,136
+     - 
 
 Overflow and DRC are empty until the first routing. Hold of the top is not reported
 before its clock tree. The partition's final row is OpenROAD's, with SS and FF in one
@@ -317,7 +327,9 @@ sizing parameter), ``trial_placement.rst`` (both levels placed), ``mutants.rst``
 built whole from a clean checkout), and ``top_eco.rst`` (the top's ECO stage on the
 release 1.0 route), and ``port_budgets_attempts.rst`` (three attempts at the port
 budgets, none in the chain), and ``release_1.1.rst`` (the clean-checkout run of 1051e92,
-resumed at 3fa150d). The closure rows give the top's hold at the worse of SS and FF.
+resumed at 3fa150d), and ``release_1.2.rst`` (the run of cb07ec9 with the middle
+partition's scan ports moved, whose top ECO route ended with violations; its row gives
+the ECO's figures on extracted parasitics before its changes, and the violations left). The closure rows give the top's hold at the worse of SS and FF.
 The top ECO rows are the flow's own final reports, whose hold at FF counts the input
 budgets from a mean clock arrival taken before the parasitics are read: sign-off
 found no hold miss on E1 (+2.0 ps at FF) and E2.
