@@ -591,6 +591,41 @@ if {$moved} {
   set markers [detailed_route_num_drvs]
   puts "eco: $markers violations after detailed route"
 
+  # After a DRT-1231 stop the second route can settle on violations that its
+  # iterations no longer remove (release 1.2: 1,136 from the fourth iteration
+  # to the 64th). The wires of every signal net that the report names are
+  # destroyed and those nets routed again from their guides; on that run's
+  # failed database this ended with no violation.
+  for {set round 1} {$markers && $round <= 2} {incr round} {
+    set handle [open $reports/8_eco_drc.rpt]
+    set report_nets {}
+    foreach line [split [read $handle] "\n"] {
+      if {![regexp {^\s*srcs:} $line]} continue
+      foreach word [lrange [string trim $line] 1 end] {
+        if {[string match net:* $word]} { dict set report_nets [string range $word 4 end] 1 }
+      }
+    }
+    close $handle
+    set cleared 0
+    foreach name [dict keys $report_nets] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    if {!$cleared} break
+    puts "eco: violation round $round, $cleared nets of the report routed again"
+    detailed_route \
+      -output_drc $reports/8_eco_drc.rpt \
+      -droute_end_iter 64 \
+      -verbose 1
+    set markers [detailed_route_num_drvs]
+    puts "eco: $markers violations after violation round $round"
+  }
+
   if {$markers} {
     write_db $level_dir/8_eco_failed.odb
     error "detailed route after the ECO left $markers violations"
