@@ -62,15 +62,23 @@ The second attempt fell from 6,836 violations to 1,136 in four iterations and st
 1,136 for the remaining 60. They are spread over the die (450 shorts, 290 end-of-line
 keep-outs, 147 cut spacings, 97 metal spacings), mostly on M2 and M3 in the hub strip
 and the ranking column, with a few on V6 along the west margin; 55 of them involve VDD
-or VSS. In release 1.1 the same retry routed clean after one stop. The cause was not
-found in this run. The stage wrote ``8_eco_failed.odb``; no final database, GDS, flat
+or VSS. In release 1.1 the same retry routed clean after one stop. Why the router settles here
+was not found.
+
+An OpenROAD session on ``8_eco_failed.odb`` then destroyed the wires of every signal
+net that the violation report names (708 nets named, 651 wires destroyed; the rest
+were supply nets or had no wire) and ran ``detailed_route`` again with the stage's
+settings. It fell from 6,775 violations to 224, 83, 8 and ended with none, in about 15
+minutes on 8 threads. Commit cc88013 puts that step into the stage, up to two rounds,
+after the DRT-1231 retry. The stage was started again at cc88013 at 18:06; its result is
+not part of this record. The stage wrote ``8_eco_failed.odb``; no final database, GDS, flat
 timing, checks, scan simulation or sign-off run of the top exists for this release.
 
 4 What stays open
 =================
 
-* The top's ECO route: a retry that does not end with violations that the router
-  cannot remove, then the top's final stage, GDS, flat timing (which decides whether
+* The top's ECO stage with the violation rounds of cc88013, run in the chain, then
+  the top's final stage, GDS, flat timing (which decides whether
   the moved ports close the scan-input miss), the checks, the scan simulations and the
   top's sign-off run, alone on the machine.
 * The port budgets (``signoff/pending``), unchanged.
