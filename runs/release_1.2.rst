@@ -70,14 +70,21 @@ net that the violation report names (708 nets named, 651 wires destroyed; the re
 were supply nets or had no wire) and ran ``detailed_route`` again with the stage's
 settings. It fell from 6,775 violations to 224, 83, 8 and ended with none, in about 15
 minutes on 8 threads. Commit cc88013 puts that step into the stage, up to two rounds,
-after the DRT-1231 retry. The stage was started again at cc88013 at 18:06; its result is
-not part of this record. The stage wrote ``8_eco_failed.odb``; no final database, GDS, flat
+after the DRT-1231 retry. The stage was started again at cc88013 at 18:06. It stopped on
+the same pin, its second attempt again ended at 1,136 violations, and the first
+violation round, which cleared the same 651 nets in the same session, also ended at
+1,136; the run was stopped in the second round at 18:51. The probe that routed clean
+had read the written database in a new process, so the router keeps something within
+a session after the DRT-1231 stop that a new session does not have. The step as
+committed does not mend this; routing in a new process from the database written at
+that point is the next change, and it was not made or run. The stage wrote ``8_eco_failed.odb``; no final database, GDS, flat
 timing, checks, scan simulation or sign-off run of the top exists for this release.
 
 4 What stays open
 =================
 
-* The top's ECO stage with the violation rounds of cc88013, run in the chain, then
+* The top's ECO route after a DRT-1231 stop, in a new process from the written
+  database (the in-session rounds of cc88013 did not help), run in the chain, then
   the top's final stage, GDS, flat timing (which decides whether
   the moved ports close the scan-input miss), the checks, the scan simulations and the
   top's sign-off run, alone on the machine.

@@ -594,8 +594,9 @@ if {$moved} {
   # After a DRT-1231 stop the second route can settle on violations that its
   # iterations no longer remove (release 1.2: 1,136 from the fourth iteration
   # to the 64th). The wires of every signal net that the report names are
-  # destroyed and those nets routed again from their guides; on that run's
-  # failed database this ended with no violation.
+  # destroyed and those nets routed again from their guides. On that run's
+  # failed database, read in a new process, this ended with no violation; in
+  # the same session as the stopped route it left the 1,136 as they were.
   for {set round 1} {$markers && $round <= 2} {incr round} {
     set handle [open $reports/8_eco_drc.rpt]
     set report_nets {}
