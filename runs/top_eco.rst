@@ -72,7 +72,12 @@ The FF session replays those changes, and:
 
 A detailed route that stops on a pin without an access point (DRT-1231) would have
 that pin's net routed again, up to five times. None of the runs below met DRT-1231, so
-that path has not run.
+that path has not run in them. In release 1.2 it ran and the route after the retry
+settled on 1,136 violations, which routing the report's nets again in the same session
+did not change (record "Release 1.2"). Since then the FF session writes
+``8_eco_reroute.odb`` when violations are left, and ``flow/top/eco_reroute.tcl``, in a
+process of its own, routes the nets that the violation report names again, up to
+three rounds, and fills.
 
 3 Runs
 ======

@@ -593,43 +593,16 @@ if {$moved} {
 
   # After a DRT-1231 stop the second route can settle on violations that its
   # iterations no longer remove (release 1.2: 1,136 from the fourth iteration
-  # to the 64th). The wires of every signal net that the report names are
-  # destroyed and those nets routed again from their guides. On that run's
-  # failed database, read in a new process, this ended with no violation; in
-  # the same session as the stopped route it left the 1,136 as they were.
-  for {set round 1} {$markers && $round <= 2} {incr round} {
-    set handle [open $reports/8_eco_drc.rpt]
-    set report_nets {}
-    foreach line [split [read $handle] "\n"] {
-      if {![regexp {^\s*srcs:} $line]} continue
-      foreach word [lrange [string trim $line] 1 end] {
-        if {[string match net:* $word]} { dict set report_nets [string range $word 4 end] 1 }
-      }
-    }
-    close $handle
-    set cleared 0
-    foreach name [dict keys $report_nets] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-    if {!$cleared} break
-    puts "eco: violation round $round, $cleared nets of the report routed again"
-    detailed_route \
-      -output_drc $reports/8_eco_drc.rpt \
-      -droute_end_iter 64 \
-      -verbose 1
-    set markers [detailed_route_num_drvs]
-    puts "eco: $markers violations after violation round $round"
-  }
-
+  # to the 64th). Routing the nets that the report names again in the same
+  # session left them as they were, while the same on that run's failed
+  # database read in a new process ended with no violation. So this session
+  # writes the database and exits, and eco_reroute.tcl, run next by make in a
+  # process of its own, routes the report's nets again, fills and writes
+  # 8_eco.odb.
   if {$markers} {
-    write_db $level_dir/8_eco_failed.odb
-    error "detailed route after the ECO left $markers violations"
+    write_db $level_dir/8_eco_reroute.odb
+    puts "eco: $markers violations left, written to 8_eco_reroute.odb for eco_reroute.tcl"
+    exit
   }
 }
 
@@ -637,10 +610,4 @@ if {$moved} {
 # Fill
 # -----------------------------------------------------------------------------
 
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-check_supplies
-
-write_db $level_dir/8_eco.odb
+source [file dirname [info script]]/eco_fill.tcl

@@ -105,14 +105,24 @@ $(TOP)/8_route.odb: $(TOP)/route.hash
 # The ECO mends what routing left on extracted parasitics, in a session for
 # each corner: setup and slew at SS, which also lists the hold needs at SS,
 # then hold at both corners in the FF session, which places, routes and fills.
+# Where that route settles on violations, the FF session writes
+# 8_eco_reroute.odb instead, and eco_reroute.tcl routes the violations' nets
+# again in a new process and fills.
 $(TOP)/eco.hash: $(TOP)/8_route.odb FORCE
-	@$(STAMP) $@ flow/top/eco.tcl $(TOP_TCL) $(TOP_SDC) $(TOP_VIEWS) $(PLATFORM_STAMP) $<
+	@$(STAMP) $@ flow/top/eco.tcl flow/top/eco_reroute.tcl flow/top/eco_fill.tcl $(TOP_TCL) $(TOP_SDC) \
+	  $(TOP_VIEWS) $(PLATFORM_STAMP) $<
 
 $(TOP)/8_eco.odb: $(TOP)/eco.hash
+	rm -f $(TOP)/8_eco_reroute.odb $(TOP)/8_eco_failed.odb
 	$(top_env) CORNERS=SS $(call timer,$(TOP),8_eco_setup) $(OPENROAD) flow/top/eco.tcl 2>&1 \
 	  | tee $(call top_log,8_eco_setup)
 	$(top_env) CORNERS=FF $(call timer,$(TOP),8_eco_hold) $(OPENROAD) flow/top/eco.tcl 2>&1 \
 	  | tee $(call top_log,8_eco_hold)
+	if [ -f $(TOP)/8_eco_reroute.odb ]; then \
+	  $(top_env) CORNERS=FF $(call timer,$(TOP),8_eco_reroute) $(OPENROAD) flow/top/eco_reroute.tcl 2>&1 \
+	    | tee $(call top_log,8_eco_reroute); \
+	fi
+	test -f $@
 
 $(TOP)/final.hash: $(TOP)/8_eco.odb FORCE
 	@$(STAMP) $@ flow/top/final.tcl flow/top/report.tcl flow/top/slvt.tcl flow/top/place_image.py $(TOP_TCL) \
