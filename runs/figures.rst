@@ -3,8 +3,9 @@ table. Bench, coverage and mutant figures come from the sign-off command's funct
 checks. Release 1.0 is the whole run of ``make signoff`` from a clean checkout of commit
 458c1a5 (record "Release 1.0"), with both levels' sign-off runs recorded in
 ``runs/signoff.csv``. "Top ECO (85cda68)" is the top's ECO stage run on the release's
-route, and the runs on its result (record "Top ECO"); the top's sign-off run there is
-recorded in ``runs/signoff.csv`` too. Every timing, power and IR figure rests on the SRAMs'
+route, and the runs on its result (record "Top ECO"). Release 1.3 is the run of the
+whole chain at commit ea4246a from an empty ``build/`` (record "Release 1.3"), whose
+sign-off runs of both levels are the ones now recorded in ``runs/signoff.csv``. Every timing, power and IR figure rests on the SRAMs'
 typical-only views, so it is an estimate.
 
 .. list-table::
@@ -69,36 +70,36 @@ typical-only views, so it is an estimate.
    * - ``fme_top`` sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS, 29 checks (release 1.0: SIGNOFF FAIL on slack and slew)
-     - top sign-off, top ECO (85cda68)
+     - top sign-off, release 1.3 (ea4246a); before it top ECO (85cda68)
    * - ``fme_top`` maximum slew, routed
      - at most 320 ps
      - no pin over the limit (release 1.0: 461.8 ps on 20 pins)
-     - top sign-off, top ECO (85cda68), all corners
+     - top sign-off, release 1.3 (ea4246a), all corners
    * - ``fme_top`` setup slack, routed
      - 0 ps or more
-     - +0.6 ps (release 1.0: -17.8 ps)
-     - top sign-off, top ECO (85cda68), func at SS
+     - +3.0 ps (top ECO 85cda68: +0.6 ps; release 1.0: -17.8 ps)
+     - top sign-off, release 1.3 (ea4246a), func at SS
    * - ``fme_top`` hold slack, routed
      - 0 ps or more
-     - +1.9 ps at FF, +22.9 ps at SS (release 1.0: -17.2 ps, -0.3 ps)
-     - top sign-off, top ECO (85cda68)
+     - +6.0 ps (top ECO 85cda68: +1.9 ps at FF; release 1.0: -17.2 ps)
+     - top sign-off, release 1.3 (ea4246a)
    * - ``fme_top`` static IR drop
      - at most 2.25%
-     - 1.10% at 297.5 mW
-     - top sign-off, top ECO (85cda68), with the partitions' power
+     - 1.14% at 297.5 mW
+     - top sign-off, release 1.3 (ea4246a), with the partitions' power
    * - ``fme_top`` clock slew at TT
      - at most 60 ps
-     - 44.5 ps
-     - top sign-off, top ECO (85cda68)
+     - 54.6 ps
+     - top sign-off, release 1.3 (ea4246a)
    * - Flat setup and hold, all contexts, both modes
      - 0 ps or more
-     - FLAT TIMING PASS: setup +0.6 ps (SS), hold +1.9 ps (FF); release 1.0 read -17.8 ps
-       and -17.2 ps
-     - ``make flat-timing``, top ECO (85cda68)
+     - FLAT TIMING PASS: setup +3.0 ps (SS), hold +1.4 ps (FF); release 1.1 read -16.5 ps,
+       release 1.0 -17.8 ps and -17.2 ps
+     - ``make flat-timing``, release 1.3 (ea4246a)
    * - Clock skew across levels, boundary registers
      - at most 60 ps
-     - 21.5 to 41.8 ps
-     - ``make check-clock-skew``, top ECO (85cda68), SS
+     - 26.6 to 39.9 ps
+     - ``make check-clock-skew``, release 1.3 (ea4246a), SS
    * - ``fme_refine`` utilization
      - 52% at floorplan
      - 51.8% at floorplan, 58.0% routed
