@@ -638,7 +638,10 @@ Noticed and left as they are:
   ECO runs. In the clean-checkout run of 1051e92 (record "Release 1.1") the route
   stopped on one and the retry could not read the pin from the error; commit 3fa150d
   reads it from the route's own output and clears the wires around that cell, and the
-  resumed run routed past it on its second attempt.
+  resumed run routed past it on its second attempt. In release 1.2 the route after that retry
+  settled on 1,136 violations; since commit ea4246a such a database is routed again in
+  a process of its own by ``flow/top/eco_reroute.tcl``, which has not yet met that case
+  in a run (record "Release 1.3").
 * The partition's timing view gives its outputs a clock-to-output about 13 ps later at
   FF than the timer's own path in the same session, for a cause inside
   ``write_timing_model`` that was not found. The ECO's margin covers it at the top.

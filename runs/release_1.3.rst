@@ -122,7 +122,37 @@ over 10,160 cycles::
 
     SCAN PASS fme_top: every chain shifted with its reported length
 
-6 What stays open
+6 Bus plan, budgets and hand-off
+================================
+
+``make -k THREADS=8 handoff bus-plan port-budgets glsim-workload`` was started at
+00:55 on the same build, with the tree at 63abf38 (the bus plan and budget reports say
+"with local changes": a paragraph of ``doc/integration.rst`` not yet committed).
+
+``make handoff`` collected 13 files (438,798,470 bytes) into ``build/handoff`` and
+checked them against their SHA-256 sums; its manifest records both levels' verdicts as
+PASS with no input changed since their runs, six kit files by path and checksum, and
+``port_budgets`` as the open item.
+
+``make bus-plan`` (``runs/bus_plan_release_1.3.txt``) finds every segment of every
+forward and return bus with setup and hold of 0 ps or more in the flat run: worst hold
++6.6 ps at FF (instance 3, partition to return station), worst setup +96.6 ps at SS
+(instance 2, hub to near station). Release 1.0's return buses of instances 0, 1 and 3
+had missed hold by 16.0, 6.6 and 11.5 ps (``runs/bus_plan_release.txt``).
+
+``make port-budgets`` (``runs/port_budgets_release_1.3.txt``) ended::
+
+    PORT BUDGETS FAIL: 54 margins below zero
+
+the same count as run E3 of record "Top ECO", with the same classes: the minimum output
+delay at FF (down to -22.6 ps at instance 0), the scan ports' maximum budgets, and the
+slew and load that the top's drivers and wires give at the pins (worst 194.2 ps over
+the budget's slew on instance 0's ``wr_data``). It stays in ``signoff/pending``.
+
+``make glsim-workload`` had not ended when this section was written; its result is not
+part of this record.
+
+7 What stays open
 =================
 
 * The port budgets (``signoff/pending``), unchanged.
