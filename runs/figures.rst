@@ -38,7 +38,7 @@ typical-only views, so it is an estimate.
    * - Same five figures on the gate-level netlists
      - equal to RTL
      - equal (1,222 / 10,076 / 5 / 0 / 5)
-     - ``make glsim-workload``, top ECO (85cda68) top netlist, release 1.0 partition
+     - ``make glsim-workload``, release 1.3 (ea4246a) netlists of both levels
    * - ``fme_refine`` cells
      - 66,000, ceiling 132,000
      - 65,691

@@ -149,8 +149,16 @@ delay at FF (down to -22.6 ps at instance 0), the scan ports' maximum budgets, a
 slew and load that the top's drivers and wires give at the pins (worst 194.2 ps over
 the budget's slew on instance 0's ``wr_data``). It stays in ``signoff/pending``.
 
-``make glsim-workload`` had not ended when this section was written; its result is not
-part of this record.
+``make glsim-workload`` ran the testbench's workload on both final netlists (top
+sha256 35a300d71ddd, partition 9f95be20b3d6) beside the RTL run and ended::
+
+    glsim: GLSIM PASS
+
+Both gave 1,222, 10,076, 5, 0 and 5 cycles (32x32 CU, CTU, pixel beat to SRAM write,
+its spread, last result to port) over 30,917 cycles. As in release 1.0, the gate run
+counts 4 register-file writes and 10 reads more than the RTL run (42,248 and 480,552);
+this was not examined. The make command ended with exit 2, from ``port-budgets``
+alone.
 
 7 What stays open
 =================
