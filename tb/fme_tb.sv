@@ -372,6 +372,9 @@ module fme_tb;
     axi_low_to   = axi_edge_after(release_edge + 2, 2);
     while (cycle < axi_low_to + 2)
       @(posedge clk);
+    $display("memory calls at reset end: %0d register-file writes, %0d register-file reads, %0d RAM writes (cycle %0d)",
+             fme_mem_log_pkg::regfile_write_count, fme_mem_log_pkg::regfile_read_count,
+             fme_mem_log_pkg::ram_write_count, cycle);
     progress_cycle = cycle;
     sinks_armed    = 1'b1;
     watchdog_on    = 1'b1;

@@ -26,6 +26,10 @@ PRIMITIVE = re.compile(r"^primitive[ \t]+([A-Za-z_][A-Za-z0-9_]*)\b.*?^endprimit
 FIGURE = re.compile(r"^FIGURE (\S+) (-?\d+)$", re.M)
 CYCLES = re.compile(r"^results \d+.*, cycles (\d+)$", re.M)
 MEMORY = re.compile(r"^memory calls: (\d+) register-file writes, (\d+) register-file reads, (\d+) RAM writes$", re.M)
+# Calls up to the end of the first reset come from the registers' random start
+# values, which differ between the two builds; only the calls after it compare.
+RESET_MEMORY = re.compile(r"^memory calls at reset end: (\d+) register-file writes, (\d+) register-file reads, "
+                          r"(\d+) RAM writes \(cycle \d+\)$", re.M)
 
 TESTBENCH_PACKAGES = ["tb/fme_mem_log_pkg.sv", "tb/fme_tb_pkg.sv"]
 TESTBENCH_MODULES = ["tb/fme_tb.sv", "tb/fme_tb_axi_master.sv", "tb/fme_tb_decision.sv", "tb/fme_tb_search.sv"]
@@ -187,6 +191,10 @@ def run_bench(folder, plusargs, seed, timeout):
     lines = [line for line in text.splitlines() if line and not line.startswith("- ")]
     cycles = CYCLES.search(text)
     memory = MEMORY.search(text)
+    reset_memory = RESET_MEMORY.search(text)
+    after_reset = None
+    if memory and reset_memory:
+        after_reset = [int(total) - int(early) for total, early in zip(memory.groups(), reset_memory.groups())]
     return {
         "passed": status == 0 and "BENCH PASS" in lines and "BENCH FAIL" not in lines,
         "status": status,
@@ -194,6 +202,7 @@ def run_bench(folder, plusargs, seed, timeout):
         "cycles": int(cycles.group(1)) if cycles else None,
         "figures": {name: int(value) for name, value in FIGURE.findall(text)},
         "memory_calls": [int(value) for value in memory.groups()] if memory else None,
+        "memory_calls_after_reset": after_reset,
         "errors": [line for line in lines if line.startswith("ERROR")],
         "log": log_path,
     }
@@ -218,6 +227,9 @@ def summary_text(record):
         lines.append(f"{name:32}{rtl_value:>10}{gate_value:>10}")
     rows = (("cycles", "cycles", None), ("register-file writes", "memory_calls", 0),
             ("register-file reads", "memory_calls", 1), ("RAM writes", "memory_calls", 2),
+            ("register-file writes after reset", "memory_calls_after_reset", 0),
+            ("register-file reads after reset", "memory_calls_after_reset", 1),
+            ("RAM writes after reset", "memory_calls_after_reset", 2),
             ("build s", "build_seconds", None), ("run s", "seconds", None))
     for label, key, index in rows:
         values = []
