@@ -30,13 +30,18 @@ def digest(path):
 
 
 # Read-only queries: optional locks are off, so git never rewrites the index.
+# git status compares the content of a file whose date alone changed (the
+# flow rewrites signoff/fme_top.toml and runs/signoff.csv with equal text),
+# where diff-index would call it changed.
 def commit():
     environment = dict(os.environ, GIT_OPTIONAL_LOCKS="0")
     try:
         head = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], capture_output=True, text=True,
                               check=True, env=environment).stdout.strip()
-        changed = subprocess.run(["git", "diff-index", "--quiet", "HEAD", "--"], env=environment).returncode
-    except OSError:
+        status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
+                                text=True, check=True, env=environment).stdout
+        changed = status.strip() != ""
+    except (OSError, subprocess.CalledProcessError):
         return "unknown"
     return head + (" with local changes" if changed else "")
 
