@@ -325,6 +325,16 @@ routing overflow, DRC count, and area (cell area, and core area).
      - 
      - 0
      - 7,980 / 188,310
+   * - release 1.4
+     - ccc9684
+     - fme_top
+     - sign-off
+     - +6.7
+     - 0
+     - +6.8
+     - 
+     - 0
+     - 7,948 / 188,305
 
 Overflow and DRC are empty until the first routing. Hold of the top is not reported
 before its clock tree. The partition's final row is OpenROAD's, with SS and FF in one
@@ -340,7 +350,10 @@ budgets, none in the chain), and ``release_1.1.rst`` (the clean-checkout run of 
 resumed at 3fa150d), and ``release_1.2.rst`` (the run of cb07ec9 with the middle
 partition's scan ports moved, whose top ECO route ended with violations; its row gives
 the ECO's figures on extracted parasitics before its changes, and the violations left), and ``release_1.3.rst`` (the run of ea4246a from an empty ``build/``, with SIGNOFF
-PASS at both levels; its row gives the top's sign-off figures). The closure rows give the top's hold at the worse of SS and FF.
+PASS at both levels; its row gives the top's sign-off figures), and ``release_1.4.rst`` (one
+``make signoff`` in a fresh clone of ccc9684, with SIGNOFF PASS at both levels; its row
+gives the top's sign-off figures), and ``top_placement_repeat.rst`` (where the top's
+placement parts between runs at a fixed thread count). The closure rows give the top's hold at the worse of SS and FF.
 The top ECO rows are the flow's own final reports, whose hold at FF counts the input
 budgets from a mean clock arrival taken before the parasitics are read: sign-off
 found no hold miss on E1 (+2.0 ps at FF) and E2.

@@ -4,8 +4,9 @@ checks. Release 1.0 is the whole run of ``make signoff`` from a clean checkout o
 458c1a5 (record "Release 1.0"), with both levels' sign-off runs recorded in
 ``runs/signoff.csv``. "Top ECO (85cda68)" is the top's ECO stage run on the release's
 route, and the runs on its result (record "Top ECO"). Release 1.3 is the run of the
-whole chain at commit ea4246a from an empty ``build/`` (record "Release 1.3"), whose
-sign-off runs of both levels are the ones now recorded in ``runs/signoff.csv``. Every timing, power and IR figure rests on the SRAMs'
+whole chain at commit ea4246a from an empty ``build/`` (record "Release 1.3"). Release
+1.4 is one ``make signoff`` in a fresh clone of commit ccc9684 (record "Release 1.4"),
+whose sign-off runs of both levels are the ones now recorded in ``runs/signoff.csv``. Every timing, power and IR figure rests on the SRAMs'
 typical-only views, so it is an estimate.
 
 .. list-table::
@@ -38,7 +39,7 @@ typical-only views, so it is an estimate.
    * - Same five figures on the gate-level netlists
      - equal to RTL
      - equal (1,222 / 10,076 / 5 / 0 / 5)
-     - ``make glsim-workload``, release 1.3 (ea4246a) netlists of both levels
+     - ``make glsim-workload``, release 1.4 (ccc9684) netlists of both levels
    * - ``fme_refine`` cells
      - 66,000, ceiling 132,000
      - 65,691
@@ -69,37 +70,38 @@ typical-only views, so it is an estimate.
      - partition sign-off, release 1.0
    * - ``fme_top`` sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 checks (release 1.0: SIGNOFF FAIL on slack and slew)
-     - top sign-off, release 1.3 (ea4246a); before it top ECO (85cda68)
+     - SIGNOFF PASS, 28 checks (lock N/A in a clone; release 1.3: 29 checks; release 1.0:
+       SIGNOFF FAIL on slack and slew)
+     - top sign-off, release 1.4 (ccc9684); before it release 1.3 (ea4246a)
    * - ``fme_top`` maximum slew, routed
      - at most 320 ps
-     - no pin over the limit (release 1.0: 461.8 ps on 20 pins)
-     - top sign-off, release 1.3 (ea4246a), all corners
+     - no pin over the limit, worst 271.8 ps (release 1.0: 461.8 ps on 20 pins)
+     - top sign-off, release 1.4 (ccc9684), all corners
    * - ``fme_top`` setup slack, routed
      - 0 ps or more
-     - +3.0 ps (top ECO 85cda68: +0.6 ps; release 1.0: -17.8 ps)
-     - top sign-off, release 1.3 (ea4246a), func at SS
+     - +6.7 ps (release 1.3: +3.0 ps; release 1.0: -17.8 ps)
+     - top sign-off, release 1.4 (ccc9684), func at SS
    * - ``fme_top`` hold slack, routed
      - 0 ps or more
-     - +6.0 ps (top ECO 85cda68: +1.9 ps at FF; release 1.0: -17.2 ps)
-     - top sign-off, release 1.3 (ea4246a)
+     - +6.8 ps (release 1.3: +6.0 ps; release 1.0: -17.2 ps)
+     - top sign-off, release 1.4 (ccc9684)
    * - ``fme_top`` static IR drop
      - at most 2.25%
-     - 1.14% at 297.5 mW
-     - top sign-off, release 1.3 (ea4246a), with the partitions' power
+     - 1.13% at 297.5 mW
+     - top sign-off, release 1.4 (ccc9684), with the partitions' power
    * - ``fme_top`` clock slew at TT
      - at most 60 ps
      - 54.6 ps
-     - top sign-off, release 1.3 (ea4246a)
+     - top sign-off, release 1.4 (ccc9684)
    * - Flat setup and hold, all contexts, both modes
      - 0 ps or more
-     - FLAT TIMING PASS: setup +3.0 ps (SS), hold +1.4 ps (FF); release 1.1 read -16.5 ps,
-       release 1.0 -17.8 ps and -17.2 ps
-     - ``make flat-timing``, release 1.3 (ea4246a)
+     - FLAT TIMING PASS: setup +6.7 ps (SS), hold +6.0 ps (FF); release 1.3 read +3.0 ps
+       and +1.4 ps, release 1.1 -16.5 ps, release 1.0 -17.8 ps and -17.2 ps
+     - ``make flat-timing``, release 1.4 (ccc9684)
    * - Clock skew across levels, boundary registers
      - at most 60 ps
-     - 26.6 to 39.9 ps
-     - ``make check-clock-skew``, release 1.3 (ea4246a), SS
+     - 23.7 to 36.4 ps
+     - ``make check-clock-skew``, release 1.4 (ccc9684), SS
    * - ``fme_refine`` utilization
      - 52% at floorplan
      - 51.8% at floorplan, 58.0% routed
