@@ -108,9 +108,11 @@ Worst slack by mode and corner over every context (ps)::
 
 The worst setup lies in the top's own registers, and the worst hold lies inside the
 partitions (``u_refine_1_inside`` at FF). The summary's commit line reads "ccc96842a492
-with local changes", although ``git status`` in the clone shows no change. The grid
-stage rewrites ``signoff/fme_top.toml`` with equal text, and ``git diff-index``
-compares dates. Commit 55fcc6e makes the summary compare contents.
+with local changes", although no file of the clone differed from the commit then. The
+grid stage had rewritten ``signoff/fme_top.toml`` (03:54) and the partition's
+``--record`` run ``runs/signoff.csv`` with equal text, and ``git diff-index``
+compares dates. Commit 55fcc6e makes the summary compare contents. (The top's
+``--record`` run later changed ``runs/signoff.csv`` itself, at 07:04.)
 
 5 Own checks and scan
 =====================
