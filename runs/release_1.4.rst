@@ -22,7 +22,9 @@ The second command was started once flat timing had ended, so that it ran beside
 top's drc check. ``handoff`` was run last, because its manifest reads both levels'
 verdicts. CI (``bash .ci/run`` on a fresh clone of d0bdee6 with an empty ``HOME``) ran
 beside the top's detailed route and ended ``13 passed, 0 failed`` in 26 min. It shared
-the machine, so that time is not a measure of CI.
+the machine, so that time is not a measure of CI. A second CI run, on a fresh clone of d90c4de (this
+record's first commit) on the otherwise idle machine, ended ``13 passed, 0 failed`` in
+18 min 38 s.
 
 ``make signoff`` ended with exit 0 after 5 h 11 min::
 
