@@ -374,20 +374,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 30 -repair_tns 100
 
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-check_macros
-check_notch
-global_connect
-check_supplies
-check_constraints
 
-# -----------------------------------------------------------------------------
-# Reports
-# -----------------------------------------------------------------------------
-
-estimate_parasitics -placement
-write_timing_summary 6_cts_tree
-write_clock_summary 6_cts_tree
-
-write_db $top_dir/6_cts_tree.odb
+# optimize_mirroring runs in a session of its own (cts_mirror.tcl), as in the
+# place stage.
+write_db $top_dir/6_cts_legal.odb

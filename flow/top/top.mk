@@ -60,11 +60,14 @@ $(TOP)/4_gpl.odb: $(TOP)/gpl.hash
 	$(top_env) $(call timer,$(TOP),4_gpl) $(OPENROAD) flow/top/gpl.tcl 2>&1 | tee $(call top_log,4_gpl)
 
 $(TOP)/place.hash: $(TOP)/4_gpl.odb FORCE
-	@$(STAMP) $@ flow/top/place.tcl flow/top/place_image.py $(TOP_TCL) $(TOP_SDC) $(TOP_VIEWS) \
-	  $(PLATFORM_STAMP) $<
+	@$(STAMP) $@ flow/top/place.tcl flow/top/place_mirror.tcl flow/top/place_image.py $(TOP_TCL) $(TOP_SDC) \
+	  $(TOP_VIEWS) $(PLATFORM_STAMP) $<
 
+# Mirroring runs in a session of its own, so that its result repeats.
 $(TOP)/5_place.odb: $(TOP)/place.hash
 	$(top_env) $(call timer,$(TOP),5_place) $(OPENROAD) flow/top/place.tcl 2>&1 | tee $(call top_log,5_place)
+	$(top_env) $(call timer,$(TOP),5_place_mirror) $(OPENROAD) flow/top/place_mirror.tcl 2>&1 \
+	  | tee $(call top_log,5_place_mirror)
 	$(PYTHON_EXE) flow/top/place_image.py $(TOP)/5_place.def $(TOP)/reports/place.png $(TOP_IMAGE_LEFS) \
 	  2>&1 | tee $(call top_log,5_place_image)
 
@@ -78,10 +81,13 @@ top_repair = $(top_env) CORNERS=$(if $(filter setup shift,$(2)),SS,FF) REPAIR_ST
              $(OPENROAD) flow/top/repair.tcl 2>&1 | tee $(call top_log,$(1)_$(2))
 
 $(TOP)/cts.hash: $(TOP)/5_place.odb FORCE
-	@$(STAMP) $@ flow/top/cts.tcl flow/top/repair.tcl $(TOP_TCL) $(TOP_SDC) $(TOP_VIEWS) $(PLATFORM_STAMP) $<
+	@$(STAMP) $@ flow/top/cts.tcl flow/top/cts_mirror.tcl flow/top/repair.tcl $(TOP_TCL) $(TOP_SDC) $(TOP_VIEWS) \
+	  $(PLATFORM_STAMP) $<
 
 $(TOP)/6_cts.odb: $(TOP)/cts.hash
 	$(top_env) CORNERS=SS $(call timer,$(TOP),6_cts) $(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(call top_log,6_cts)
+	$(top_env) CORNERS=SS $(call timer,$(TOP),6_cts_mirror) $(OPENROAD) flow/top/cts_mirror.tcl 2>&1 \
+	  | tee $(call top_log,6_cts_mirror)
 	$(call top_repair,6_cts,hold,placement,6_cts_tree.odb,6_cts_hold.odb)
 	$(call top_repair,6_cts,setup,placement,6_cts_hold.odb,6_cts.odb)
 	$(call top_repair,6_cts,report,placement,6_cts.odb,)
