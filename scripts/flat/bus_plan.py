@@ -11,6 +11,8 @@ from pathlib import Path
 
 from flat_summary import commit, digest, read_table
 
+# Hold cells from the flow's repair and from the top's ECO
+HOLD_ORIGINS = ("hold", "eco_hold")
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 FORWARD = [("hub_to_near", "Hub to near"), ("u_station_1", "Near station"), ("near_to_far", "Near to far"),
            ("u_station_2", "Far station"), ("far_to_partition", "Far to partition")]
@@ -116,8 +118,8 @@ def segment_column(routes, clocks, leg, segment):
     origins = counts(route["repeater_origins"])
     column["repeaters"] = route["repeaters"]
     column["synthesis"] = str(origins.get("synthesis", 0))
-    column["repair"] = str(sum(count for name, count in origins.items() if name not in ("synthesis", "hold")))
-    column["hold"] = str(origins.get("hold", 0))
+    column["repair"] = str(sum(count for name, count in origins.items() if name not in ("synthesis",) + HOLD_ORIGINS))
+    column["hold"] = str(sum(origins.get(name, 0) for name in HOLD_ORIGINS))
     families = {}
     for master, count in counts(route["repeater_cells"]).items():
         families[cell_family(master)] = families.get(cell_family(master), 0) + count
