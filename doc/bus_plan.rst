@@ -26,14 +26,15 @@ Return   data     ``out_data``                                      96    1
 
 The four instances have 4 x (199 + 99) = 1,192 bus bits in all.
 
-Every figure in this plan is measured on release 1.0, built whole from a clean checkout
-of commit 458c1a5 with the RTL of 3ec8532, with the partition's database of the same
-run in its four places (section 6). The flow places every station whole, found by name,
-with the far station held just outside the partition's pin edge (section 2). It delays
-each partition's clock pin in clock tree synthesis until the partition's port registers
-stand on the mean clock arrival of its far and return stations (Timing closure,
-sections 1 and 3). In release 1.0 it also balances each clock pin again after the first
-global route, one BUFx12 at a time (section 3.2).
+Every figure in this plan comes from release 1.4 (commit ccc9684, record "Release
+1.4"), built in a fresh clone of that commit with the RTL of 3ec8532, with the
+partition's database of the same run in its four places, and names its run of
+section 6. The flow places every station whole, found by name, with the far station
+held just outside the partition's pin edge (section 2). It delays each partition's
+clock pin in clock tree synthesis until the partition's port registers stand on the
+mean clock arrival of its far and return stations (Timing closure, sections 1 and 3),
+and balances each clock pin again after the first global route, one BUFx12 at a time
+(section 3.2).
 
 2 Stations
 ==========
@@ -59,9 +60,9 @@ module, data and valid flops together, and holds them as one block at a point on
 bus's path, so that their reset gates and repeaters gather round them. The far station
 stands 15 um along the path before a point 8 um out of the partition's pin edge, the
 near station half way from the hub to the far station, and the return station three
-tenths of the way from that point to decision. The points of release 1.0
-(``build/fme_top/reports/bus_stations.txt``, unchanged from the closure run) are given
-in the following table, in um from the die's lower-left corner. Detailed placement then
+tenths of the way from that point to decision. The points of run T1
+(``build/fme_top/reports/bus_stations.txt``) are given in the following table, in um
+from the die's lower-left corner. Detailed placement then
 legalizes each block around its point, and the cell centres that result are those of the
 bus tables of section 3.
 
@@ -124,88 +125,66 @@ figures of the bus tables are defined as follows.
   hold. The skew of the segment's worst path is given as well.
 
 The segment slack in the summary of ``make flat-timing`` counts the scan inputs as well,
-so on some segments it reads less hold slack than the tables here (4.0 ps against
-24.5 ps from the hub to the near station of ``u_refine_3``).
+so on some segments it reads less hold slack than the tables here (9.9 ps against
+21.6 ps from the hub to the near station of ``u_refine_0``).
 
 3.2 Summary
 -----------
 
-The headline figures of the eight buses in release 1.0 (commit 458c1a5, built from a
-clean checkout, ``make bus-plan`` as run R1 and ``make flat-timing`` as run R2) are
-given in the following table: the routed wire of all segments, the cells on it, the hold
+The headline figures of the eight buses (runs R1 and R2) are given in the following
+table: the routed wire of all segments, the cells on it, the hold
 buffers among them, the worst slack of the bus with its segment, and the skew of the
 segment at the partition's pins (ps).
 
-========== ======= ========= ===== ==== ========================== =========================== ======= =======
-Instance   Bus     Wire (um) Cells Hold Worst setup, SS            Worst hold, FF              Skew SS Skew FF
-========== ======= ========= ===== ==== ========================== =========================== ======= =======
-u_refine_0 forward 51,050    866   0    163.8 (hub to near)        21.3 (hub to near)          -12.5   -8.4
-u_refine_0 return  6,961     467   361  414.1 (return to decision) -16.0 (partition to return) 2.8     -1.3
-u_refine_1 forward 65,424    961   0    171.0 (hub to near)        7.7 (hub to near)           -10.0   8.6
-u_refine_1 return  6,422     471   365  331.3 (return to decision) -6.6 (partition to return)  5.3     -13.0
-u_refine_2 forward 36,411    396   1    112.7 (hub to near)        7.2 (far to partition)      28.4    21.5
-u_refine_2 return  12,904    395   196  283.1 (return to decision) 13.4 (return to decision)   -20.8   -21.3
-u_refine_3 forward 29,245    263   0    162.4 (hub to near)        24.5 (hub to near)          7.4     11.9
-u_refine_3 return  7,807     484   384  351.1 (return to decision) -11.5 (partition to return) 9.3     -0.6
-========== ======= ========= ===== ==== ========================== =========================== ======= =======
+========== ======= ========= ===== ==== ========================== ========================== ======= =======
+Instance   Bus     Wire (um) Cells Hold Worst setup, SS            Worst hold, FF             Skew SS Skew FF
+========== ======= ========= ===== ==== ========================== ========================== ======= =======
+u_refine_0 forward 50,921    863   0    151.3 (hub to near)        20.3 (near to far)         5.5     1.0
+u_refine_0 return  7,143     545   371  373.2 (return to decision) 8.8 (partition to return)  -19.2   -12.1
+u_refine_1 forward 65,564    961   0    163.8 (hub to near)        14.6 (hub to near)         16.9    20.1
+u_refine_1 return  6,470     428   298  348.7 (return to decision) 11.5 (partition to return) -24.1   -25.9
+u_refine_2 forward 36,361    395   0    89.3 (hub to near)         16.8 (far to partition)    5.7     12.3
+u_refine_2 return  12,635    572   374  262.6 (return to decision) 9.1 (return to decision)   1.8     -11.7
+u_refine_3 forward 29,305    264   0    142.9 (hub to near)        20.1 (near to far)         -7.0    1.6
+u_refine_3 return  7,828     561   428  273.9 (return to decision) 7.2 (partition to return)  3.0     -5.8
+========== ======= ========= ===== ==== ========================== ========================== ======= =======
 
-The first-pass figures quoted below for comparison are those of this plan on the first
-full pass (top at commit 76806a4, record "First full pass to GDS").
-
-Every segment meets setup at SS. The worst keeps 112.7 ps, from the hub to the near
-station of ``u_refine_2``, on the bus whose last segment missed by 158.8 ps in the first
-full pass. Hold at FF misses on three segments, by up to 16.0 ps, all from the
-partition's output register into the return station: at ``u_refine_0`` (-16.0 ps),
-``u_refine_1`` (-6.6 ps) and ``u_refine_3`` (-11.5 ps). The same three segments miss
-hold at SS as well (-9.2, -14.7 and -7.2 ps in the summary of ``make flat-timing``).
-Every other segment keeps at least 7.2 ps of hold slack at FF. At the closure run the
-misses lay on the last forward segment of ``u_refine_1`` and on the segments from the
-return station into decision of ``u_refine_1`` and ``u_refine_3``, which now pass.
-
-The top's ECO stage, run on this route since (record "Top ECO", commit 85cda68),
-puts hold cells in front of the return stations with the difference between the
-partition's timing view and its netlist as extra margin. In the flat run on its result
-(``runs/bus_plan_eco.txt``) every segment of every bus meets setup at SS and hold at
-FF: the three segments from the partition into the return station keep 10.3, 13.9 and
-9.9 ps at FF at ``u_refine_0``, ``u_refine_1`` and ``u_refine_3``, and the worst hold of
-any bus segment is 7.2 ps, on the last forward segment of ``u_refine_2``. The figures
-in the rest of this section are those of release 1.0.
+Every segment of every bus meets setup at SS and hold at FF. The worst setup keeps
+89.3 ps, from the hub to the near station of ``u_refine_2``, and the worst hold keeps
+7.2 ps, from the partition's output register into the return station of
+``u_refine_3``. The four segments from the partition into the return station keep 8.8,
+11.5, 12.0 and 7.2 ps of hold at FF at ``u_refine_0`` to ``u_refine_3``. The top's ECO
+stage puts hold cells in front of the return stations with the difference between the
+partition's timing view and its netlist as extra margin (record "Top ECO", section 2).
+These are the HB1xp67 to HB3xp67 cells on those segments (65, 24, 3 and 32), which the
+bus tables count among the repeaters from repair.
 
 The partition clock pins are delayed onto their stations in clock tree synthesis and
 balanced again after the first global route. That second step took one BUFx12 off the
-pins of ``u_refine_1`` and ``u_refine_3`` and added one at ``u_refine_2``, and after the
-second route every partition's port registers stand within 12.2 ps of the mean arrival
-of its stations (``build/fme_top/reports/7_grt_partition_balance.txt``). The skew at the
-partitions' pins is therefore small. At SS it is -12.5 to +28.4 ps on the forward buses
-and -20.8 to +9.3 ps on the return buses, where the closure run had +10.7 to +51.8 ps
-and -7.0 to -50.2 ps and the first pass -23.9 to -76.4 ps and +63.4 to +116.9 ps. The
-first return segments keep at least 583.2 ps of setup. Skew explains little of their
-hold misses, since the skew of the worst hold path on the three failing segments is
--11.8 to +4.2 ps at FF. These paths lack delay, and hold repair put only 7 buffers on
-them (item ``flat_timing`` of ``signoff/pending`` in release 1.0, since closed by the
-ECO).
+pin of ``u_refine_2`` and left the others, and after the second route every partition's
+port registers stand within 8.5 ps of the mean arrival of its stations
+(``build/fme_top/reports/7_grt_partition_balance.txt``). The skew at the partitions'
+pins is therefore small. At SS it is -7.0 to +16.9 ps on the forward buses and -24.1 to
++3.0 ps on the return buses. The first return segments keep at least 607.2 ps of setup,
+and the skew of their worst hold path is -22.3 to -6.4 ps at FF.
 
-The return buses hold 1,306 hold buffers, 1,299 of them on the short segments from the
-return station into decision (spans of 4.3 to 19.0 um), and the forward buses one (on
-the last segment of ``u_refine_2``), where the first pass needed 2,665 on the return
-buses and 9 on the forward ones. Repair put about two repeaters on every bit of the
-segments between the near and the far station of ``u_refine_0`` and ``u_refine_1`` (397
-and 470 over spans of 114.9 and 161.7 um, from placement and long-wire buffering), where
-the closure run had one, and none on those of ``u_refine_2`` and ``u_refine_3`` (about
-35 um). The segments from the hub to the near stations carry 268, 267, 148 and 62
-repeaters, against 135, 135, 88 and 33 at the closure run. The buses carry 182,130 um of
-routed wire forward and 34,094 um back, against 222,772 um and 61,746 um in the first
-pass. Most of it runs on M3 and M5. M6 carries at most 4% of a segment's wire and M7 at
-most 23%, except on the south leg, where the last two forward segments of ``u_refine_1``
-have 14% and 31% on M6. Because every station is placed whole, its valid flops stand
-within 7.0 um of its data flops' centre, where the first pass had them up to 166 um
-apart.
+The return buses hold 1,471 hold buffers, all on the short segments from the return
+station into decision (spans of 4.7 to 14.0 um), and the forward buses none. Repair put
+about two repeaters on every bit of the segments between the near and the far station
+of ``u_refine_0`` and ``u_refine_1`` (396 and 465 over spans of 114.9 and 161.4 um, from
+placement and long-wire buffering), and none on those of ``u_refine_2`` and
+``u_refine_3`` (about 35 um). The segments from the hub to the near stations carry 266,
+268, 146 and 63 repeaters. The buses carry 182,151 um of routed wire forward and
+34,076 um back. Most of it runs on M3 and M5. M6 carries at most 5% of a segment's wire
+and M7 at most 20%, except that the last two forward segments of ``u_refine_1``, on the
+south leg, have 14% and 30% on M6 and the first return segment of ``u_refine_3`` has
+12%. Because every station is placed whole, its valid flops stand within 6.6 um of its
+data flops' centre.
 
 3.3 Instance 0
 --------------
 
-The forward bus of ``u_refine_0`` in release 1.0 (runs R1 and R2, commit 458c1a5) is
-given in the following table.
+The forward bus of ``u_refine_0`` (runs R1 and R2) is given in the following table.
 
 =========================== =========== ============ =========== =========== ================
 Figure                      Hub to near Near station Near to far Far station Far to partition
@@ -213,184 +192,181 @@ Figure                      Hub to near Near station Near to far Far station Far
 Edge holding the beat                   2                        3
 Flops, data + valid                     197 + 2                  197 + 2
 Data flops, centre (um)                 161.4, 201.6             157.7, 90.3
-Data flops, extent (um)                 14.1 x 13.0              12.4 x 13.0
-Valid flops, centre (um)                155.4, 194.9             152.3, 83.7
-Valid flops, extent (um)                2.0 x 0.3                0.4 x 0.3
-Span (um)                   78.1                     114.9                   20.6
-Routed wire (um)            20,515                   23,562                  6,973
-Wire per bit (um)           103.1                    118.4                   35.0
-M2 share (%)                2                        2                       9
-M3 share (%)                28                       47                      70
-M4 share (%)                12                       3                       20
-M5 share (%)                43                       44                      2
+Data flops, extent (um)                 14.0 x 13.2              12.4 x 13.0
+Valid flops, centre (um)                155.4, 195.1             152.3, 83.7
+Valid flops, extent (um)                2.0 x 0.0                0.4 x 0.3
+Span (um)                   77.7                     114.9                   20.6
+Routed wire (um)            20,464                   23,521                  6,936
+Wire per bit (um)           102.8                    118.2                   34.9
+M2 share (%)                2                        2                       8
+M3 share (%)                28                       45                      69
+M4 share (%)                11                       3                       20
+M5 share (%)                42                       47                      3
 M6 share (%)                4                        0                       0
-M7 share (%)                12                       3                       0
+M7 share (%)                12                       4                       0
 Over own partition (um)     0.0                      0.0                     2.4
 Over other partitions (um)  0.0                      0.0                     0.0
 Pins of other partitions    0                        0                       0
-Cells on the wire           268                      399                     199
+Cells on the wire           266                      398                     199
 Cells from synthesis        0                        2                       199
-Repeaters from repair       268                      397                     0
+Repeaters from repair       266                      396                     0
 Hold buffers                0                        0                       0
-Cell types                  BUFx5 130                BUFx3 205               INVx1 199
-                            BUFx12 65                BUFx6f 189
+Cell types                  BUFx5 129                BUFx3 199               INVx1 199
+                            BUFx12 67                BUFx6f 193
                             BUFx10 57                BUFx2 2
-                            BUFx3 8                  INVx1 2
-                            BUFx6f 8                 BUFx5 1
-Setup slack, SS (ps)        163.8                    661.9                   518.1
-Hold slack, FF (ps)         21.3                     23.7                    43.3
-Launch clock, SS (ps)       676.8                    650.7                   669.7
-Capture clock, SS (ps)      650.7                    669.7                   657.2
-Skew of the means, SS (ps)  -26.1                    19.0                    -12.5
-Skew, worst setup path (ps) -29.9                    14.9                    -12.5
-Launch clock, FF (ps)       398.0                    381.6                   398.7
-Capture clock, FF (ps)      381.7                    398.7                   390.3
-Skew of the means, FF (ps)  -16.3                    17.1                    -8.4
-Skew, worst hold path (ps)  -11.8                    22.1                    -9.8
+                            BUFx6f 8                 INVx1 2
+                            BUFx3 5                  BUFx10 1
+                                                     BUFx5 1
+Setup slack, SS (ps)        151.3                    676.6                   526.1
+Hold slack, FF (ps)         21.6                     20.3                    33.6
+Launch clock, SS (ps)       677.2                    664.1                   680.0
+Capture clock, SS (ps)      664.1                    680.0                   685.5
+Skew of the means, SS (ps)  -13.1                    15.9                    5.5
+Skew, worst setup path (ps) -16.5                    13.3                    7.2
+Launch clock, FF (ps)       400.2                    387.7                   402.3
+Capture clock, FF (ps)      387.7                    402.3                   403.3
+Skew of the means, FF (ps)  -12.5                    14.6                    1.0
+Skew, worst hold path (ps)  1.0                      23.2                    3.2
 =========================== =========== ============ =========== =========== ================
 
-The return bus of ``u_refine_0`` in release 1.0 (runs R1 and R2, commit 458c1a5) is
-given in the following table.
+The return bus of ``u_refine_0`` (runs R1 and R2) is given in the following table.
 
 =========================== =================== ============== ==================
 Figure                      Partition to return Return station Return to decision
 =========================== =================== ============== ==================
 Edge holding the beat                           1
 Flops, data + valid                             96 + 3
-Data flops, centre (um)                         175.9, 56.2
+Data flops, centre (um)                         175.9, 56.3
 Data flops, extent (um)                         10.0 x 8.6
-Valid flops, centre (um)                        172.8, 51.9
-Valid flops, extent (um)                        4.0 x 0.3
-Span (um)                   49.9                               4.3
-Routed wire (um)            4,899                              2,062
-Wire per bit (um)           49.5                               20.8
-M2 share (%)                20                                 21
-M3 share (%)                35                                 44
-M4 share (%)                33                                 18
-M5 share (%)                12                                 16
+Valid flops, centre (um)                        172.8, 52.0
+Valid flops, extent (um)                        4.0 x 0.0
+Span (um)                   49.9                               4.7
+Routed wire (um)            5,100                              2,043
+Wire per bit (um)           51.5                               20.6
+M2 share (%)                22                                 20
+M3 share (%)                33                                 49
+M4 share (%)                31                                 17
+M5 share (%)                14                                 11
 M6 share (%)                0                                  0
-M7 share (%)                0                                  0
+M7 share (%)                0                                  2
 Over own partition (um)     1.2                                0.0
 Over other partitions (um)  0.0                                0.0
 Pins of other partitions    0                                  0
-Cells on the wire           98                                 369
+Cells on the wire           163                                382
 Cells from synthesis        96                                 0
-Repeaters from repair       1                                  9
-Hold buffers                1                                  360
-Cell types                  INVx1 96                           BUFx2 363
-                            BUFx2 2                            BUFx6f 4
-                                                               BUFx3 2
-Setup slack, SS (ps)        673.1                              414.1
-Hold slack, FF (ps)         -16.0                              24.2
-Launch clock, SS (ps)       669.6                              672.6
-Capture clock, SS (ps)      672.4                              654.1
-Skew of the means, SS (ps)  2.8                                -18.5
-Skew, worst setup path (ps) 16.4                               -17.2
-Launch clock, FF (ps)       400.9                              399.6
-Capture clock, FF (ps)      399.6                              382.5
-Skew of the means, FF (ps)  -1.3                               -17.1
-Skew, worst hold path (ps)  -2.3                               -15.4
+Repeaters from repair       67                                 11
+Hold buffers                0                                  371
+Cell types                  INVx1 96                           BUFx2 374
+                            HB1xp67 60                         BUFx3 5
+                            HB2xp67 5                          BUFx6f 3
+                            BUFx2 2
+Setup slack, SS (ps)        636.6                              373.2
+Hold slack, FF (ps)         8.8                                25.5
+Launch clock, SS (ps)       697.9                              678.8
+Capture clock, SS (ps)      678.7                              662.1
+Skew of the means, SS (ps)  -19.2                              -16.7
+Skew, worst setup path (ps) -19.5                              -17.1
+Launch clock, FF (ps)       414.1                              402.0
+Capture clock, FF (ps)      402.0                              384.8
+Skew of the means, FF (ps)  -12.1                              -17.2
+Skew, worst hold path (ps)  -9.5                               -16.9
 =========================== =================== ============== ==================
 
 3.4 Instance 1
 --------------
 
-The forward bus of ``u_refine_1`` in release 1.0 (runs R1 and R2, commit 458c1a5) is
-given in the following table.
+The forward bus of ``u_refine_1`` (runs R1 and R2) is given in the following table.
 
 =========================== =========== ============ =========== =========== ================
 Figure                      Hub to near Near station Near to far Far station Far to partition
 =========================== =========== ============ =========== =========== ================
 Edge holding the beat                   2                        3
 Flops, data + valid                     197 + 2                  197 + 2
-Data flops, centre (um)                 182.2, 188.6             238.7, 83.4
-Data flops, extent (um)                 14.0 x 13.2              26.6 x 35.6
-Valid flops, centre (um)                176.2, 181.6             237.4, 79.5
-Valid flops, extent (um)                2.0 x 0.5                1.7 x 0.0
-Span (um)                   98.3                     161.7                   42.6
-Routed wire (um)            21,141                   32,742                  11,541
-Wire per bit (um)           106.2                    164.5                   58.0
+Data flops, centre (um)                 182.2, 188.5             238.6, 83.5
+Data flops, extent (um)                 14.1 x 13.5              26.9 x 36.2
+Valid flops, centre (um)                176.2, 182.0             237.4, 79.5
+Valid flops, extent (um)                2.0 x 0.3                1.7 x 0.0
+Span (um)                   98.5                     161.4                   42.5
+Routed wire (um)            21,114                   32,755                  11,695
+Wire per bit (um)           106.1                    164.6                   58.8
 M2 share (%)                2                        6                       6
-M3 share (%)                27                       23                      28
-M4 share (%)                13                       15                      10
-M5 share (%)                42                       38                      22
-M6 share (%)                4                        14                      31
+M3 share (%)                28                       23                      27
+M4 share (%)                13                       15                      11
+M5 share (%)                41                       38                      24
+M6 share (%)                5                        14                      30
 M7 share (%)                11                       3                       3
 Over own partition (um)     0.0                      0.0                     2.4
 Over other partitions (um)  0.0                      0.0                     0.0
 Pins of other partitions    0                        0                       0
-Cells on the wire           267                      472                     222
+Cells on the wire           268                      467                     226
 Cells from synthesis        0                        2                       199
-Repeaters from repair       267                      470                     23
+Repeaters from repair       268                      465                     27
 Hold buffers                0                        0                       0
-Cell types                  BUFx5 130                BUFx3 359               INVx1 199
-                            BUFx12 65                BUFx6f 101              BUFx3 13
-                            BUFx10 57                BUFx4f 7                BUFx4f 10
+Cell types                  BUFx5 129                BUFx3 343               INVx1 199
+                            BUFx12 67                BUFx6f 112              BUFx3 15
+                            BUFx10 57                BUFx4f 7                BUFx4f 12
                             BUFx6f 9                 BUFx2 3
-                            BUFx3 5                  INVx1 2
-                            BUFx2 1
-Setup slack, SS (ps)        171.0                    591.6                   431.8
-Hold slack, FF (ps)         7.7                      59.5                    32.7
-Launch clock, SS (ps)       676.9                    674.2                   682.3
-Capture clock, SS (ps)      674.3                    682.3                   672.3
-Skew of the means, SS (ps)  -2.6                     8.1                     -10.0
-Skew, worst setup path (ps) -10.5                    9.1                     -16.9
-Launch clock, FF (ps)       399.2                    400.6                   404.5
-Capture clock, FF (ps)      400.6                    404.5                   413.1
-Skew of the means, FF (ps)  1.4                      3.9                     8.6
-Skew, worst hold path (ps)  27.6                     19.3                    -1.8
+                            BUFx3 4                  INVx1 2
+                            BUFx2 2
+Setup slack, SS (ps)        163.8                    594.7                   489.9
+Hold slack, FF (ps)         14.6                     73.1                    20.8
+Launch clock, SS (ps)       676.6                    682.9                   682.9
+Capture clock, SS (ps)      683.0                    682.9                   699.8
+Skew of the means, SS (ps)  6.4                      0.0                     16.9
+Skew, worst setup path (ps) 4.0                      5.5                     13.3
+Launch clock, FF (ps)       400.3                    402.2                   402.9
+Capture clock, FF (ps)      402.3                    402.9                   423.0
+Skew of the means, FF (ps)  2.0                      0.7                     20.1
+Skew, worst hold path (ps)  4.2                      6.0                     10.0
 =========================== =========== ============ =========== =========== ================
 
-The return bus of ``u_refine_1`` in release 1.0 (runs R1 and R2, commit 458c1a5) is
-given in the following table.
+The return bus of ``u_refine_1`` (runs R1 and R2) is given in the following table.
 
 =========================== =================== ============== ==================
 Figure                      Partition to return Return station Return to decision
 =========================== =================== ============== ==================
 Edge holding the beat                           1
 Flops, data + valid                             96 + 3
-Data flops, centre (um)                         243.7, 56.3
+Data flops, centre (um)                         243.7, 56.2
 Data flops, extent (um)                         10.0 x 8.9
 Valid flops, centre (um)                        240.7, 52.0
 Valid flops, extent (um)                        4.0 x 0.0
-Span (um)                   42.0                               6.4
-Routed wire (um)            4,212                              2,210
-Wire per bit (um)           42.5                               22.3
-M2 share (%)                10                                 18
-M3 share (%)                44                                 46
-M4 share (%)                34                                 26
-M5 share (%)                11                                 4
-M6 share (%)                1                                  2
-M7 share (%)                0                                  5
+Span (um)                   42.0                               6.8
+Routed wire (um)            4,271                              2,199
+Wire per bit (um)           43.1                               22.2
+M2 share (%)                12                                 18
+M3 share (%)                38                                 45
+M4 share (%)                32                                 25
+M5 share (%)                17                                 10
+M6 share (%)                1                                  1
+M7 share (%)                0                                  0
 Over own partition (um)     1.2                                0.0
 Over other partitions (um)  0.0                                0.0
 Pins of other partitions    0                                  0
-Cells on the wire           96                                 375
+Cells on the wire           120                                308
 Cells from synthesis        96                                 0
-Repeaters from repair       0                                  10
-Hold buffers                0                                  365
-Cell types                  INVx1 96                           BUFx2 365
-                                                               BUFx3 5
+Repeaters from repair       24                                 10
+Hold buffers                0                                  298
+Cell types                  INVx1 96                           BUFx2 298
+                            HB1xp67 24                         BUFx3 6
                                                                BUFx6f 3
-                                                               BUFx4f 1
                                                                BUFx5 1
-Setup slack, SS (ps)        677.7                              331.3
-Hold slack, FF (ps)         -6.6                               18.5
-Launch clock, SS (ps)       684.0                              689.3
-Capture clock, SS (ps)      689.3                              661.7
-Skew of the means, SS (ps)  5.3                                -27.6
-Skew, worst setup path (ps) 3.7                                -39.8
-Launch clock, FF (ps)       422.2                              409.1
-Capture clock, FF (ps)      409.2                              391.2
-Skew of the means, FF (ps)  -13.0                              -17.9
-Skew, worst hold path (ps)  -11.8                              -5.1
+Setup slack, SS (ps)        639.8                              348.7
+Hold slack, FF (ps)         11.5                               13.0
+Launch clock, SS (ps)       711.7                              687.2
+Capture clock, SS (ps)      687.6                              670.1
+Skew of the means, SS (ps)  -24.1                              -17.1
+Skew, worst setup path (ps) -28.8                              -
+Launch clock, FF (ps)       432.6                              406.8
+Capture clock, FF (ps)      406.7                              391.6
+Skew of the means, FF (ps)  -25.9                              -15.2
+Skew, worst hold path (ps)  -22.3                              -13.2
 =========================== =================== ============== ==================
 
 3.5 Instance 2
 --------------
 
-The forward bus of ``u_refine_2`` in release 1.0 (runs R1 and R2, commit 458c1a5) is
-given in the following table.
+The forward bus of ``u_refine_2`` (runs R1 and R2) is given in the following table.
 
 =========================== =========== ============ =========== ============ ================
 Figure                      Hub to near Near station Near to far Far station  Far to partition
@@ -401,42 +377,39 @@ Data flops, centre (um)                 161.9, 344.1             158.6, 376.0
 Data flops, extent (um)                 14.0 x 13.0              13.4 x 13.0
 Valid flops, centre (um)                155.8, 337.6             152.8, 369.5
 Valid flops, extent (um)                2.0 x 0.0                1.4 x 0.0
-Span (um)                   66.3                     35.2                     51.1
-Routed wire (um)            18,147                   7,576                    10,688
-Wire per bit (um)           91.2                     38.1                     53.7
-M2 share (%)                1                        12                       6
-M3 share (%)                21                       85                       79
-M4 share (%)                7                        1                        14
-M5 share (%)                58                       2                        1
+Span (um)                   66.4                     35.2                     51.1
+Routed wire (um)            18,102                   7,597                    10,662
+Wire per bit (um)           91.0                     38.2                     53.6
+M2 share (%)                2                        12                       6
+M3 share (%)                23                       85                       78
+M4 share (%)                6                        1                        14
+M5 share (%)                54                       2                        2
 M6 share (%)                2                        0                        0
-M7 share (%)                10                       0                        0
+M7 share (%)                13                       0                        0
 Over own partition (um)     0.0                      0.0                      2.4
 Over other partitions (um)  0.0                      0.0                      0.0
 Pins of other partitions    0                        0                        0
-Cells on the wire           148                      2                        246
+Cells on the wire           146                      2                        247
 Cells from synthesis        0                        2                        199
-Repeaters from repair       148                      0                        46
-Hold buffers                0                        0                        1
-Cell types                  BUFx3 77                 INVx1 2                  INVx1 199
-                            BUFx6f 39                                         BUFx2 30
-                            BUFx2 27                                          BUFx3 15
-                            BUFx5 3                                           BUFx4f 2
-                            BUFx12f 1
-                            BUFx16f 1
-Setup slack, SS (ps)        112.7                    760.7                    538.0
-Hold slack, FF (ps)         21.8                     20.2                     7.2
-Launch clock, SS (ps)       678.4                    661.4                    655.0
-Capture clock, SS (ps)      661.4                    655.0                    683.4
-Skew of the means, SS (ps)  -17.0                    -6.4                     28.4
-Skew, worst setup path (ps) -17.7                    -9.5                     25.7
-Launch clock, FF (ps)       399.7                    391.4                    387.6
-Capture clock, FF (ps)      391.4                    387.6                    409.1
-Skew of the means, FF (ps)  -8.3                     -3.8                     21.5
-Skew, worst hold path (ps)  -1.0                     -0.9                     18.6
+Repeaters from repair       146                      0                        48
+Hold buffers                0                        0                        0
+Cell types                  BUFx3 80                 INVx1 2                  INVx1 199
+                            BUFx6f 34                                         BUFx2 29
+                            BUFx2 29                                          BUFx3 16
+                            BUFx5 3                                           BUFx4f 3
+Setup slack, SS (ps)        89.3                     772.3                    522.9
+Hold slack, FF (ps)         30.4                     20.0                     16.8
+Launch clock, SS (ps)       678.2                    657.8                    653.6
+Capture clock, SS (ps)      657.8                    653.6                    659.3
+Skew of the means, SS (ps)  -20.4                    -4.2                     5.7
+Skew, worst setup path (ps) -12.1                    -5.2                     4.4
+Launch clock, FF (ps)       401.3                    384.7                    382.3
+Capture clock, FF (ps)      384.7                    382.3                    394.6
+Skew of the means, FF (ps)  -16.6                    -2.4                     12.3
+Skew, worst hold path (ps)  -14.0                    -0.2                     9.4
 =========================== =========== ============ =========== ============ ================
 
-The return bus of ``u_refine_2`` in release 1.0 (runs R1 and R2, commit 458c1a5) is
-given in the following table.
+The return bus of ``u_refine_2`` (runs R1 and R2) is given in the following table.
 
 =========================== =================== ============== ==================
 Figure                      Partition to return Return station Return to decision
@@ -445,45 +418,44 @@ Edge holding the beat                           1
 Flops, data + valid                             96 + 3
 Data flops, centre (um)                         171.2, 276.0
 Data flops, extent (um)                         8.3 x 9.2
-Valid flops, centre (um)                        168.5, 271.8
-Valid flops, extent (um)                        4.0 x 0.0
-Span (um)                   94.2                               19.0
-Routed wire (um)            9,395                              3,509
-Wire per bit (um)           94.9                               35.4
-M2 share (%)                6                                  12
-M3 share (%)                24                                 67
-M4 share (%)                15                                 7
-M5 share (%)                29                                 12
-M6 share (%)                3                                  0
-M7 share (%)                23                                 2
+Valid flops, centre (um)                        168.5, 271.7
+Valid flops, extent (um)                        4.0 x 0.3
+Span (um)                   94.2                               14.0
+Routed wire (um)            9,397                              3,238
+Wire per bit (um)           94.9                               32.7
+M2 share (%)                6                                  14
+M3 share (%)                24                                 55
+M4 share (%)                16                                 12
+M5 share (%)                32                                 19
+M6 share (%)                2                                  0
+M7 share (%)                20                                 0
 Over own partition (um)     1.2                                0.0
 Over other partitions (um)  0.0                                0.0
 Pins of other partitions    0                                  0
-Cells on the wire           192                                203
+Cells on the wire           190                                382
 Cells from synthesis        96                                 0
-Repeaters from repair       96                                 7
-Hold buffers                0                                  196
-Cell types                  INVx1 96                           BUFx2 197
-                            BUFx3 45                           BUFx3 4
-                            BUFx2 37                           BUFx6f 2
-                            BUFx6f 14
-Setup slack, SS (ps)        583.2                              283.1
-Hold slack, FF (ps)         22.5                               13.4
-Launch clock, SS (ps)       695.9                              675.2
-Capture clock, SS (ps)      675.1                              680.3
-Skew of the means, SS (ps)  -20.8                              5.1
-Skew, worst setup path (ps) -34.2                              16.0
-Launch clock, FF (ps)       420.0                              398.7
-Capture clock, FF (ps)      398.7                              391.4
-Skew of the means, FF (ps)  -21.3                              -7.3
-Skew, worst hold path (ps)  -17.7                              -4.8
+Repeaters from repair       94                                 8
+Hold buffers                0                                  374
+Cell types                  INVx1 96                           BUFx2 375
+                            BUFx3 51                           HB1xp67 3
+                            BUFx2 34                           BUFx3 2
+                            BUFx6f 9                           BUFx6f 2
+Setup slack, SS (ps)        607.2                              262.6
+Hold slack, FF (ps)         12.0                               9.1
+Launch clock, SS (ps)       671.8                              673.4
+Capture clock, SS (ps)      673.6                              684.9
+Skew of the means, SS (ps)  1.8                                11.5
+Skew, worst setup path (ps) -8.9                               4.8
+Launch clock, FF (ps)       405.5                              393.7
+Capture clock, FF (ps)      393.8                              398.4
+Skew of the means, FF (ps)  -11.7                              4.7
+Skew, worst hold path (ps)  -6.4                               24.5
 =========================== =================== ============== ==================
 
 3.6 Instance 3
 --------------
 
-The forward bus of ``u_refine_3`` in release 1.0 (runs R1 and R2, commit 458c1a5) is
-given in the following table.
+The forward bus of ``u_refine_3`` (runs R1 and R2) is given in the following table.
 
 =========================== =========== ============ =========== ============ ================
 Figure                      Hub to near Near station Near to far Far station  Far to partition
@@ -491,45 +463,42 @@ Figure                      Hub to near Near station Near to far Far station  Fa
 Edge holding the beat                   2                        3
 Flops, data + valid                     197 + 2                  197 + 2
 Data flops, centre (um)                 161.9, 280.4             158.6, 248.0
-Data flops, extent (um)                 14.0 x 13.0              13.4 x 13.0
+Data flops, extent (um)                 14.1 x 13.0              13.4 x 13.0
 Valid flops, centre (um)                155.8, 273.9             152.8, 241.5
 Valid flops, extent (um)                2.0 x 0.0                1.4 x 0.0
 Span (um)                   5.5                      35.7                     21.4
-Routed wire (um)            14,442                   7,645                    7,158
-Wire per bit (um)           72.6                     38.4                     36.0
+Routed wire (um)            14,450                   7,659                    7,196
+Wire per bit (um)           72.6                     38.5                     36.2
 M2 share (%)                2                        7                        12
-M3 share (%)                28                       78                       58
-M4 share (%)                8                        5                        18
-M5 share (%)                56                       10                       12
+M3 share (%)                25                       77                       57
+M4 share (%)                7                        6                        19
+M5 share (%)                58                       10                       12
 M6 share (%)                2                        0                        0
-M7 share (%)                4                        0                        0
+M7 share (%)                5                        0                        0
 Over own partition (um)     0.0                      0.0                      2.4
 Over other partitions (um)  0.0                      0.0                      0.0
 Pins of other partitions    0                        0                        0
-Cells on the wire           62                       2                        199
+Cells on the wire           63                       2                        199
 Cells from synthesis        0                        2                        199
-Repeaters from repair       62                       0                        0
+Repeaters from repair       63                       0                        0
 Hold buffers                0                        0                        0
-Cell types                  BUFx2 31                 INVx1 2                  INVx1 199
-                            BUFx3 27
-                            BUFx12f 1
-                            BUFx16f 1
+Cell types                  BUFx2 33                 INVx1 2                  INVx1 199
+                            BUFx3 26
+                            BUFx6f 3
                             BUFx5 1
-                            BUFx6f 1
-Setup slack, SS (ps)        162.4                    704.1                    535.2
-Hold slack, FF (ps)         24.5                     29.6                     27.1
-Launch clock, SS (ps)       678.4                    675.6                    650.9
-Capture clock, SS (ps)      675.5                    650.9                    658.3
-Skew of the means, SS (ps)  -2.9                     -24.7                    7.4
-Skew, worst setup path (ps) -8.0                     -30.2                    9.5
-Launch clock, FF (ps)       399.4                    399.3                    382.9
-Capture clock, FF (ps)      399.3                    382.9                    394.8
-Skew of the means, FF (ps)  -0.1                     -16.4                    11.9
-Skew, worst hold path (ps)  10.3                     -9.2                     13.0
+Setup slack, SS (ps)        142.9                    722.6                    523.1
+Hold slack, FF (ps)         34.4                     20.1                     37.8
+Launch clock, SS (ps)       678.7                    675.1                    663.9
+Capture clock, SS (ps)      675.1                    663.9                    656.9
+Skew of the means, SS (ps)  -3.6                     -11.2                    -7.0
+Skew, worst setup path (ps) 0.1                      -15.0                    -6.5
+Launch clock, FF (ps)       401.5                    395.7                    387.8
+Capture clock, FF (ps)      395.7                    387.8                    389.4
+Skew of the means, FF (ps)  -5.8                     -7.9                     1.6
+Skew, worst hold path (ps)  -3.1                     -0.8                     4.9
 =========================== =========== ============ =========== ============ ================
 
-The return bus of ``u_refine_3`` in release 1.0 (runs R1 and R2, commit 458c1a5) is
-given in the following table.
+The return bus of ``u_refine_3`` (runs R1 and R2) is given in the following table.
 
 =========================== =================== ============== ==================
 Figure                      Partition to return Return station Return to decision
@@ -537,38 +506,39 @@ Figure                      Partition to return Return station Return to decisio
 Edge holding the beat                           1
 Flops, data + valid                             96 + 3
 Data flops, centre (um)                         175.9, 166.9
-Data flops, extent (um)                         10.1 x 8.9
+Data flops, extent (um)                         10.1 x 8.6
 Valid flops, centre (um)                        172.8, 162.7
 Valid flops, extent (um)                        4.0 x 0.0
-Span (um)                   50.3                               9.5
-Routed wire (um)            4,902                              2,905
-Wire per bit (um)           49.5                               29.3
-M2 share (%)                10                                 15
-M3 share (%)                35                                 65
-M4 share (%)                39                                 11
-M5 share (%)                13                                 7
-M6 share (%)                3                                  0
-M7 share (%)                0                                  2
+Span (um)                   50.3                               7.9
+Routed wire (um)            5,052                              2,776
+Wire per bit (um)           51.0                               28.0
+M2 share (%)                8                                  17
+M3 share (%)                37                                 59
+M4 share (%)                32                                 13
+M5 share (%)                10                                 11
+M6 share (%)                12                                 0
+M7 share (%)                0                                  0
 Over own partition (um)     1.2                                0.0
 Over other partitions (um)  0.0                                0.0
 Pins of other partitions    0                                  0
-Cells on the wire           102                                382
+Cells on the wire           128                                433
 Cells from synthesis        96                                 0
-Repeaters from repair       0                                  4
-Hold buffers                6                                  378
-Cell types                  INVx1 96                           BUFx2 380
-                            BUFx2 6                            BUFx3 1
-                                                               BUFx6f 1
-Setup slack, SS (ps)        639.3                              351.1
-Hold slack, FF (ps)         -11.5                              17.2
-Launch clock, SS (ps)       670.8                              680.0
-Capture clock, SS (ps)      680.1                              689.2
-Skew of the means, SS (ps)  9.3                                9.2
-Skew, worst setup path (ps) 6.7                                -6.5
-Launch clock, FF (ps)       405.7                              404.8
-Capture clock, FF (ps)      405.1                              398.2
-Skew of the means, FF (ps)  -0.6                               -6.6
-Skew, worst hold path (ps)  4.2                                -2.5
+Repeaters from repair       32                                 5
+Hold buffers                0                                  428
+Cell types                  INVx1 96                           BUFx2 430
+                            HB1xp67 16                         BUFx3 2
+                            HB2xp67 15                         BUFx6f 1
+                            HB3xp67 1
+Setup slack, SS (ps)        641.9                              273.9
+Hold slack, FF (ps)         7.2                                9.8
+Launch clock, SS (ps)       669.3                              672.4
+Capture clock, SS (ps)      672.3                              699.3
+Skew of the means, SS (ps)  3.0                                26.9
+Skew, worst setup path (ps) -3.0                               16.1
+Launch clock, FF (ps)       400.3                              394.2
+Capture clock, FF (ps)      394.5                              407.2
+Skew of the means, FF (ps)  -5.8                               13.0
+Skew, worst hold path (ps)  -7.4                               13.7
 =========================== =================== ============== ==================
 
 4 Feedthroughs
@@ -581,12 +551,11 @@ through another partition to reach its own, and run R1 finds no bus net on a pin
 partition but its own.
 
 The partition's abstract blocks M1 to M5, so top wire may pass over a partition on M6
-and M7. In run R1 no bus wire lies over another partition, where the first pass ran the
-two buses of ``u_refine_2`` over ``u_refine_3`` for 1,122 um. Inside its own partition's
-outline every last forward segment has 2.4 um of wire and every first return segment 1.2
-um, at the pins. The top's detailed route in release 1.0 ended with no violation
-(``build/fme_top/reports/8_route_drc.rpt`` is empty), and the top's sign-off DRC in
-release 1.0 passes (Release 1.0, section 3).
+and M7. In run R1 no bus wire lies over another partition. Inside its own partition's
+outline every last forward segment has 2.4 um of wire and every first return segment
+1.2 um, at the pins. The top's detailed route and its ECO route in run T1 ended with no
+violation (``build/fme_top/reports/8_route_drc.rpt`` and ``8_eco_drc.rpt`` are empty),
+and the top's sign-off DRC passes (record "Release 1.4", section 3).
 
 5 Partition port budgets
 ========================
@@ -801,35 +770,39 @@ pin over the limit (record "Top ECO").
 6 Runs
 ======
 
-The figures of this plan come from the runs in the following table. The bus tables
-combine R1 and R2, and the budget tables R2 and R3. Every run was made in the release
-1.0 run, a clean checkout of commit 458c1a5 built whole by ``make -k -j5 THREADS=8
-signoff`` and then ``make -k THREADS=8 handoff bus-plan port-budgets glsim-workload``,
-on the final databases of both levels that this run built with the RTL of 3ec8532.
+The figures of this plan come from the runs of release 1.4 in the following table. The
+bus tables combine R1 and R2, and the budget tables R2 and R3. The runs were made in a
+fresh clone of commit ccc9684 on the final databases of both levels that release built
+with the RTL of 3ec8532, by ``make -k -j5 THREADS=8 signoff`` and then ``make -k
+THREADS=4 bus-plan port-budgets glsim-workload`` (record "Release 1.4").
 
-==== ======================= ===================== ================================================
-Run  Command                 Commit of the run     Inputs
-==== ======================= ===================== ================================================
-R1   ``make bus-plan``       458c1a5               ``fme_top`` final database of release 1.0
-                                                   (sha256 6b0c0c4d4266), and R2
-R2   ``make flat-timing``    458c1a5               final netlist and SPEF of the top in release 1.0
-                                                   (sha256 6b7562ee2e4e, 40b5e7206151) and of the
-                                                   partition in the same run (9f95be20b3d6,
-                                                   fe57e08bdf2b)
-R3   ``make port-budgets``   458c1a5               the partition's netlist and SPEF of R2, its
-                                                   constraints, and R2
-==== ======================= ===================== ================================================
+==== ============================= ===================== ================================================
+Run  Command                       Commit of the run     Inputs
+==== ============================= ===================== ================================================
+T1   top flow to GDS, part of      ccc9684               the RTL of 3ec8532 and the partition's views of
+     ``make signoff``                                    the same run
+R1   ``make bus-plan``             ccc9684               ``fme_top`` final database of T1 (sha256
+                                                         4d63b319a99f), and R2
+R2   ``make flat-timing``          ccc9684               final netlist and SPEF of the top of T1
+                                                         (sha256 5403a27d1077, 43710fac911b) and of the
+                                                         partition in the same run (9f95be20b3d6,
+                                                         a400b1a09f23)
+R3   ``make port-budgets``         ccc9684               the partition's netlist and SPEF of R2, its
+                                                         constraints, and R2
+==== ============================= ===================== ================================================
 
-``make bus-plan`` runs ``make bus-routes`` first and writes ``build/flat/bus_plan.txt``.
-``make port-budgets`` writes ``build/flat/port_budgets.txt`` and ends with ``PORT BUDGETS
-FAIL`` while any margin is negative, as it does in run R3 (56 margins below zero). Both
-read the sessions of ``make flat-timing`` and refuse any that are older than their
-inputs, so ``make flat-timing`` must run first. Its own ``FLAT TIMING FAIL``, which R2
-ends with, does not stop them. R2 times one corner and mode a session, in 1,506 to
-1,576 s each. The outputs of R1 and R3 are kept as ``runs/bus_plan_release.txt`` and
-``runs/port_budgets_release.txt``, each with its commit and the checksums of its
-inputs. R2's output is ``build/flat/summary.txt`` of the release 1.0 run. Every figure
-rests on the SRAMs' typical-only views, so all timing here is an estimate.
+``make bus-plan`` runs ``make bus-routes`` first and writes
+``build/flat/bus_plan.txt``. ``make port-budgets`` writes ``build/flat/port_budgets.txt``
+and ends with ``PORT BUDGETS FAIL`` while any margin is negative, as it does in run R3
+(54 margins below zero). Both read the sessions of ``make flat-timing`` and refuse any
+that are older than their inputs, so ``make flat-timing`` must run first. A ``FLAT
+TIMING FAIL`` does not stop them. R2 times one corner and mode a session, in 1,399 to
+1,468 s each, and ends with ``FLAT TIMING PASS``. The outputs of R1 and R3 are kept as
+``runs/bus_plan_release_1.4.txt`` and ``runs/port_budgets_release_1.4.txt``, each with
+its commit and the checksums of its inputs. R2's summary is ``build/flat/summary.txt``
+of release 1.4, and its worst paths of every context are kept as
+``runs/flat_worst_paths.txt``. Every figure rests on the SRAMs' typical-only views, so
+all timing here is an estimate.
 
 7 Fixed latencies
 =================
@@ -856,9 +829,10 @@ top-level testbench (module ``fme_tb``) measures both. At the end of every run i
 that edge is the fifth in every instance. In every run that holds ``res_ready`` high its
 task ``check_result_latency`` requires the last result of a case at ``res_`` exactly 13
 edges after the last read of any partition memory, 8 of them in the partition
-(interface, section 12.4) and 5 in the top. In release 1.0 the workload test reports
+(interface, section 12.4) and 5 in the top. In release 1.4 the workload test reports
 ``pixel_latency_cycles`` 5, ``pixel_latency_spread_cycles`` 0 and
-``result_latency_cycles`` 5 on the RTL and, with four seeds, on the final netlist of
-the top flattened with the partition's, in the top's sign-off simulations
-(``build/signoff/fme_top/gatesim/final``). The closure run gave the same figures
-(Gate-level testbench workload, section 4).
+``result_latency_cycles`` 5 on the RTL in the top's sign-off run, and passes with four
+seeds on the final netlist of the top flattened with the partition's, in that run's
+gate-level simulations (``build/signoff/fme_top/gatesim/final``). ``make
+glsim-workload`` gives the same three figures on both final netlists (record "Release
+1.4", section 6).

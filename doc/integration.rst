@@ -10,11 +10,11 @@ It contains four copies of the hardened partition ``fme_refine`` (``u_refine_0``
 ``u_refine_3``, one per AMP shape), four SRAMs of its own and six in every partition.
 Its ports, links and registers are specified in the interface document (Fanlight-FME
 interface), and its floorplan and clocking in the design plan (Fanlight-FME design
-plan). The partition is signed off and the top is not. Section 12 lists what is open,
-and every figure below names the run that produced it (section 13). The figures come
-from release 1.0 at commit 458c1a5, in which both levels were built from a clean
-checkout of that commit with the RTL frozen at 3ec8532. Figures that release 1.0 did
-not measure are marked as such and keep the run that measured them.
+plan). Both levels are signed off in release 1.4, and section 12 lists what stays
+open. Every figure below comes from release 1.4 (commit ccc9684, record "Release 1.4"),
+in which both levels were built in a fresh clone of that commit with the RTL frozen at
+3ec8532, and names the run of that release that produced it (section 13). A figure
+that release 1.4 did not measure says so and names the run that did.
 
 ``make handoff`` builds every view that chip integration takes and collects them with
 a manifest in ``build/handoff/`` (section 11).
@@ -23,8 +23,7 @@ a manifest in ``build/handoff/`` (section 11).
 =======================
 
 The die is the L itself. Its corners are given in the following table, in um from the
-block's origin, taken from the top's floorplan report of release 1.0 (run T1 at
-458c1a5).
+block's origin, taken from the top's floorplan report (run T1).
 
 ====== =========== ===========
 Corner x (um)      y (um)
@@ -44,8 +43,8 @@ edge of the L. The engine uses every layer from M1 to M9 over the whole L (M8 an
 for its supply straps), so the SoC routes around it, and it has no placement or
 routing of its own inside the notch.
 
-The hard instances inside the block are given in the following table (release 1.0,
-run T1). Their boxes are the placed outlines in um.
+The hard instances inside the block are given in the following table (run T1). Their
+boxes are the placed outlines in um.
 
 =========================================== ================== ===================== ===================== ====== ========
 Instance                                    Master             Lower left            Upper right           Orient Pin edge
@@ -69,9 +68,8 @@ columns of three along its west and east sides.
 
 Every signal pin is a 0.240 x 0.024 um shape on M4 (vertical edges) or 0.024 x
 0.240 um on M5 (horizontal edges), lying just inside the die edge. The pins of each
-interface are given in the following table, from the routed DEF of release 1.0
-(run T1). The span runs between the centres of the first and the last pin of the
-group.
+interface are given in the following table, from the routed DEF (run T1). The span
+runs between the centres of the first and the last pin of the group.
 
 ================================================ ===== =================================== ===== ==================================
 Ports                                            Pins  Edge                                Layer Span (um)
@@ -94,8 +92,7 @@ the two channels of the west leg, with ``axi_phase`` and ``axi_rst_n`` at the to
 the upper one. The scan pins of ``u_refine_2`` are on the north edge because that
 partition stands at the top of the west leg, and those of ``u_refine_3``, in the
 middle of the leg, at the south end of the notch's west edge, level with that
-partition's scan pins across the hub strip. The scan rows come from the floorplan
-of commit cb07ec9 (release 1.2 run); the other rows from release 1.0. The supply pins are described in
+partition's scan pins across the hub strip. The supply pins are described in
 section 4.
 
 4 Power
@@ -105,7 +102,7 @@ section 4.
 ------------------
 
 The block has one supply, VDD and VSS, and no power switch. The straps of its grid are
-given in the following table (``flow/top/pdn.tcl``, release 1.0, run T1). Outside the
+given in the following table (``flow/top/pdn.tcl``, as built in run T1). Outside the
 partitions and the SRAMs, M5 to M7 also carry signals, so their straps are sparse
 there. No signal crosses a partition, so M6 and M7 over each partition form a dense
 grid of their own, and each SRAM of the top has its own M5 to M7.
@@ -126,12 +123,12 @@ SRAMs      M6    0.544      4.32       M7
 SRAMs      M7    0.544      4.32       M8
 ========== ===== ========== ========== ==============================================
 
-M5 stands at half the M6 pitch, because at 10.8 um a third of the closure run's drop
-at the hub's dense register blocks lay in the cell rails between two M5 straps. M8 and
-M9 keep 1.2 um between straps. Over each partition the VDD and VSS M6 straps
-nearest the middle of the partition's M5 pins stand either side of that line, where
-the top's analysis loads a hardened block, and every pin is within 1.08 um of an M6
-strap.
+M5 stands at half the M6 pitch, because at 10.8 um a third of the drop at the hub's
+dense register blocks lay in the cell rails between two M5 straps (record "Release
+1.0", section 3). M8 and M9 keep 1.2 um between straps. Over each partition the VDD and
+VSS M6 straps nearest the middle of the partition's M5 pins stand either side of that
+line, where the top's analysis loads a hardened block, and every pin is within 1.08 um
+of an M6 strap.
 
 The grid is fed by the SoC's bumps, on a 50 um pitch per rail. The grid assumes the
 bump positions in the following table, so the block must be placed on the SoC's bump
@@ -139,8 +136,8 @@ grid with this offset. Each bump's 16 um square pad covers two or three M9 strap
 its net, and every piece of M9 strap under a pad is a supply pin of the block.
 Sign-off feeds the grid at points about 4 um apart along each pin. A pad that lands
 only partly on the die feeds the straps under that part, and a pad that lies wholly
-over the notch feeds nothing. The bumps and feed points of release 1.0 (run T1) are
-given in the following table.
+over the notch feeds nothing. The bumps and feed points of run T1 are given in the
+following table.
 
 ===== ============================= ===== =========== ========================================
 Rail  Bump centres (um)             Bumps Feed points Notes
@@ -153,35 +150,34 @@ VSS   x = 50i, y = 50j              66    539         the 18 bumps centred on th
 ===== ============================= ===== =========== ========================================
 
 The grid stage writes the points into ``build/fme_top/reports/power_sources.txt``, and
-they stand in the top's sign-off configuration. The first full pass fed 192 VDD and
-158 VSS points, one strap per bump (Top power grid and static IR drop, section 2).
+they stand in the top's sign-off configuration.
 
 4.2 IR drop
 -----------
 
 Static drop is limited to 3% per rail across both levels, of which 0.75% belongs to the
 partition (from its M5 pins to its cells) and 2.25% to the top (from the bumps to the
-partitions' M5 pins and the top's own cells). The two levels' drops add. The drops of
-release 1.0 are given in the following table, from the ir check of each level's whole
-sign-off run, static, with the workload's power at TT (0.70 V).
+partitions' M5 pins and the top's own cells). The two levels' drops add. The drops are
+given in the following table, from the ir check of each level's sign-off run, static,
+with the workload's power at TT (0.70 V).
 
 ============ ===== ===== ================ ============================================== ====
 Level        Share Rail  Drop             Worst place                                    Run
 ============ ===== ===== ================ ============================================== ====
 fme_refine   0.75% VDD   0.206% (1.44 mV) ``g_window[3].u_bank.u_macro``                 R2
 fme_refine   0.75% VSS   0.553% (3.87 mV) ``clkbuf_macro_4``                             R2
-fme_top      2.25% VDD   1.07% (7.46 mV)  ``clkbuf_leaf_51_clk_regs`` at (175.1, 309.2)  T2
+fme_top      2.25% VDD   1.13% (7.90 mV)  ``wire7110`` at (175.1, 309.2)                 T2
 fme_top      2.25% VSS   1.10% (7.71 mV)  load point of ``u_refine_1`` at (335.7, 75.6)  T2
 ============ ===== ===== ================ ============================================== ====
 
 The partition's run feeds its 48 M5 pin shapes per rail ideally and passes. The top's
 run feeds the 564 VDD and 539 VSS points of section 4.1, counts each partition with the
-65.56 mW of its own run (297 mW in all) and passes on both rails. The worst VDD node
-lies in the hub's steering block beside the CTU buffer, where the closure run missed
-with 2.45%, and the worst VSS node is the point at which the analysis loads
-``u_refine_1``, as the top's sign-off report gives them. Per rail the
-worst drops of the two levels add to 1.28% on VDD and 1.65% on VSS against 3%, but the
-worst places of the two levels are not the same point, so the sum is not a bound.
+65.56 mW of its own run (297.5 mW in all) and passes on both rails. The worst VDD node
+is a wire buffer beside the CTU buffer and the hub's steering registers, and the worst
+VSS node is the point at which the analysis loads ``u_refine_1``, as the top's sign-off
+report gives them. Per rail the worst drops of the two levels add to 1.33% on VDD and
+1.65% on VSS against 3%, but the worst places of the two levels are not the same point,
+so the sum is not a bound.
 
 4.3 Power
 ---------
@@ -198,9 +194,9 @@ One ``fme_refine``                    65.6       R2
 Engine, with four partitions at 65.6  297.5      T2
 ===================================== ========== ==============
 
-The engine's figure is the total power of the top's sign-off in release 1.0, which
-counts each partition at the 65.56 mW of its own run, and the top's own share is that
-total less the four partitions.
+The engine's figure is the total power of the top's sign-off run, which counts each
+partition at the 65.56 mW of its own run, and the top's own share is that total less
+the four partitions.
 
 5 Clocks
 ========
@@ -231,15 +227,15 @@ units' registers must be clocked at the same time to within the port budgets.
 ================================ ========= ========= ========= ====
 Clock pins                       SS (ps)   TT (ps)   FF (ps)   Run
 ================================ ========= ========= ========= ====
-Top registers, ``clk``           679.2     499.3     398.4     T2
-Top registers, ``clk_axi``       662.9     484.4     384.3     T2
+Top registers, ``clk``           686.3     503.0     401.2     T2
+Top registers, ``clk_axi``       658.6     477.8     377.5     T2
 Partition registers, from the    395.1     284.6     223.4     R2
 partition's own ``clk`` pin
 ================================ ========= ========= ========= ====
 
 The top's figures are the means of the register clock arrivals that the sign-off timing
-of release 1.0 writes for mode ``func`` (``build/signoff/fme_top/timing/func/*/sta.tsv``),
-9,866 sinks of ``clk`` and 184 of ``clk_axi``.
+writes for mode ``func`` (``build/signoff/fme_top/timing/func/*/sta.tsv``), 9,866 sinks
+of ``clk`` and 184 of ``clk_axi``.
 
 The partition's timing views carry the insertion from its clock pin to its 289 port
 registers (the 191 that capture inputs and the 98 that launch outputs) in the clock
@@ -263,38 +259,36 @@ stage puts delay buffers in front of each partition's clock pin, one a round, un
 partition's port registers stand on the mean arrival of its far and return stations
 (Timing closure, section 1). After global route the balance is checked again on
 global-route parasitics, and one BUFx12 at a time is taken off or added in front of
-the clock pin. The buffers and the
-arrival at each partition's clock pin are given in the following table, at SS on
-placement parasitics from the clock-tree stage's own report
-(``6_cts_partition_balance.txt``), and at SS and FF on extracted parasitics from the
-flat skew check (run C1), nominal, in ps. All figures are from release 1.0.
+the clock pin. The buffers and the arrival at each partition's clock pin are given in
+the following table, at SS on placement parasitics from the clock-tree stage's own
+report (``6_cts_partition_balance.txt``, run T1), and at SS and FF on extracted
+parasitics from the flat skew check (run C1), nominal, in ps.
 
 =========== ======= ========== ============== ============== ==============
 Instance    Buffers Change at  SS, placement  SS, extracted  FF, extracted
             at CTS  global
                     route
 =========== ======= ========== ============== ============== ==============
-u_refine_0  3       0          350.3          322.1          189.7
-u_refine_1  4       -1         360.4          330.7          207.6
-u_refine_2  3       +1         343.8          348.6          208.9
-u_refine_3  4       -1         355.0          323.4          194.7
+u_refine_0  4       0          379.9          350.6          203.0
+u_refine_1  4       0          366.3          360.7          219.4
+u_refine_2  4       -1         365.5          324.4          194.4
+u_refine_3  3       0          347.3          321.9          189.2
 =========== ======= ========== ============== ============== ==============
 
-The global-route stage's report (``7_grt_partition_balance.txt``) puts the ports of the
-four instances 8.6, 12.2, 10.5 and 3.4 ps from their stations' mean after its second
-route.
+The global-route stage's report (``7_grt_partition_balance.txt``, run T1) puts the
+ports of the four instances 8.5, 5.4, 1.0 and 2.3 ps from their stations' mean after its
+second route.
 
 The skew across the levels is judged at SS on the worst pair of registers at the two
-ends of a path across a partition's pins, against 60 ps. Run C1 reads 21.5, 27.7, 41.8
-and 28.2 ps for instances 0 to 3, so every instance passes. The closure run had 48.4,
-70.9, 28.4 and 57.3 ps, and the first full pass 70 to 131 ps. At SS the mean arrival at
-the partitions' registers stands 27.5, 13.2, 1.3 and 26.5 ps before that at the top's
-registers (660.2, 674.6, 686.5 and 661.2 against 687.7 ps, run C1).
+ends of a path across a partition's pins, against 60 ps. Run C1 reads 32.2, 36.4, 23.7
+and 26.9 ps for instances 0 to 3, so every instance passes. At SS the mean arrival at
+the registers of instances 0, 2 and 3 stands 6.3, 32.6 and 35.1 ps before that at the
+top's registers, and that of instance 1 7.7 ps after it (688.6, 702.5, 662.2 and
+659.7 against 694.8 ps, run C1).
 
-In release 1.0 the top's clocks check (run T2) passes every item that measures the
-tree: the port registers stand within 40.1 ps of their mean arrival at SS (limit
-50 ps), and the clock slew is 44.5 ps at worst at TT (limit 60 ps). The closure run
-(CT2) had 38.1 ps and a clock slew of 93.4 ps on 2 register pins.
+The top's clocks check (run T2) passes every item that measures the tree: the port
+registers stand within 46.4 ps of their mean arrival at SS (limit 50 ps), and the
+clock slew is 54.6 ps at worst at TT (limit 60 ps).
 
 6 Resets
 ========
@@ -338,10 +332,10 @@ Chains 0 to 15 run straight from the top's ports to the partition's chain of the
 index modulo 4. The longest chain needs 2,512 shift cycles, 25.12 us at 100 MHz. The
 lengths are read from the scan reports of each level's placement, and the chains are
 stitched by location after placement, so a new placement can change the top's four
-lengths. Release 1.0 gives the top's chains 2,512, 2,512, 2,511 and 2,511 flops, the
-same as the closure run, and the shift simulation of all 20 chains, through the
-partitions' netlists, passes (run C1, 10,160 shift cycles). Only the ``func`` and
-``shift`` modes are constrained. Capture is not timed at speed.
+lengths. Run T1 gives the top's chains 2,512, 2,512, 2,511 and 2,511 flops, and the
+shift simulation of all 20 chains, through the partitions' netlists, passes (run C1,
+10,160 shift cycles). Only the ``func`` and ``shift`` modes are constrained. Capture is
+not timed at speed.
 
 8 Port budgets
 ==============
@@ -571,52 +565,58 @@ of section 5 in its place, is needed to read them. The hand-off has no LEF abstr
 Liberty model of the whole block. Its outline and pins are those of sections 2 and 3,
 and of the GDS.
 
+Run H1 collected 13 files (437,674,316 bytes) and checked them against their SHA-256
+sums. Its manifest records both levels' verdicts as PASS and ``port_budgets`` as the
+open item.
+
 12 Open items
 =============
 
-The partition's whole sign-off run in release 1.0 (R2) ended ``SIGNOFF PASS
-fme_refine``, with 27 checks passed and lock, frozen, antenna, rebuilt, levels, faults
-and record not applicable, so ``fme_refine`` is signed off. Neither its RTL nor its flow
-has changed since. The top's run in release 1.0 (T2) ended ``SIGNOFF FAIL fme_top``, on
-setup -17.8 ps at SS, hold -17.2 ps at FF and the slew of 20 pins. The top's ECO stage
-was then put into the chain and run on the release's route (E3, record "Top ECO").
-The top's run on its result (S3) ended ``SIGNOFF PASS fme_top: 29
-passed; not applicable: frozen, antenna, rebuilt, faults, record``, so ``fme_top`` is
-signed off at commit 85cda68: setup +0.6 ps at SS, hold +1.9 ps at FF and +22.9 ps at
-SS, no pin over the 320 ps slew limit, clock slew 44.5 ps at TT, port registers within
-42.9 ps of their mean and a static drop of 1.10%. Both levels are therefore signed off
-by the sign-off command, though not yet by one whole ``make signoff`` from a clean
-checkout of one commit.
+The partition's sign-off run (R2) ended as follows, so ``fme_refine`` is signed off::
 
-Flat timing across both levels on the ECO's result (run F2) ends with ``FLAT TIMING
-PASS: no negative slack and no unconstrained endpoint in any context``. Its worst
-slack of each mode and corner is given in the following table (ps).
+    SIGNOFF PASS fme_refine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The top's sign-off run (T2) ended as follows, so ``fme_top`` is signed off::
+
+    SIGNOFF PASS fme_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``lock`` is not applicable in a clone, since there is no locked copy of the limits
+beside it. The top's run reads setup +6.7 ps at SS (inside ``u_cost_rank``), hold
++6.8 ps at FF and +26.1 ps at SS, no pin over the 320 ps slew limit (worst 271.8 ps),
+a clock slew of 54.6 ps at TT, port registers within 46.4 ps of their mean and a static
+drop of 1.13%.
+
+Flat timing across both levels (run F1) ends with ``FLAT TIMING PASS: no negative slack
+and no unconstrained endpoint in any context``. Its worst slack of each mode and corner
+is given in the following table (ps).
 
 ====== ====== ========= ========= ==============================================
 Mode   Corner Setup     Hold      Worst hold context
 ====== ====== ========= ========= ==============================================
-func   SS     +0.6      +10.3     the top alone
-func   FF     +191.1    +1.9      the top alone
-shift  SS     +438.4    +16.4     the top alone
-shift  FF     +471.2    +1.9      the top alone
+func   SS     +6.7      +21.4     outputs of ``u_refine_1``
+func   FF     +192.7    +6.0      inside ``u_refine_1``
+shift  SS     +443.5    +21.4     outputs of ``u_refine_1``
+shift  FF     +472.6    +6.0      inside ``u_refine_1``
 ====== ====== ========= ========= ==============================================
 
-The partitions' outputs into the return stations, which missed hold by up to 16.0 ps
-at FF and 14.7 ps at SS in release 1.0 (F1), now keep at least 9.9 ps at FF and 22.1 ps
-at SS, since the ECO gives endpoints behind a partition output the difference between
-the partition's timing view and its netlist as extra margin (record "Top ECO", section
-1). Inside the partitions hold keeps 6.0 ps at FF and setup 32.1 ps at SS, as before.
+The worst setup lies in the top's own registers in every mode and corner. The
+partitions' outputs into the return stations keep at least 7.2 ps of hold at FF
+(``u_refine_3``), and inside the partitions hold keeps 6.0 ps at FF and setup 32.1 ps
+at SS. The worst slack of each instance is given with the README's figures, and the
+worst paths of every context in ``runs/flat_worst_paths.txt``.
 
 One item stays open in ``signoff/pending``:
 
 ========================= =================================================================== ====
 Item                      Figure                                                              Run
 ========================= =================================================================== ====
-``port_budgets``          ``PORT BUDGETS FAIL``, 54 margins below zero: the minimum output    P2
-                          delay at FF (down to -27.7 ps on instance 0), the minimum input
-                          delay on instance 2's jobs (-5.6 ps), the scan ports' maximum
-                          budgets, and the slew and load at the pins against the budgets'
-                          BUFx2 driver and 5 fF load (section 8.4)
+``port_budgets``          ``PORT BUDGETS FAIL``, 54 margins below zero: the minimum output    P1
+                          delay at FF (down to -30.6 ps on ``out_`` of instance 0), the
+                          minimum delay of ``scan_in`` at FF (down to -12.0 ps), the scan
+                          ports' maximum budgets (down to -204.5 ps), and the slew and load
+                          at the pins against the budgets' BUFx2 driver and 5 fF load
+                          (worst 194.2 ps over on ``wr_data[47]`` of instance 2)
+                          (section 8.4)
 ========================= =================================================================== ====
 
 Flat timing, which times every one of those paths on both levels' own netlists and
@@ -627,78 +627,55 @@ Noticed and left as they are:
 
 * The top's tree parts the register tree and the gated branches at the clock port, so
   no clock reconvergence credit applies between them and the 5% derates act on the
-  whole insertion of about 680 ps at SS. The ECO mends the paths in ``u_cost_rank``
-  that this cost (record "Top ECO", section 1). A tree with a shared trunk would give
-  that margin back, and has not been built.
-* The flow's final reports read hold -3.4 ps at FF on two input-port paths
-  (``nbr_data[10]`` into ``nbr_vector``), which sign-off passes. The flow's sessions read
-  the SDC before the parasitics, so their input budgets count from another mean clock
-  arrival than sign-off's.
-* The ECO's retry on a pin without an access point (DRT-1231) did not run in the three
-  ECO runs. In the clean-checkout run of 1051e92 (record "Release 1.1") the route
-  stopped on one and the retry could not read the pin from the error; commit 3fa150d
-  reads it from the route's own output and clears the wires around that cell, and the
-  resumed run routed past it on its second attempt. In release 1.2 the route after that retry
-  settled on 1,136 violations; since commit ea4246a such a database is routed again in
-  a process of its own by ``flow/top/eco_reroute.tcl``, which has not yet met that case
-  in a run (record "Release 1.3").
-* The partition's timing view gives its outputs a clock-to-output about 13 ps later at
-  FF than the timer's own path in the same session, for a cause inside
-  ``write_timing_model`` that was not found. The ECO's margin covers it at the top.
+  whole insertion of about 690 ps at SS. The ECO mends the paths in ``u_cost_rank``
+  that this costs (record "Top ECO", section 1), and the top's worst setup path still
+  lies there. A tree with a shared trunk would give that margin back, and has not been
+  built.
+* The top's placement does not repeat exactly between runs at a fixed thread count.
+  The cause is found in the mirroring step and the fix is not applied (record "Top
+  placement: repeats at 8 threads").
+* When the ECO's detailed route settles on violations, ``flow/top/eco_reroute.tcl``
+  routes them again in a process of its own. The ECO's route of run T1 ended with no
+  violation, so that script has not yet run on a real case.
+* The partition's timing view gives its outputs a later clock-to-output at FF than the
+  timer's own path in the same session, for a cause inside ``write_timing_model`` that
+  was not found (record "Top ECO", section 1). Release 1.4 did not measure it again.
+  The ECO's hold margin covers it at the top.
 
 13 Runs
 =======
 
-The figures of this document come from the runs of release 1.0 and of the top's ECO
-in the following table. The runs of release 1.0 were made in a fresh clone of commit
-458c1a5 with an empty ``build/``, by ``make -k -j5 THREADS=8 signoff`` and then ``make
--k THREADS=8 handoff bus-plan port-budgets glsim-workload``, and are described in the
-record "Release 1.0". The runs of the top's ECO (E3 and after) were made on copies of
-the release's partition and routed top, whose stages did not change: E3 in a second
-working tree whose ECO script was the one committed as 85cda68, the others in the
-working checkout at 85cda68 with only documents changed. They are described in the
-record "Top ECO". Sections 12 and 13 give the ECO's
-figures; the sections before them give release 1.0's unless they say otherwise. Figures
-of the closure run, given for comparison, come from its runs at commits 02cb8fd (top)
-and ce27c78 (partition), described in the records "Partition timing closure" and
-"Timing closure". Figures of the first full pass come from its runs at commit 76806a4
-(record "First full pass to GDS") and from the grid study on its database (record "Top
-power grid and static IR drop").
+The figures of this document come from the runs of release 1.4 in the following table.
+They were made in a fresh clone of commit ccc9684 with an empty ``build/``, by ``make
+-k -j5 THREADS=8 signoff``, then ``make -k THREADS=4 bus-plan port-budgets
+glsim-workload`` and ``make -k THREADS=8 handoff``, and are described in the record
+"Release 1.4". The figures of earlier releases and runs are kept in their records and
+in the run table (``runs/README.rst``).
 
 ==== ====================================================== =========== ================================================
 Run  Command                                                Commit      Results
 ==== ====================================================== =========== ================================================
-R1   partition flow from synthesis to GDS and views, part   458c1a5,    ``build/fme_refine/9_final.*``,
+R1   partition flow from synthesis to GDS and views, part   ccc9684,    ``build/fme_refine/9_final.*``,
      of ``make signoff``                                    RTL at      ``build/fme_refine/views/``,
                                                             3ec8532     ``build/fme_refine/reports/scan_chains.txt``
-R2   ``signoff run --record -j 4 signoff/fme_refine.toml``  458c1a5     ``build/signoff/fme_refine/report.json``,
+R2   ``signoff run --record -j 4 signoff/fme_refine.toml``  ccc9684     ``build/signoff/fme_refine/report.json``,
      on R1                                                              ``build/signoff_steps/refine.log``
-T1   top flow from synthesis to GDS on 8 threads, part of   458c1a5,    ``build/fme_top/9_final.*``,
-     ``make signoff``                                       RTL at      ``build/fme_top/reports/floorplan.json``,
+T1   top flow from synthesis to GDS on 8 threads, with its  ccc9684,    ``build/fme_top/9_final.*``,
+     ECO stage, part of ``make signoff``                    RTL at      ``build/fme_top/reports/floorplan.json``,
                                                             3ec8532     ``power_sources.txt``, ``scan_chains.txt``,
                                                                         ``6_cts_partition_balance.txt``,
                                                                         ``7_grt_partition_balance.txt``
-T2   ``signoff run --record -j 4 signoff/fme_top.toml`` on  458c1a5     ``build/signoff_steps/top.log``,
-     T1, SIGNOFF FAIL (section 12)                                      ``build/signoff/fme_top/ir/``,
+T2   ``signoff run --record -j 12 signoff/fme_top.toml``    ccc9684     ``build/signoff/fme_top/report.json``,
+     on T1 and R2, SIGNOFF PASS (section 12)                            ``build/signoff/fme_top/ir/``,
                                                                         ``build/signoff/fme_top/timing/``
-F1   ``make flat-timing`` on the final netlists and SPEF    458c1a5     ``build/flat/summary.txt``
-     of R1 and T1
-P1   ``make port-budgets`` on F1                            458c1a5     ``runs/port_budgets_release.txt``
-C1   ``make checks`` and the scan shift simulations of      458c1a5     ``build/checks/``, ``build/scan/``,
-     both levels on R1 and T1                                           ``build/signoff_steps/checks.log``,
+F1   ``make flat-timing`` on the final netlists and SPEF    ccc9684     ``build/flat/summary.txt``,
+     of R1 and T1                                                       ``runs/flat_worst_paths.txt``
+P1   ``make port-budgets`` on F1                            ccc9684     ``runs/port_budgets_release_1.4.txt``
+C1   ``make checks checks-bad`` and the scan shift          ccc9684     ``build/checks/``, ``build/scan/``,
+     simulations of both levels on R1 and T1                            ``build/signoff_steps/checks.log``,
                                                                         ``scan.log``
-CT2  closure run's ``signoff run signoff/fme_top.toml       02cb8fd     ``build/signoff/fme_top/report.json`` of that
-     --record``                                                         run
-E3   ``make top-gds THREADS=7`` from the release's route:    85cda68     ``build/fme_top/9_final.*``,
-     the top's ECO stage, final stage and GDS                           ``build/fme_top/logs/8_eco_*.log``
-S3   ``signoff run --record -j 10 signoff/fme_top.toml``    85cda68     ``build/signoff/fme_top/report.json``
-     on E3 (section 12)
-F2   ``make flat-timing`` on R1 and E3                      85cda68     ``build/flat/summary.txt``
-P2   ``make port-budgets`` on F2                            85cda68     ``runs/port_budgets_eco.txt``
-C2   ``make checks checks-bad`` and ``make scan-sim-top``   85cda68     ``build/checks/``, ``build/scan/``
-     on R1 and E3
+H1   ``make handoff`` on R1, R2, T1 and T2                  ccc9684     ``build/handoff/``
 ==== ====================================================== =========== ================================================
 
-The hand-off (``make handoff``) and the workload on the gate-level netlists (``make
-glsim-workload``) of release 1.0 had not run when this document was updated, so no
-figure here comes from them.
+The sign-off runs of both levels are the ones recorded in ``runs/signoff.csv``. The top
+netlist of T1 has sha256 5403a27d1077 and the partition netlist of R1 9f95be20b3d6.

@@ -357,3 +357,134 @@ placement parts between runs at a fixed thread count). The closure rows give the
 The top ECO rows are the flow's own final reports, whose hold at FF counts the input
 budgets from a mean clock arrival taken before the parasitics are read: sign-off
 found no hold miss on E1 (+2.0 ps at FF) and E2.
+
+Releases
+========
+
+Every release is built whole by ``make signoff`` and judged by the sign-off command at
+both levels. The releases and the top's ECO run on release 1.0's route are given in
+the following table, with flat setup and hold worst slack in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - How it was run
+     - ``fme_refine``
+     - ``fme_top``
+     - Flat timing
+     - Record
+   * - 1.0
+     - 458c1a5
+     - fresh clone, one ``make signoff``
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF FAIL: setup -17.8 ps (SS), hold -17.2 ps (FF), slew on 20 pins
+     - FAIL, -17.8 / -17.2
+     - ``release_1.0.rst``
+   * - Top ECO
+     - 85cda68
+     - the top's ECO stage on release 1.0's route, whose earlier stages did not change
+     - release 1.0's
+     - SIGNOFF PASS, 29 checks: setup +0.6 ps, hold +1.9 ps, IR drop 1.10%
+     - PASS, +0.6 / +1.9
+     - ``top_eco.rst``
+   * - 1.1
+     - 1051e92, resumed at 3fa150d
+     - fresh clone; the ECO stopped on a router error, was mended and resumed
+     - SIGNOFF PASS, 27 checks, the same layout
+     - no verdict (run killed for lack of memory); placement differed by one flop's
+       orientation
+     - FAIL, -16.5 ps setup on a scan input into instance 3
+     - ``release_1.1.rst``
+   * - 1.2
+     - cb07ec9
+     - scan ports of ``u_refine_3`` moved beside its scan pins
+     - SIGNOFF PASS, 28 checks
+     - no result: the ECO route retry ended with 1,136 violations
+     - not run
+     - ``release_1.2.rst``
+   * - 1.3
+     - ea4246a
+     - empty ``build/``, steps started one by one in the working checkout
+     - SIGNOFF PASS, 28 checks, the same netlist
+     - SIGNOFF PASS, 29 checks: setup +3.0 ps, hold +6.0 ps, IR drop 1.14%
+     - PASS, +3.0 / +1.4
+     - ``release_1.3.rst``
+   * - 1.4
+     - ccc9684
+     - fresh clone, one ``make -k -j5 THREADS=8 signoff``, exit 0 after 5 h 11 min
+     - SIGNOFF PASS, 27 checks (``lock`` not applicable), the same layout
+     - SIGNOFF PASS, 28 checks (``lock`` not applicable): setup +6.7 ps, hold +6.8 ps,
+       IR drop 1.13%
+     - PASS, +6.7 / +6.0
+     - ``release_1.4.rst``
+
+Release 1.3 was the first run of the whole chain from an empty ``build/`` to give
+SIGNOFF PASS at the top, and release 1.4 the first in which one ``make signoff`` from a
+clean checkout gives SIGNOFF PASS at both levels with flat timing, the own checks and
+the scan simulations passing. The port budgets missed at 56 margins in release 1.0
+and at 54 on the top ECO's result and in releases 1.3 and 1.4, and they stand in
+``signoff/pending``. Three attempts to close them are recorded in
+``port_budgets_attempts.rst``.
+
+Figures of earlier runs
+=======================
+
+The integration notes and the instance bus plan give the figures of the latest
+release. The figures of earlier runs that they used to quote beside it, and that no
+other record holds, are kept here.
+
+The clock figures of release 1.0 (top at 458c1a5) are given in the following table.
+The insertion means are those of the top's sign-off timing in ``func`` (9,866 sinks of
+``clk``, 184 of ``clk_axi``). The balance columns are the clock-tree stage's buffers in
+front of each partition's clock pin, the change at global route and the pin's arrival
+at SS on placement parasitics. The extracted arrivals, the skew and the register means
+come from the flat skew check of ``make checks``.
+
+==================================== =============================================
+Figure                               Release 1.0
+==================================== =============================================
+Top insertion, ``clk`` (SS/TT/FF)    679.2 / 499.3 / 398.4 ps
+Top insertion, ``clk_axi``           662.9 / 484.4 / 384.3 ps
+Buffers at CTS, instances 0 to 3     3, 4, 3, 4
+Change at global route               0, -1, +1, -1
+Clock pin at SS, placement           350.3, 360.4, 343.8, 355.0 ps
+Clock pin at SS and FF, extracted    322.1 / 189.7, 330.7 / 207.6, 348.6 / 208.9,
+                                     323.4 / 194.7 ps
+Ports from their stations' mean      8.6, 12.2, 10.5, 3.4 ps after the second route
+Partition register means at SS       660.2, 674.6, 686.5, 661.2 ps against 687.7 ps
+                                     at the top's registers
+Worst VDD node of the top            ``clkbuf_leaf_51_clk_regs`` at (175.1, 309.2)
+==================================== =============================================
+
+The boundary skew at SS was 70 to 131 ps in the first full pass, 48.4 to 70.9 ps at
+the closure run and 21.5 to 41.8 ps in release 1.0. The closure run's top sign-off
+(02cb8fd) had its port registers within 38.1 ps of their mean and a clock slew of
+93.4 ps on 2 register pins.
+
+The instance buses compare as follows. The bus tables of release 1.0 are kept in
+``bus_plan_release.txt``, those on the top ECO's result in ``bus_plan_eco.txt``, and
+those of release 1.3 in ``bus_plan_release_1.3.txt``.
+
+* First full pass (top at 76806a4). The last forward segment of ``u_refine_2`` missed
+  setup by 158.8 ps, the two buses of ``u_refine_2`` ran over ``u_refine_3`` for
+  1,122 um, the return buses needed 2,665 hold buffers and the forward buses 9, the
+  buses carried 222,772 um of wire forward and 61,746 um back, the skew at the
+  partitions' pins at SS was -23.9 to -76.4 ps forward and +63.4 to +116.9 ps on the
+  return buses, and a station's valid flops stood up to 166 um from its data flops.
+* Closure run (top at 02cb8fd). Hold missed on the last forward segment of
+  ``u_refine_1`` and on the return-to-decision segments of ``u_refine_1`` and
+  ``u_refine_3``. The skew at the pins at SS was +10.7 to +51.8 ps forward and -7.0 to
+  -50.2 ps back. The near-to-far segments carried about one repeater a bit, and the
+  hub-to-near segments 135, 135, 88 and 33 repeaters.
+* Release 1.0. Every segment met setup (worst 112.7 ps, hub to near of ``u_refine_2``).
+  Hold missed at FF from the partition into the return station of ``u_refine_0``,
+  ``u_refine_1`` and ``u_refine_3`` (-16.0, -6.6 and -11.5 ps, and -9.2, -14.7 and
+  -7.2 ps at SS in the flat summary), with skew of -11.8 to +4.2 ps on those paths and
+  only 7 hold buffers on them. The return buses held 1,306 hold buffers and the
+  forward buses one, the buses carried 182,130 um forward and 34,094 um back, and the
+  ports stood within 12.2 ps of their stations' mean after the second route.
+* Top ECO (85cda68). On its result every bus segment met setup and hold, the
+  partition-to-return segments keeping 10.3, 13.9 and 9.9 ps at FF at ``u_refine_0``,
+  ``u_refine_1`` and ``u_refine_3``.

@@ -283,8 +283,8 @@ Scan shift, partition final     pass, four chains of 2,002 flops
 
 Flat timing (``make flat-timing THREADS=4`` at 76806a4) read both levels' final netlists
 and SPEF, each partition copy by its own path, one corner a session, about 9 minutes a
-session. Its worst paths are in ``flat_worst_paths.txt``. In func at SS it gave the
-following slack by context (ps).
+session. Its worst paths are in ``flat_worst_paths_first_pass.txt``. In func at SS it
+gave the following slack by context (ps).
 
 =========== ============ ============ ============ ============
 Instance    Into setup   Out setup    Inside setup Inside hold

@@ -116,6 +116,13 @@ grid stage had rewritten ``signoff/fme_top.toml`` (03:54) and the partition's
 compares dates. Commit 55fcc6e makes the summary compare contents. (The top's
 ``--record`` run later changed ``runs/signoff.csv`` itself, at 07:04.)
 
+The worst paths of every context were written after the release, once
+``scripts/flat/flat_summary.py`` lists them. The script was run on a copy of this run's
+``build/flat`` with the run's four inputs and wrote ``runs/flat_worst_paths.txt``. Its
+input checksums are those of this run's summary, and its worst slack of every context
+equals the summary's. Its commit line reads "unknown", because it ran outside the
+clone. The sessions were not run again.
+
 5 Own checks and scan
 =====================
 

@@ -27,7 +27,10 @@ flat_env = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLAT_DIR=$(FLAT) \
 # summary fails on negative slack in any context. The final netlists and SPEF
 # are plain inputs, not targets, so that a timing run never restarts either
 # level's flow (refine-final and top-final come first).
-FLAT_THREADS ?= 2
+# The worst paths of every context go to runs/, to be committed with the
+# release record.
+FLAT_THREADS     ?= 2
+FLAT_WORST_PATHS ?= runs/flat_worst_paths.txt
 
 .PHONY: flat-timing
 flat-timing: $(FLAT_INPUTS) $(PLATFORM_STAMP)
@@ -48,7 +51,7 @@ flat-timing: $(FLAT_INPUTS) $(PLATFORM_STAMP)
 	done; \
 	for job in $$jobs; do tail -n 5 $(FLAT)/logs/$${job#*:}.log; done; \
 	if [ -n "$$failed" ]; then echo "flat timing sessions failed:$$failed"; exit 1; fi
-	$(PYTHON) scripts/flat/flat_summary.py $(FLAT) $(FLAT_INPUTS)
+	$(PYTHON) scripts/flat/flat_summary.py --worst-paths $(FLAT_WORST_PATHS) $(FLAT) $(FLAT_INPUTS)
 
 # -----------------------------------------------------------------------------
 # Bus routes

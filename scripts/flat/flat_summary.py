@@ -7,6 +7,7 @@ import argparse
 import csv
 import hashlib
 import os
+import re
 import subprocess
 import sys
 import time
@@ -50,6 +51,69 @@ def number(text):
     return None if text in ("", "-") else float(text)
 
 
+class SessionError(Exception):
+    pass
+
+
+# Worst paths of every context from the report_checks listings of one session
+def read_paths(session, check):
+    path = session / f"paths_{check}.txt"
+    expected = {"setup": "max", "hold": "min"}[check]
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise SessionError(f"cannot read {path}: {error.strerror}")
+    contexts = {}
+    current = None
+    found = None
+    for line in text.splitlines():
+        header = re.match(r"==== (\S+) \((\w+), (\w+)\)$", line)
+        if header:
+            if f"{header.group(2)}_{header.group(3)}" != session.name:
+                raise SessionError(f"{path} holds {header.group(2)} {header.group(3)} paths")
+            current = contexts.setdefault(header.group(1), [])
+            found = None
+            continue
+        if current is None:
+            continue
+        if line.startswith("Startpoint: "):
+            found = {"start": line.split()[1]}
+        elif line.startswith("Endpoint: ") and found is not None:
+            found["end"] = line.split()[1]
+        elif line.startswith("Path Group: ") and found is not None:
+            found["group"] = line[len("Path Group: "):].strip()
+        elif line.startswith("Path Type: ") and found is not None:
+            if line.split()[2] != expected:
+                raise SessionError(f"{path} lists a {line.split()[2]} path under {check}")
+        elif line.rstrip().endswith(("slack (MET)", "slack (VIOLATED)")) and found is not None:
+            if "end" not in found or "group" not in found:
+                raise SessionError(f"{path}: a path before line '{line.strip()}' lacks its endpoint or group")
+            found["slack"] = float(line.split()[0])
+            current.append(found)
+            found = None
+    if found is not None:
+        raise SessionError(f"{path} ends inside a path")
+    if not contexts:
+        raise SessionError(f"{path} holds no context")
+    empty = [name for name, paths in contexts.items() if not paths]
+    if empty:
+        raise SessionError(f"{path} gives no path for {', '.join(empty)}")
+    return contexts
+
+
+def worst_paths_text(sessions, contexts_by_session, header):
+    lines = list(header)
+    for session in sessions:
+        mode, corner = session.name.split("_", 1)
+        for check in ("setup", "hold"):
+            lines += ["", f"== {mode} {corner} {check}"]
+            for context, paths in contexts_by_session[(session.name, check)].items():
+                lines.append(f"-- {context}")
+                for path in sorted(paths, key=lambda path: path["slack"]):
+                    lines.append(f"  {path['slack']:8.1f}  {path['group']:<10}  {path['start']}  ->  {path['end']}")
+    return "\n".join(lines) + "\n"
+
+
 def table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     lines = ["  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip()]
@@ -64,6 +128,7 @@ def main():
     parser.add_argument("flat_dir", type=Path)
     parser.add_argument("inputs", nargs="+", type=Path)
     parser.add_argument("--note", default=os.environ.get("FLAT_NOTE", ""))
+    parser.add_argument("--worst-paths", type=Path)
     arguments = parser.parse_args()
 
     sessions = sorted(path for path in arguments.flat_dir.iterdir()
@@ -72,10 +137,29 @@ def main():
         print(f"flat_summary: no session results in {arguments.flat_dir}", file=sys.stderr)
         return 1
 
+    # Every listing is read before anything is written, so a session that
+    # cannot be read leaves the old files in place.
+    paths_by_session = {}
+    if arguments.worst_paths:
+        try:
+            for session in sessions:
+                timed = [row["context"] for row in read_table(session / "summary.tsv") if row["context"] != "all"]
+                for check in ("setup", "hold"):
+                    contexts = read_paths(session, check)
+                    missing = [context for context in timed if context not in contexts]
+                    if missing:
+                        raise SessionError(f"{session}/paths_{check}.txt lacks {', '.join(missing)}")
+                    paths_by_session[(session.name, check)] = contexts
+        except SessionError as error:
+            print(f"flat_summary: {error}", file=sys.stderr)
+            return 1
+
+    revision = commit()
+    written = time.strftime("%Y-%m-%d %H:%M:%S")
     lines = ["Flat timing of fme_top with four fme_refine instances", ""]
     if arguments.note:
         lines += [f"NOTE: {arguments.note}", ""]
-    lines += [f"commit   {commit()}", f"written  {time.strftime('%Y-%m-%d %H:%M:%S')}", ""]
+    lines += [f"commit   {revision}", f"written  {written}", ""]
 
     # Inputs
     rows = []
@@ -85,6 +169,7 @@ def main():
             return 1
         stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(path.stat().st_mtime))
         rows.append([str(path), f"{path.stat().st_size:,}", stamp, digest(path)])
+    input_rows = rows
     lines += table(["input", "bytes", "modified", "sha256"], rows) + [""]
 
     # Slack by context
@@ -177,6 +262,24 @@ def main():
     text = "\n".join(lines) + "\n"
     (arguments.flat_dir / "summary.txt").write_text(text)
     print(text, end="")
+
+    # Worst paths of each context
+    if arguments.worst_paths:
+        header = ["Worst paths of each flat timing context, written by scripts/flat/flat_summary.py",
+                  "(make flat-timing) from paths_setup.txt and paths_hold.txt of "
+                  f"{', '.join(str(session) for session in sessions)}", ""]
+        if arguments.note:
+            header += [f"NOTE: {arguments.note}", ""]
+        header += [f"commit   {revision}", f"written  {written}"]
+        header += [f"input    {row[0]} (sha256 {row[3]})" for row in input_rows]
+        header += [f"verdict  {'FLAT TIMING FAIL' if violations else 'FLAT TIMING PASS'}", "",
+                   "Up to three paths per path group and context, worst first, one line a path: slack (ps),",
+                   "path group, startpoint and endpoint."]
+        staged = arguments.worst_paths.with_name(arguments.worst_paths.name + ".part")
+        staged.write_text(worst_paths_text(sessions, paths_by_session, header))
+        os.replace(staged, arguments.worst_paths)
+        print(f"flat_summary: worst paths in {arguments.worst_paths}")
+
     return 1 if violations else 0
 
 
