@@ -91,11 +91,14 @@ $(REFINE)/4_gpl.odb: $(REFINE)/gpl.hash
 	$(refine_env) $(call timer,$(REFINE),4_gpl) $(OPENROAD) flow/refine/gpl.tcl 2>&1 | tee $(call refine_log,4_gpl)
 
 $(REFINE)/place.hash: $(REFINE)/4_gpl.odb FORCE
-	@$(STAMP) $@ flow/refine/place.tcl flow/common/floorplan_json.tcl flow/common/layout_image.py \
-	  $(COMMON_TCL) $(REFINE_SDC) $(PLATFORM_STAMP) $<
+	@$(STAMP) $@ flow/refine/place.tcl flow/refine/place_mirror.tcl flow/common/floorplan_json.tcl \
+	  flow/common/layout_image.py $(COMMON_TCL) $(REFINE_SDC) $(PLATFORM_STAMP) $<
 
+# Mirroring runs in a session of its own, so that its result repeats.
 $(REFINE)/5_place.odb: $(REFINE)/place.hash
 	$(refine_env) $(call timer,$(REFINE),5_place) $(OPENROAD) flow/refine/place.tcl 2>&1 | tee $(call refine_log,5_place)
+	$(refine_env) $(call timer,$(REFINE),5_place_mirror) $(OPENROAD) flow/refine/place_mirror.tcl 2>&1 \
+	  | tee $(call refine_log,5_place_mirror)
 	$(PYTHON_EXE) flow/common/layout_image.py $(REFINE)/5_place.def $(REFINE)/reports/place.png \
 	  2>&1 | tee $(call refine_log,5_place_image)
 
@@ -112,10 +115,13 @@ refine_repair = $(refine_env) CORNERS=$(if $(filter setup,$(2)),SS,FF) REPAIR_ST
 REFINE_REPAIR_TCL := flow/refine/repair.tcl flow/refine/report.tcl
 
 $(REFINE)/cts.hash: $(REFINE)/5_place.odb FORCE
-	@$(STAMP) $@ flow/refine/cts.tcl $(REFINE_REPAIR_TCL) $(COMMON_TCL) $(REFINE_SDC) $(PLATFORM_STAMP) $<
+	@$(STAMP) $@ flow/refine/cts.tcl flow/refine/cts_mirror.tcl $(REFINE_REPAIR_TCL) $(COMMON_TCL) $(REFINE_SDC) \
+	  $(PLATFORM_STAMP) $<
 
 $(REFINE)/6_cts.odb: $(REFINE)/cts.hash
 	$(refine_env) CORNERS=SS $(call timer,$(REFINE),6_cts) $(OPENROAD) flow/refine/cts.tcl 2>&1 | tee $(call refine_log,6_cts)
+	$(refine_env) CORNERS=SS $(call timer,$(REFINE),6_cts_mirror) $(OPENROAD) flow/refine/cts_mirror.tcl 2>&1 \
+	  | tee $(call refine_log,6_cts_mirror)
 	$(call refine_repair,6_cts,hold,placement,6_cts_tree.odb,6_cts_hold.odb,20)
 	$(call refine_repair,6_cts,setup,placement,6_cts_hold.odb,6_cts.odb,20)
 	$(call refine_repair,6_cts,report,placement,6_cts.odb,,20)

@@ -1,6 +1,6 @@
-==================================
+===================================
 Top placement: repeats at 8 threads
-==================================
+===================================
 
 Releases 1.1, 1.2 and 1.3 each placed the top differently from the run before,
 although neither the top's netlist nor the partition's views nor the flow had changed,
@@ -55,10 +55,82 @@ allocated with 8 threads. In a new session that only reads the database, they fo
 (``flow/top/cts.tcl``) also runs ``optimize_mirroring`` after its repairs, so it can
 part in the same way.
 
-3 What was not done
-===================
+3 Fix
+=====
 
-A fix was not applied: run ``optimize_mirroring`` in a session of its own right after
-``read_db``, in the place stage and in the tree stage. It changes the top's placement,
-so it needs a whole top run and the top's sign-off before it can land. These runs have
-not measured whether the later top stages repeat when their input is the same.
+Commit 505e35a ends ``flow/top/place.tcl`` and ``flow/top/cts.tcl`` after their
+detailed placement with a database (``5_place_legal.odb``, ``6_cts_legal.odb``).
+``place_mirror.tcl`` and ``cts_mirror.tcl`` read it in a new session, run
+``optimize_mirroring`` before anything else, then the checks and reports, and write
+``5_place.odb`` and ``6_cts_tree.odb``. The partition's place and tree stages are split
+the same way, although they have repeated so far. The other top stages were read for
+steps that follow an order of addresses: the repairs, the hold cells of
+``repair.tcl`` and ``eco.tcl`` and the routes visit the database's own order, and the
+two runs below test them.
+
+4 Two runs
+==========
+
+Two checkouts of 505e35a, each with a copy of release 1.3's partition views and GDS and
+an empty top folder, ran ``make THREADS=8 top-gds`` side by side (10:36 to 14:45 UTC,
+23 December). ``scripts/repeat/compare_builds.py`` compared them stage by stage::
+
+    file                   A              B              verdict
+    2_floorplan.odb        f7b04ee8c21f   f7b04ee8c21f   equal
+    4_gpl.odb              2fe25ea9b499   2fe25ea9b499   equal
+    5_place_legal.odb      3e73a7a9a258   3e73a7a9a258   equal
+    5_place.odb            052bbe1c25a6   052bbe1c25a6   equal
+    6_cts_tree.odb         a810818c71ec   a810818c71ec   equal
+    7_grt.odb              84148d3c4394   84148d3c4394   equal
+    8_route.odb            9ac30ebf0b10   9ac30ebf0b10   equal
+    8_eco.odb              f8703e391181   f8703e391181   equal
+    9_final.odb            f8703e391181   f8703e391181   equal
+    9_final.v              a2e74ea1a7db   a2e74ea1a7db   equal
+    9_final.spef           6db3a668a020   6db3a668a020   equal
+    9_final.gds            3bb4a59e0ffd   3bb4a59e0ffd   equal
+    BUILDS EQUAL: 19 files
+
+(MD5, first 12 digits; the SPEF without its date line and the GDS with its dates
+masked; every intermediate database of the list was equal too.) Both runs took the ECO's
+reroute path: the ECO's route stopped once on a pin without an access point
+(``u_cost_rank.cu_vector[7]_reg/SE``), settled on 2,049 violations, and
+``eco_reroute.tcl`` then routed 61 nets again in a process of its own and ended with
+none. This is the first real case of that step. Both final reports read setup +6.7 ps
+at SS and hold +7.8 ps at FF.
+
+Against release 1.4 (the same inputs, the flow before the fix) the first run's
+``5_place.odb`` is equal, and the first difference is ``6_cts_tree.odb``, in the
+orientation of five station flops and nothing else::
+
+    6_cts_tree.odb: 5 instances differ
+      u_pixel_hub.g_leg\[2\].u_station_2.data_out\[113\]_reg
+        A SDFHx1_ASAP7_75t_L 152820 370440 MY PLACED
+        B SDFHx1_ASAP7_75t_L 152820 370440 R0 PLACED
+    6_cts_tree.odb: 0 nets differ
+    BUILDS DIFFER: 13 of 17 files, first 6_cts_tree.odb
+
+That is the tree stage's own mirroring, which the fix also moves. The comparison is thus
+seen to fail on builds that differ.
+
+5 Partition
+===========
+
+The partition's databases of release 1.3 (ea4246a, working checkout) and release 1.4
+(ccc9684, fresh clone) are equal at every stage, by the same comparison::
+
+    2_floorplan d42b767c83ec   3_pdn       346b22f045ce   4_gpl       ec7e39d23b09
+    5_place     f8796f18ce21   6_cts_tree  181c712ca2c3   6_cts       0f51b6beaece
+    7_grt       f256eb09c629   8_route     636b309ad961   8_eco       bca7c0138100
+    9_final     b421b26a3ac9   9_final.gds 4096612f0eb6 (dates masked)
+    BUILDS EQUAL: 16 files
+
+The databases of releases 1.1 and 1.2 are no longer on the machine, so they were not
+compared. Their records give the same final netlist (sha256 9f95be20b3d6) as releases
+1.3 and 1.4.
+
+6 What is open
+==============
+
+The two runs used release 1.3's partition views. The partition's restated port budgets
+(record "Port budgets restated") change those views, so the pair must be run again on
+them, and the next release's top compared with it.

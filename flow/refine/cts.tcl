@@ -314,27 +314,6 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -repair_tns 100
 
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-check_supplies
-check_constraints
 
-# -----------------------------------------------------------------------------
-# Reports
-# -----------------------------------------------------------------------------
-
-estimate_parasitics -placement
-
-tee -quiet -file $reports/6_cts_area.txt { report_design_area }
-tee -quiet -append -file $reports/6_cts_area.txt { report_cell_usage -verbose }
-
-set clock $reports/6_cts_clock.txt
-report_clock_skew -digits 1 > $clock
-report_clock_latency -digits 1 >> $clock
-report_clock_min_period >> $clock
-
-source flow/refine/report.tcl
-write_timing_summary 6_cts_tree "placement parasitics"
-
-write_db $level_dir/6_cts_tree.odb
+# optimize_mirroring runs in a session of its own (cts_mirror.tcl).
+write_db $level_dir/6_cts_legal.odb

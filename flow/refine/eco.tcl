@@ -314,10 +314,49 @@ puts "eco: [dict size $changed_cells] cells changed, [dict size $changed_nets] n
 
 global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
 
-detailed_route \
-  -output_drc $reports/8_eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO did not touch, as in the top's ECO. The pin is read from the
+# route's output, the nets of every cell within 1 um of its cell lose their
+# wires, and the route runs again, up to five times.
+set clear [expr {1 * [$block getDbUnitsPerMicron]}]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $reports/8_eco_drc.rpt \
+      -droute_end_iter 64 \
+      -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have (an )?access point} $route_log -> pin_name]} {
+    error "eco: detailed route stopped (attempt $attempt): $message"
+  }
+  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: detailed route stopped on $pin_name, whose instance is not in the block"
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $clear}]
+  set y0 [expr {[$box yMin] - $clear}]
+  set x1 [expr {[$box xMax] + $clear}]
+  set y1 [expr {[$box yMax] + $clear}]
+  set cleared {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        dict set cleared [$net getName] 1
+      }
+    }
+  }
+  puts "eco: detailed route attempt $attempt stopped on $pin_name, [dict size $cleared] nets within 1 um of its cell are routed again"
+}
 
 set markers [detailed_route_num_drvs]
 puts "eco: $markers violations after detailed route"
