@@ -49,20 +49,21 @@ set scan_outputs [get_ports {scan_out[*]}]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $data_inputs $scan_inputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
-set_load 5 [concat $data_outputs $scan_outputs]
+set_load 15 [concat $data_inputs $scan_inputs]
+set_load 20 [concat $data_outputs $scan_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Functional ports keep the functional budgets in shift.
 set_input_delay  {*}$outside -max 600 $data_inputs
-set_input_delay  {*}$outside -min 0   $data_inputs
+set_input_delay  {*}$outside -min -20 $data_inputs
 set_output_delay {*}$outside -max 600 $data_outputs
-set_output_delay {*}$outside -min 0   $data_outputs
+set_output_delay {*}$outside -min -50 $data_outputs
 
-# Scan ports have no functional budget. Half the 10 ns shift period goes to
-# the top side, which covers its wiring to the test ports many times over.
-set_input_delay  {*}$outside -max 5000 $scan_inputs
-set_input_delay  {*}$outside -min 0    $scan_inputs
-set_output_delay {*}$outside -max 5000 $scan_outputs
-set_output_delay {*}$outside -min 0    $scan_outputs
+# The tester's strobe takes 5,000 ps of the 10 ns shift period at the top's
+# ports and the top's scan wiring 500 ps, which leaves the partition 4,500 ps.
+set_input_delay  {*}$outside -max 5500 $scan_inputs
+set_input_delay  {*}$outside -min -20  $scan_inputs
+set_output_delay {*}$outside -max 5500 $scan_outputs
+set_output_delay {*}$outside -min -50  $scan_outputs

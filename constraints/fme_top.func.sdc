@@ -118,12 +118,12 @@ set_input_delay {*}$outside -min 0   [get_ports axi_phase]
 # Scan ports
 # -----------------------------------------------------------------------------
 
-# The chains reach the partitions' pins and the top's own flops through plain
-# wires and are shifted only in scan mode, but every endpoint keeps a bound
-# here, so the ports get the mode decision budget.
-set_input_delay  {*}$outside -max 500 $scan_inputs
+# The chains are shifted only in scan mode, but every endpoint keeps a bound
+# here. Of the period, the ports keep 400 ps, the top's scan wiring 250 ps and
+# the partitions' own scan budgets 350 ps.
+set_input_delay  {*}$outside -max 400 $scan_inputs
 set_input_delay  {*}$outside -min 0   $scan_inputs
-set_output_delay {*}$outside -max 500 $scan_outputs
+set_output_delay {*}$outside -max 400 $scan_outputs
 set_output_delay {*}$outside -min 0   $scan_outputs
 
 # -----------------------------------------------------------------------------

@@ -563,8 +563,11 @@ and the top's sign-off DRC passes (record "Release 1.4", section 3).
 5.1 Budgets
 -----------
 
-One set of port budgets serves all four instances. The budgets as the partition's
-constraints set them (run R3) are given in the following table.
+One set of port budgets serves all four instances. This section measures the first
+set, against which release 1.4 was built. The restated set, which the partition's
+constraints now carry and no release has yet measured, is given in the integration
+notes (Fanlight-FME integration notes, section 8.2). The first set, as the
+partition's constraints of run R3 set it, is given in the following table.
 
 ===== ======== === ===== ============== ============== ====== =========
 Mode  Group    Dir Ports Delay max (ps) Delay min (ps) Driver Load (fF)
@@ -603,95 +606,90 @@ The limit of an input is the latest arrival (its max delay) at SS and the earlie
 arrival (its min delay) at FF. The limit of an output is the earliest required time
 (the period less its max delay) at SS and the latest hold requirement (its min delay,
 negated) at FF. A negative margin is a budget that the context does not meet. The four
-contexts in func in release 1.0 (runs R2 and R3, commit 458c1a5) are given in the
+contexts in func in release 1.4 (runs R2 and R3) are given in the
 following table (ps).
 
 ========== ======== === ======== ====== ====== ======== ====== ======
 Instance   Group    Dir Limit SS Top SS Margin Limit FF Top FF Margin
 ========== ======== === ======== ====== ====== ======== ====== ======
-u_refine_0 wr       in  600.0    237.2  362.8  0.0      22.2   22.2
-u_refine_0 job      in  600.0    180.3  419.7  0.0      22.5   22.5
-u_refine_0 rst_n    in  600.0    153.8  446.2  0.0      26.0   26.0
-u_refine_0 scan_in  in  600.0    612.9  -12.9  0.0      1.3    1.3
-u_refine_0 out      out 400.0    850.9  450.9  0.0      43.2   -43.2
-u_refine_0 buf      out 400.0    864.6  464.6  0.0      25.5   -25.5
-u_refine_0 scan_out out 400.0    469.5  69.5   0.0      -25.8  25.8
-u_refine_1 wr       in  600.0    300.9  299.1  0.0      17.3   17.3
-u_refine_1 job      in  600.0    225.5  374.5  0.0      16.8   16.8
-u_refine_1 rst_n    in  600.0    171.6  428.4  0.0      20.4   20.4
-u_refine_1 scan_in  in  600.0    666.2  -66.2  0.0      9.2    9.2
-u_refine_1 out      out 400.0    855.1  455.1  0.0      32.0   -32.0
-u_refine_1 buf      out 400.0    871.6  471.6  0.0      14.8   -14.8
-u_refine_1 scan_out out 400.0    405.4  5.4    0.0      -69.5  69.5
-u_refine_2 wr       in  600.0    220.9  379.1  0.0      4.8    4.8
-u_refine_2 job      in  600.0    146.5  453.5  0.0      -5.6   -5.6
-u_refine_2 rst_n    in  600.0    139.4  460.6  0.0      10.6   10.6
-u_refine_2 scan_in  in  600.0    686.8  -86.8  0.0      34.5   34.5
-u_refine_2 out      out 400.0    745.3  345.3  0.0      14.3   -14.3
-u_refine_2 buf      out 400.0    830.4  430.4  0.0      -19.4  19.4
-u_refine_2 scan_out out 400.0    317.5  -82.5  0.0      -87.5  87.5
-u_refine_3 wr       in  600.0    211.2  388.8  0.0      4.2    4.2
-u_refine_3 job      in  600.0    174.7  425.3  0.0      3.6    3.6
-u_refine_3 rst_n    in  600.0    139.5  460.5  0.0      11.2   11.2
-u_refine_3 scan_in  in  600.0    719.0  -119.0 0.0      56.2   56.2
-u_refine_3 out      out 400.0    833.9  433.9  0.0      36.0   -36.0
-u_refine_3 buf      out 400.0    855.9  455.9  0.0      21.1   -21.1
-u_refine_3 scan_out out 400.0    312.3  -87.7  0.0      -90.2  90.2
+u_refine_0 wr       in  600.0    215.8  384.2  0.0      16.0   16.0
+u_refine_0 job      in  600.0    165.4  434.6  0.0      14.1   14.1
+u_refine_0 rst_n    in  600.0    139.3  460.7  0.0      18.4   18.4
+u_refine_0 scan_in  in  600.0    596.7  3.3    0.0      -11.1  -11.1
+u_refine_0 out      out 400.0    798.2  398.2  0.0      30.6   -30.6
+u_refine_0 buf      out 400.0    841.9  441.9  0.0      10.7   -10.7
+u_refine_0 scan_out out 400.0    452.3  52.3   0.0      -38.8  38.8
+u_refine_1 wr       in  600.0    259.1  340.9  0.0      4.9    4.9
+u_refine_1 job      in  600.0    190.5  409.5  0.0      6.2    6.2
+u_refine_1 rst_n    in  600.0    151.9  448.1  0.0      11.8   11.8
+u_refine_1 scan_in  in  600.0    649.8  -49.8  0.0      0.7    0.7
+u_refine_1 out      out 400.0    814.3  414.3  0.0      16.8   -16.8
+u_refine_1 buf      out 400.0    837.7  437.7  0.0      -4.1   4.1
+u_refine_1 scan_out out 400.0    392.3  -7.7   0.0      -73.0  73.0
+u_refine_2 wr       in  600.0    244.9  355.1  0.0      15.4   15.4
+u_refine_2 job      in  600.0    168.7  431.3  0.0      3.0    3.0
+u_refine_2 rst_n    in  600.0    161.6  438.4  0.0      19.6   19.6
+u_refine_2 scan_in  in  600.0    703.9  -103.9 0.0      54.3   54.3
+u_refine_2 out      out 400.0    763.6  363.6  0.0      25.1   -25.1
+u_refine_2 buf      out 400.0    853.9  453.9  0.0      -9.7   9.7
+u_refine_2 scan_out out 400.0    334.3  -65.7  0.0      -72.5  72.5
+u_refine_3 wr       in  600.0    231.4  368.6  0.0      16.9   16.9
+u_refine_3 job      in  600.0    193.2  406.8  0.0      14.5   14.5
+u_refine_3 rst_n    in  600.0    161.8  438.2  0.0      26.2   26.2
+u_refine_3 scan_in  in  600.0    626.2  -26.2  0.0      11.4   11.4
+u_refine_3 out      out 400.0    804.9  404.9  0.0      25.1   -25.1
+u_refine_3 buf      out 400.0    841.7  441.7  0.0      3.6    -3.6
+u_refine_3 scan_out out 400.0    468.7  68.7   0.0      -30.4  30.4
 ========== ======== === ======== ====== ====== ======== ====== ======
 
-The four contexts in shift in release 1.0 (runs R2 and R3, commit 458c1a5) are given
+The four contexts in shift in release 1.4 (runs R2 and R3) are given
 in the following table (ps).
 
 ========== ======== === ======== ====== ====== ======== ====== ======
 Instance   Group    Dir Limit SS Top SS Margin Limit FF Top FF Margin
 ========== ======== === ======== ====== ====== ======== ====== ======
-u_refine_0 wr       in  600.0    237.2  362.8  0.0      22.2   22.2
-u_refine_0 job      in  600.0    180.3  419.7  0.0      22.5   22.5
-u_refine_0 rst_n    in  600.0    153.8  446.2  0.0      26.0   26.0
-u_refine_0 scan_in  in  5000.0   5120.3 -120.3 0.0      1.8    1.8
-u_refine_0 out      out 9400.0   9850.9 450.9  0.0      43.2   -43.2
-u_refine_0 buf      out 9400.0   9864.6 464.6  0.0      25.5   -25.5
-u_refine_0 scan_out out 5000.0   4976.9 -23.1  0.0      -25.3  25.3
-u_refine_1 wr       in  600.0    300.9  299.1  0.0      17.3   17.3
-u_refine_1 job      in  600.0    225.5  374.5  0.0      16.8   16.8
-u_refine_1 rst_n    in  600.0    171.6  428.4  0.0      20.4   20.4
-u_refine_1 scan_in  in  5000.0   5173.6 -173.6 0.0      9.7    9.7
-u_refine_1 out      out 9400.0   9855.1 455.1  0.0      32.0   -32.0
-u_refine_1 buf      out 9400.0   9871.6 471.6  0.0      14.8   -14.8
-u_refine_1 scan_out out 5000.0   4912.8 -87.2  0.0      -69.0  69.0
-u_refine_2 wr       in  600.0    220.9  379.1  0.0      4.8    4.8
-u_refine_2 job      in  600.0    146.5  453.5  0.0      -5.6   -5.6
-u_refine_2 rst_n    in  600.0    139.4  460.6  0.0      10.6   10.6
-u_refine_2 scan_in  in  5000.0   5194.2 -194.2 0.0      35.0   35.0
-u_refine_2 out      out 9400.0   9745.3 345.3  0.0      14.3   -14.3
-u_refine_2 buf      out 9400.0   9830.4 430.4  0.0      -19.4  19.4
-u_refine_2 scan_out out 5000.0   4824.9 -175.1 0.0      -86.9  86.9
-u_refine_3 wr       in  600.0    211.2  388.8  0.0      4.2    4.2
-u_refine_3 job      in  600.0    174.7  425.3  0.0      3.6    3.6
-u_refine_3 rst_n    in  600.0    139.5  460.5  0.0      11.2   11.2
-u_refine_3 scan_in  in  5000.0   5226.4 -226.4 0.0      56.8   56.8
-u_refine_3 out      out 9400.0   9833.9 433.9  0.0      36.0   -36.0
-u_refine_3 buf      out 9400.0   9855.9 455.9  0.0      21.1   -21.1
-u_refine_3 scan_out out 5000.0   4819.7 -180.3 0.0      -89.7  89.7
+u_refine_0 wr       in  600.0    215.8  384.2  0.0      16.0   16.0
+u_refine_0 job      in  600.0    165.4  434.6  0.0      14.1   14.1
+u_refine_0 rst_n    in  600.0    139.3  460.7  0.0      18.4   18.4
+u_refine_0 scan_in  in  5000.0   5097.3 -97.3  0.0      -12.0  -12.0
+u_refine_0 out      out 9400.0   9798.2 398.2  0.0      30.6   -30.6
+u_refine_0 buf      out 9400.0   9841.9 441.9  0.0      10.7   -10.7
+u_refine_0 scan_out out 5000.0   4952.8 -47.2  0.0      -39.6  39.6
+u_refine_1 wr       in  600.0    259.1  340.9  0.0      4.9    4.9
+u_refine_1 job      in  600.0    190.5  409.5  0.0      6.2    6.2
+u_refine_1 rst_n    in  600.0    151.9  448.1  0.0      11.8   11.8
+u_refine_1 scan_in  in  5000.0   5150.4 -150.4 0.0      -0.2   -0.2
+u_refine_1 out      out 9400.0   9814.3 414.3  0.0      16.8   -16.8
+u_refine_1 buf      out 9400.0   9837.7 437.7  0.0      -4.1   4.1
+u_refine_1 scan_out out 5000.0   4892.9 -107.1 0.0      -73.9  73.9
+u_refine_2 wr       in  600.0    244.9  355.1  0.0      15.4   15.4
+u_refine_2 job      in  600.0    168.7  431.3  0.0      3.0    3.0
+u_refine_2 rst_n    in  600.0    161.6  438.4  0.0      19.6   19.6
+u_refine_2 scan_in  in  5000.0   5204.5 -204.5 0.0      53.4   53.4
+u_refine_2 out      out 9400.0   9763.6 363.6  0.0      25.1   -25.1
+u_refine_2 buf      out 9400.0   9853.9 453.9  0.0      -9.7   9.7
+u_refine_2 scan_out out 5000.0   4834.8 -165.2 0.0      -73.4  73.4
+u_refine_3 wr       in  600.0    231.4  368.6  0.0      16.9   16.9
+u_refine_3 job      in  600.0    193.2  406.8  0.0      14.5   14.5
+u_refine_3 rst_n    in  600.0    161.8  438.2  0.0      26.2   26.2
+u_refine_3 scan_in  in  5000.0   5126.7 -126.7 0.0      10.5   10.5
+u_refine_3 out      out 9400.0   9804.9 404.9  0.0      25.1   -25.1
+u_refine_3 buf      out 9400.0   9841.7 441.7  0.0      3.6    -3.6
+u_refine_3 scan_out out 5000.0   4969.2 -30.8  0.0      -31.3  31.3
 ========== ======== === ======== ====== ====== ======== ====== ======
 
-Every functional input and output group meets its setup budget, with at least 299.1 ps
-to spare (``wr_`` of ``u_refine_1``), where the first pass missed on ``job_`` of
-``u_refine_2`` by 97.5 ps. The functional groups miss only on hold. With the clock pins
-balanced again after global route (section 3.2), the inputs meet their minimum delay at
-FF at every instance but one. ``job_`` of ``u_refine_2`` misses by 5.6 ps, and every
-other functional input keeps at least 3.6 ps. At the closure run the inputs of
-``u_refine_1`` and ``u_refine_3`` missed by up to 25.4 ps. ``out_`` misses its hold
-budget at every instance, by up to 43.2 ps (``u_refine_0``), and ``buf_`` at
-``u_refine_0``, ``u_refine_1`` and ``u_refine_3``, by up to 25.5 ps. These are the
+Every functional input and output group meets its setup budget, with at least 340.9 ps
+to spare (``wr_`` of ``u_refine_1``). Every functional input meets its minimum delay at
+FF, ``job_`` of ``u_refine_2`` by the least (3.0 ps). ``out_`` misses its 0 ps hold
+budget at every instance, by up to 30.6 ps (``u_refine_0``), and ``buf_`` at
+``u_refine_0``, ``u_refine_2`` and ``u_refine_3``, by up to 10.7 ps. These are the
 partitions' output registers that launch into the return stations (section 3.2).
-``scan_in`` misses its setup budget at every instance in both modes (down to -119.0 ps
-in func and -226.4 ps in shift), since the top's chains enter each partition straight
-from the ``scan_in`` ports, whose own budgets (500 ps in func, 5,000 ps in shift) leave
-100 ps and nothing for the wire across the top. Its hold budget is now met at every
-instance. ``scan_out`` misses setup at ``u_refine_2`` and ``u_refine_3`` in func and at
-every instance in shift, by up to 180.3 ps. In all, 56 margins are below zero, against
-68 at the closure run.
+``scan_in`` misses its setup budget at three instances in func (down to -103.9 ps) and
+at every instance in shift (down to -204.5 ps), and ``scan_out`` at two instances in
+func and every instance in shift (down to -165.2 ps), because the first set of budgets
+leaves the top's scan wiring no share. ``scan_in`` of ``u_refine_0`` also misses its
+hold budget by 11.1 ps in func and 12.0 ps in shift, and that of ``u_refine_1`` by
+0.2 ps in shift.
 
 5.3 Driver and load
 -------------------
@@ -701,71 +699,59 @@ The partition's stand-alone session in run R3 gives the slew that the budget's d
 produces at the first cell behind each input pin, and its own share of each output's
 load. Run R2 gives the same slew with the top's real driver, and the whole load of each
 output's driver, from which the top's share follows. The worst pin of each group at SS
-in release 1.0 (runs R2 and R3, commit 458c1a5) is given in the following table (slew
+in release 1.4 (runs R2 and R3) is given in the following table (slew
 in ps, load in fF).
 
 ========== ======== === ========= ====== ====== ======= ============
 Instance   Group    Dir Top cells Budget Top    Margin  Worst pin
 ========== ======== === ========= ====== ====== ======= ============
-u_refine_0 wr       in  INVx1 132 16.00  197.20 -181.20 wr_first
-u_refine_0 job      in  INVx1 66  15.40  83.00  -67.60  job_data[50]
-u_refine_0 rst_n    in  INVx1 1   15.00  49.60  -34.60  rst_n
-u_refine_0 scan_in  in  BUFx2 4   13.80  22.90  -9.10   scan_in[2]
-u_refine_0 out      out INVx1 95  5.00   10.04  -5.04   out_data[88]
+u_refine_0 wr       in  INVx1 132 14.30  206.80 -192.50 wr_data[0]
+u_refine_0 job      in  INVx1 66  15.40  80.40  -65.00  job_data[50]
+u_refine_0 rst_n    in  INVx1 1   15.00  36.90  -21.90  rst_n
+u_refine_0 scan_in  in  BUFx2 4   13.80  23.90  -10.10  scan_in[2]
+u_refine_0 out      out INVx1 94  5.00   11.15  -6.15   out_data[82]
                         BUFx2 2
-u_refine_0 buf      out AND2x2 2  5.00   7.89   -2.89   buf_free
-u_refine_0 scan_out out BUFx2 4   5.00   4.27   0.73    scan_out[1]
-u_refine_1 wr       in  INVx1 122 14.80  193.80 -179.00 wr_data[17]
-                        BUFx3 10
-u_refine_1 job      in  INVx1 66  14.90  102.10 -87.20  job_data[32]
-u_refine_1 rst_n    in  INVx1 1   15.00  74.00  -59.00  rst_n
-u_refine_1 scan_in  in  BUFx6f 4  14.00  25.90  -11.90  scan_in[1]
-u_refine_1 out      out INVx1 96  5.00   8.49   -3.49   out_data[95]
                         AND2x2 1
-u_refine_1 buf      out AND2x2 2  5.00   6.44   -1.44   buf_busy
-u_refine_1 scan_out out BUFx3 4   5.00   5.30   -0.30   scan_out[3]
-u_refine_2 wr       in  INVx1 130 13.70  216.30 -202.60 wr_data[38]
-                        BUFx3 2
-u_refine_2 job      in  INVx1 66  14.00  102.30 -88.30  job_valid
-u_refine_2 rst_n    in  INVx1 1   15.00  45.00  -30.00  rst_n
-u_refine_2 scan_in  in  BUFx10 4  13.30  78.40  -65.10  scan_in[3]
-u_refine_2 out      out INVx1 94  5.00   13.87  -8.87   out_data[69]
-                        BUFx2 2
-                        BUFx3 1
-u_refine_2 buf      out AND2x2 2  5.00   14.04  -9.04   buf_busy
-u_refine_2 scan_out out BUFx3 2   5.00   8.99   -3.99   scan_out[1]
-                        BUFx4f 1
-                        BUFx6f 1
-u_refine_3 wr       in  INVx1 132 14.10  201.20 -187.10 wr_data[16]
-u_refine_3 job      in  INVx1 66  15.30  132.10 -116.80 job_data[52]
-u_refine_3 rst_n    in  INVx1 1   15.00  42.90  -27.90  rst_n
-u_refine_3 scan_in  in  BUFx10 4  14.00  80.30  -66.30  scan_in[1]
-u_refine_3 out      out INVx1 91  5.00   11.49  -6.49   out_data[11]
-                        BUFx2 5
+u_refine_0 buf      out AND2x2 2  5.00   8.10   -3.10   buf_busy
+u_refine_0 scan_out out BUFx2 4   5.00   4.15   0.85    scan_out[1]
+u_refine_1 wr       in  INVx1 120 14.10  171.60 -157.50 wr_data[16]
+                        BUFx3 12
+u_refine_1 job      in  INVx1 66  12.80  98.30  -85.50  job_data[12]
+u_refine_1 rst_n    in  INVx1 1   15.00  69.00  -54.00  rst_n
+u_refine_1 scan_in  in  BUFx6f 4  13.30  27.30  -14.00  scan_in[3]
+u_refine_1 out      out INVx1 96  5.00   10.36  -5.36   out_data[73]
                         AND2x2 1
-u_refine_3 buf      out AND2x2 1  5.00   1.53   3.47    buf_free
+u_refine_1 buf      out AND2x2 2  5.00   6.75   -1.75   buf_free
+u_refine_1 scan_out out BUFx3 3   5.00   11.53  -6.53   scan_out[3]
                         BUFx2 1
-u_refine_3 scan_out out BUFx3 2   5.00   9.39   -4.39   scan_out[2]
-                        BUFx6f 2
+u_refine_2 wr       in  INVx1 129 16.00  210.20 -194.20 wr_data[47]
+                        BUFx3 3
+u_refine_2 job      in  INVx1 66  14.60  75.50  -60.90  job_data[21]
+u_refine_2 rst_n    in  INVx1 1   15.00  44.70  -29.70  rst_n
+u_refine_2 scan_in  in  BUFx10 4  14.60  73.70  -59.10  scan_in[0]
+u_refine_2 out      out INVx1 95  5.00   13.36  -8.36   out_data[74]
+                        BUFx2 1
+                        BUFx3 1
+u_refine_2 buf      out AND2x2 2  5.00   13.60  -8.60   buf_busy
+u_refine_2 scan_out out BUFx3 3   5.00   6.56   -1.56   scan_out[1]
+                        BUFx12f 1
+u_refine_3 wr       in  INVx1 132 14.80  191.30 -176.50 wr_data[15]
+u_refine_3 job      in  INVx1 66  12.90  118.10 -105.20 job_data[53]
+u_refine_3 rst_n    in  INVx1 1   15.00  42.10  -27.10  rst_n
+u_refine_3 scan_in  in  BUFx2 4   13.30  71.50  -58.20  scan_in[3]
+u_refine_3 out      out INVx1 96  5.00   10.70  -5.70   out_valid
+                        AND2x2 1
+u_refine_3 buf      out AND2x2 2  5.00   4.63   0.37    buf_busy
+u_refine_3 scan_out out BUFx2 4   5.00   8.93   -3.93   scan_out[3]
 ========== ======== === ========= ====== ====== ======= ============
 
 No instance meets the driver budget on any input group. The far station's INVx1 of
 section 2 drives each functional input over the whole last segment, which gives up to
-216.3 ps (``wr_`` of ``u_refine_2``) where the budget's driver gives 13.3 to 16.0 ps. In
-release 1.0 repair put BUFx3 repeaters on 10 of the ``wr_`` bits of ``u_refine_1`` and 2
-of ``u_refine_2``, and the worst ``wr_`` slew of ``u_refine_1`` is 193.8 ps, against
-309.3 ps at the closure run. ``scan_in`` is now driven by BUFx6f and BUFx10 cells at
-``u_refine_1`` to ``u_refine_3`` and reaches 80.3 ps at ``u_refine_3``, against 326.3 ps
-at ``u_refine_2`` at the closure run. The top loads ``out_`` with 8.5 to 13.9 fF,
-``buf_`` with up to 14.0 fF and ``scan_out``, whose wires run to the top's ports, with
-up to 9.4 fF. Only ``scan_out`` of ``u_refine_0`` and ``buf_`` of ``u_refine_3`` keep
-within 5 fF. ``scan_en`` has no budget and is left out of the table. The flow gives it a
-buffer tree (Timing closure, section 5). The 20 pins over the slew limit in release 1.0
-(``build/fme_top/reports/9_final_electrical.txt``) are all inputs of wire buffers on the
-nets from the AXI input ports and to the output-port buffers (item
-``fme_top:electrical`` of ``signoff/pending`` then), and none is on the ``scan_en``
-tree. The top's ECO routed those nets off the die's margin onto M6 and M7 and left no
-pin over the limit (record "Top ECO").
+210.2 ps (``wr_`` of ``u_refine_2``) where the budget's driver gives 12.8 to 16.0 ps.
+``scan_in`` reaches 73.7 ps at ``u_refine_2``. The top loads ``out_`` with up to
+13.4 fF, ``buf_`` with up to 13.6 fF and ``scan_out`` with up to 11.5 fF, and only
+``scan_out`` of ``u_refine_0`` and ``buf_`` of ``u_refine_3`` keep within 5 fF.
+``scan_en`` has no budget and is left out of the table.
 
 6 Runs
 ======

@@ -357,7 +357,7 @@ Ports                                                       Clock        Externa
 ``nbr_ready`` out
 ``s_axi_*``                                                 ``clk_axi``  1,100 ps of 2,000 ps
 ``axi_phase``                                               ``clk``      350 ps
-``scan_in``, ``scan_out`` in ``func``                       ``clk``      500 ps
+``scan_in``, ``scan_out`` in ``func``                       ``clk``      400 ps
 ``scan_en``, ``scan_in``, ``scan_out`` in ``shift``         ``clk``      5,000 ps of 10,000 ps
 ``rst_n``, ``axi_rst_n``                                    none         see section 6
 =========================================================== ============ =========================
@@ -371,83 +371,66 @@ longer the worst, and the shift hold repair on the AXI inputs mends the latter.
 8.2 Partition ports
 -------------------
 
-Every port of ``fme_refine`` is registered at its pin. The partition's constraints
-give 0.6 ns of the 1.0 ns period to the top in both directions and a hold minimum of
-0 ps, both counted from the mean clock arrival at the partition's registers, one set
-for all four placements. The top meets them with two bus stations on every write, job
-and reset bus and one on every return bus, placed along each bus's path by the top's
-placement script. The top's placement stage reports how much of the 0.6 ns each
-placement uses (``build/fme_top/reports/5_place_to_u_refine_N.txt`` and
-``5_place_from_u_refine_N.txt``), with the partition's timing view.
+Every functional port of ``fme_refine`` is registered at its pin. One set of budgets
+serves all four placements. Each delay counts from the mean clock arrival at the
+partition's registers. The set is given in the following table for both modes.
 
-``make flat-timing`` measures the same with both levels' netlists linked flat. The top
-side of an input runs from the launching register to the partition's first cell. The
-top side of an output runs from the partition's last cell to the capturing register,
-taken as the period less the required time at that cell. Both count the short wire
-inside the partition up to that cell, and the output side also carries the top's 30 ps
-setup uncertainty, so the figures are conservative. The hold margin of an input is its
-earliest arrival at the first cell, and that of an output is the latest hold
-requirement at the last cell subtracted from the mean clock arrival. It carries the
-top's 10 ps hold uncertainty, which the partition's own check counts as well.
+=================================== ====== ============ ============ ==============================
+Ports                               Mode   Max (ps)     Min (ps)     Drive or load
+=================================== ====== ============ ============ ==============================
+``wr_*``, ``job_*``, ``rst_n`` in   both   600          -20          BUFx2 through 15 fF of top wire
+``out_*``, ``buf_*`` out            both   600          -50          20 fF
+``scan_in`` in                      func   650          -20          BUFx2 through 15 fF of top wire
+``scan_out`` out                    func   650          -50          20 fF
+``scan_in`` in                      shift  5,500        -20          BUFx2 through 15 fF of top wire
+``scan_out`` out                    shift  5,500        -50          20 fF
+=================================== ====== ============ ============ ==============================
 
-8.3 Margins in release 1.0
---------------------------
+The figures are derived as follows.
 
-The margin of each functional port group against its budget in release 1.0 (run P1, on
-the flat sessions of run F1) is given in the following table, in ps, as the setup
-margin at SS and the hold margin at FF. A negative margin is a budget that the context
-does not meet. In ``shift`` the bus groups give the same figures. The tables of both
-modes, with the slew and load at the worst pin of every group, are in the instance bus
-plan (Fanlight-FME instance bus plan, section 5).
+* Functional maximum. The partition needs about 0.1 ns on either side of its port
+  registers, so 0.6 ns of the 1.0 ns period is given to the top.
+* Scan maximum. The top's scan ports, its scan wiring and the partition share the
+  period. In ``func`` the top's ports keep 400 ps, its wiring 250 ps and the partition
+  350 ps. In ``shift`` the tester's strobe keeps 5,000 ps at the top's ports, the
+  wiring 500 ps and the partition 4,500 ps. Release 1.4's wiring took up to 204 ps
+  (``scan_in`` of ``u_refine_2``, func).
+* Input minimum. A far bus station may be clocked up to the skew bar between the
+  levels (60 ps at SS, about 36 ps at FF) before the partition. Its clock-to-output and
+  output inverter take about 20 ps at FF, so an input may change 16 ps before the
+  partition's mean clock, and the budget allows 20 ps.
+* Output minimum. The return stations need an output held up to 38.5 ps after the
+  partition's mean clock at FF without the top's hold cells (release 1.4, flat run,
+  ``u_refine_3``), and the budget asks 50 ps, so the partition pads its own outputs.
+* Drive and load. Each input is driven from a BUFx2 or stronger through at most 15 fF
+  of the top's wire, and each output drives at most 20 fF. The partition's timing views
+  carry both as pin limits: ``max_transition`` on every input, the slew that the
+  budget's driver gives at that corner (up to 98 ps at SS), and ``max_capacitance`` of
+  20 fF on every output. The top's repair holds every pin to them with its 30% slew
+  margin, and its sign-off checks them as Liberty limits.
 
-=============== ============== ============== ============== ==============
-Group           u_refine_0     u_refine_1     u_refine_2     u_refine_3
-=============== ============== ============== ============== ==============
-``wr_`` in      362.8 / 22.2   299.1 / 17.3   379.1 / 4.8    388.8 / 4.2
-``job_`` in     419.7 / 22.5   374.5 / 16.8   453.5 / -5.6   425.3 / 3.6
-``rst_n`` in    446.2 / 26.0   428.4 / 20.4   460.6 / 10.6   460.5 / 11.2
-``out_`` out    450.9 / -43.2  455.1 / -32.0  345.3 / -14.3  433.9 / -36.0
-``buf_`` out    464.6 / -25.5  471.6 / -14.8  430.4 / 19.4   455.9 / -21.1
-``scan_in``     -12.9 / 1.3    -66.2 / 9.2    -86.8 / 34.5   -119.0 / 56.2
-``scan_out``    69.5 / 25.8    5.4 / 69.5     -82.5 / 87.5   -87.7 / 90.2
-=============== ============== ============== ============== ==============
+The top meets the functional budgets with two bus stations on every write, job and
+reset bus and one on every return bus. Its placement stage reports how much of the
+0.6 ns each placement uses (``build/fme_top/reports/5_place_to_u_refine_N.txt`` and
+``5_place_from_u_refine_N.txt``).
 
-Every bus group meets its setup budget with at least 299.1 ps to spare, where the first
-full pass used 697.5 ps of the 600 ps on ``job_`` of ``u_refine_2``. The input groups
-now meet their hold budgets apart from ``job_`` of ``u_refine_2`` (-5.6 ps), where the
-closure run missed on every input group of ``u_refine_1``. The output groups miss on
-hold instead, ``out_`` at every instance and ``buf_`` at all but ``u_refine_2``, by up
-to 43.2 ps. These are the partitions' output registers into the top's capture
-registers, which flat timing reports as well (section 12).
+``make port-budgets`` compares the budgets with both levels linked flat. The top side
+of an input runs from the launching register to the partition's first cell, and that
+of an output from the partition's last cell to the capturing register. The hold margin
+of an input is its earliest arrival at the first cell, and that of an output is the
+latest hold requirement at the last cell less the mean clock arrival.
 
-8.4 Margins below zero
-----------------------
+8.3 Margins
+-----------
 
-Run P1 ends in ``PORT BUDGETS FAIL`` with 56 margins below zero, where the closure run
-had 68. The timing classes count both modes. The classes are given in the following
-table.
-
-=============================================== ======= ========== ===============================
-Class                                           Margins Worst      Where
-=============================================== ======= ========== ===============================
-Minimum delay of ``wr_``, ``job_`` and          2       -5.6 ps    ``job_`` of ``u_refine_2``
-``rst_n`` at FF
-Minimum delay of ``out_`` and ``buf_`` at FF    14      -43.2 ps   ``out_`` of ``u_refine_0``
-Maximum delay of ``scan_in`` at SS              8       -226.4 ps  ``u_refine_3``, ``shift``
-Maximum delay of ``scan_out`` at SS             6       -180.3 ps  ``u_refine_3``, ``shift``
-Slew at the inputs against the budget's BUFx2   16      -202.6 ps  ``wr_`` of ``u_refine_2``
-Load on the outputs against 5 fF                10      -9.04 fF   ``buf_`` of ``u_refine_2``
-=============================================== ======= ========== ===============================
-
-The scan ports miss because the top's chains enter each partition straight from the
-``scan_in`` ports and leave it straight to the ``scan_out`` ports, whose own budgets
-leave 100 ps of the partition's 600 ps in ``func`` and none of its 5,000 ps in
-``shift`` for the wire across the top. The minimum delay of ``scan_in`` at FF, which
-missed on 4 margins at the closure run, now meets its budget by at least 1.3 ps. Every
-input group misses the slew of the budget's driver, because one INVx1 from synthesis at
-the far station drives each functional input over the whole last segment (up to
-216.3 ps on ``wr_`` of ``u_refine_2``). The top loads ``out_`` and ``buf_`` with up to
-14.04 fF.
+Release 1.4 was built against the first set of budgets (600 ps both ways with a 0 ps
+minimum, 600 ps and 5,000 ps on the scan ports, a BUFx2 at the pin and 5 fF). Against
+it ``make port-budgets`` ended ``PORT BUDGETS FAIL: 54 margins below zero``
+(``runs/port_budgets_release_1.4.txt``): the outputs' minimum at FF (down to -30.6 ps),
+the scan ports' maximum (down to -204.5 ps in ``shift``), and the slew and load at the
+pins (worst 194.2 ps over on ``wr_data[47]`` of ``u_refine_2``). The set above restates
+each of those classes. It has not yet been built through both levels, and the item
+stays in ``signoff/pending`` until a release measures it.
 
 9 SRAM views
 ============
@@ -616,7 +599,7 @@ Item                      Figure                                                
                           ports' maximum budgets (down to -204.5 ps), and the slew and load
                           at the pins against the budgets' BUFx2 driver and 5 fF load
                           (worst 194.2 ps over on ``wr_data[47]`` of instance 2)
-                          (section 8.4)
+                          (section 8.3)
 ========================= =================================================================== ====
 
 Flat timing, which times every one of those paths on both levels' own netlists and

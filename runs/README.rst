@@ -353,7 +353,9 @@ the ECO's figures on extracted parasitics before its changes, and the violations
 PASS at both levels; its row gives the top's sign-off figures), and ``release_1.4.rst`` (one
 ``make signoff`` in a fresh clone of ccc9684, with SIGNOFF PASS at both levels; its row
 gives the top's sign-off figures), and ``top_placement_repeat.rst`` (where the top's
-placement parts between runs at a fixed thread count). The closure rows give the top's hold at the worse of SS and FF.
+placement parts between runs at a fixed thread count, the fix and two equal top runs), and
+``port_budgets_restated.rst`` (the restated partition budgets and their trials, with
+the cause of the return buses' hold buffers). The closure rows give the top's hold at the worse of SS and FF.
 The top ECO rows are the flow's own final reports, whose hold at FF counts the input
 budgets from a mean clock arrival taken before the parasitics are read: sign-off
 found no hold miss on E1 (+2.0 ps at FF) and E2.

@@ -26,15 +26,18 @@ sdc  = ["constraints/fme_refine.shift.sdc"]
 # Partition port budgets
 # ----------------------------------------------------------------------------
 
-# Every partition port is registered at the pin, so 0.6 ns of the period
-# belongs to the top side in both directions, one set for all four copies.
+# One set for all four copies (integration notes, section 8.2).
+# Every functional port is registered at the pin, so 0.6 ns of the period
+# belongs to the top side in both directions. Inputs may change 20 ps before
+# the mean clock, and outputs hold 50 ps after it. The top drives each input
+# from a BUFx2 through 15 fF of its wire and loads each output with 20 fF.
 [[timing.port]]
 name      = ["wr_*", "job_*", "out_*", "buf_*", "rst_n"]
 modes     = ["func"]
-input_ns  = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns  = [-0.020, 0.6]
+output_ns = [-0.050, 0.6]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
+load_ff   = 20
 
 # The clock comes from the top's tree.
 [[timing.port]]
@@ -42,32 +45,34 @@ name      = "clk"
 driver    = "BUFx2_ASAP7_75t_R"
 
 # Scan pins in func: scan_en holds every flop on its data input, but the scan
-# inputs still reach the first flop of each chain, so they keep a bound.
+# inputs still reach the first flop of each chain, so they keep a bound. The
+# top's scan ports keep 0.4 ns and its scan wiring 0.25 ns.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns  = [-0.020, 0.65]
+output_ns = [-0.050, 0.65]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
+load_ff   = 20
 
 # Functional ports in shift keep their functional budgets.
 [[timing.port]]
 name      = ["wr_*", "job_*", "out_*", "buf_*", "rst_n"]
 modes     = ["shift"]
-input_ns  = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns  = [-0.020, 0.6]
+output_ns = [-0.050, 0.6]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
+load_ff   = 20
 
-# Scan data in shift: the top's chains reach these pins through its own wiring.
+# Scan data in shift: the tester's strobe keeps 5.0 ns at the top's ports and
+# the top's scan wiring 0.5 ns.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*", "scan_en"]
 modes     = ["shift"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns  = [-0.020, 5.5]
+output_ns = [-0.050, 5.5]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
+load_ff   = 20
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -42,12 +42,13 @@ name      = ["clk", "rst_n", "axi_rst_n"]
 driver    = "BUFx2_ASAP7_75t_R"
 
 # Scan pins in func: scan_en holds every flop on its data input, but the scan
-# inputs still reach the first flop of each chain, so they keep a bound.
+# inputs still reach the first flop of each chain, so they keep a bound. The
+# top's scan wiring takes 0.25 ns and the partitions 0.35 ns of the rest.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 

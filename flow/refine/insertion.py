@@ -9,7 +9,9 @@ Reads the clock arrivals that abstract.tcl measured at each corner
 max_clock_tree_path arcs on the clock pin of VIEWS/fme_refine_corner.lib to
 the earliest and latest arrival at the port registers, and writes the same
 figures, with the mean over the port registers and over all registers, to
-VIEWS/fme_refine_insertion.json.
+VIEWS/fme_refine_insertion.json. It also gives each signal pin the limit that
+abstract.tcl derived from the port budgets (REPORTS/10_views_pins_CORNER.txt):
+max_transition on inputs and max_capacitance on outputs.
 """
 
 import json
@@ -90,6 +92,31 @@ def set_arcs(text, ports):
     return text[:start] + pin + text[end:]
 
 
+def read_limits(path):
+    limits = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 4 or fields[1] not in ("input", "output"):
+                raise ValueError(f"{path}: unreadable line {line.rstrip()!r}")
+            limits[fields[0]] = (fields[2], float(fields[3]))
+    if not limits:
+        raise ValueError(f"{path} gives no pin limit")
+    return limits
+
+
+def set_limits(text, limits):
+    for name, (attribute, limit) in limits.items():
+        match = re.search(r'(pin\s*\(\s*"?%s"?\s*\)\s*\{\n([ \t]*)direction\s*:\s*\w+\s*;)' % re.escape(name), text)
+        if not match:
+            raise ValueError(f"no pin {name} in the view")
+        if attribute in text[match.end():group_end(text, match.start())]:
+            raise ValueError(f"pin {name} already has {attribute}")
+        line = f"\n{match.group(2)}{attribute} : {limit:.2f};"
+        text = text[:match.end()] + line + text[match.end():]
+    return text
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
@@ -103,8 +130,9 @@ def main():
         with open(library) as handle:
             text = handle.read()
         text = set_arcs(text, ports)
+        text = set_limits(text, read_limits(os.path.join(reports, f"10_views_pins_{corner}.txt")))
         text = re.sub(r'comment\s*:\s*"[^"]*"\s*;',
-                      f'comment : "clock_tree_path arcs on {CLOCK_PIN} by {GENERATOR}";', text, count=1)
+                      f'comment : "clock_tree_path arcs on {CLOCK_PIN} and pin limits by {GENERATOR}";', text, count=1)
         with open(library, "w") as handle:
             handle.write(text)
 

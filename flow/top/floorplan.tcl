@@ -131,7 +131,9 @@ foreach {name x y orient} $places {
 # The macros' pins are all on their west edge (M4). The CTU buffer stands
 # against the notch in R0, pins toward the hub logic. The cost buffers face each
 # other across the ranking column, one mirrored, with a corridor to the notch
-# above them for the cost pins.
+# above them for the cost pins. Both stand one corridor west of centre, so that
+# rows remain between the east one and u_refine_1's pins for the cells that
+# drive them. At one corridor that channel held no row.
 set ctu_x  [snap_down [expr {$west_w - $corridor - $ctu_w}] $x_step]
 set ctu_y  [snap [expr {$south_h + ($notch_h - 2 * $ctu_h - $corridor) / 2}] $y_step]
 set ctu_y2 [snap [expr {$ctu_y + $ctu_h + $corridor}] $y_step]
@@ -147,8 +149,8 @@ if {[llength $ctu_rams] != 2 || [llength $cost_rams] != 2} {
 
 place_macro -macro_name [lindex $ctu_rams 0] -location [list $ctu_x $ctu_y2] -orientation R0
 place_macro -macro_name [lindex $ctu_rams 1] -location [list $ctu_x $ctu_y] -orientation R0
-place_macro -macro_name [lindex $cost_rams 0] -location [list [snap [expr {$gap_x0 + $corridor}] $x_step] $cost_y] -orientation MY
-place_macro -macro_name [lindex $cost_rams 1] -location [list [snap_down [expr {$gap_x1 - $corridor - $cost_w}] $x_step] $cost_y] -orientation R0
+place_macro -macro_name [lindex $cost_rams 0] -location [list [snap $gap_x0 $x_step] $cost_y] -orientation MY
+place_macro -macro_name [lindex $cost_rams 1] -location [list [snap_down [expr {$gap_x1 - 2 * $corridor - $cost_w}] $x_step] $cost_y] -orientation R0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
