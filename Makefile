@@ -145,14 +145,20 @@ $(REFINE)/8_route.odb: $(REFINE)/route.hash
 # each on extracted parasitics in a session of its own. Only the FF session
 # writes the database, and with nothing to mend it copies the route as it is.
 $(REFINE)/eco.hash: $(REFINE)/8_route.odb FORCE
-	@$(STAMP) $@ flow/refine/eco.tcl flow/refine/report.tcl flow/refine/extract.tcl $(COMMON_TCL) $(REFINE_SDC) \
-	  $(PLATFORM_STAMP) $<
+	@$(STAMP) $@ flow/refine/eco.tcl flow/refine/eco_reroute.tcl flow/refine/report.tcl flow/refine/extract.tcl \
+	  $(COMMON_TCL) $(REFINE_SDC) $(PLATFORM_STAMP) $<
 
 $(REFINE)/8_eco.odb: $(REFINE)/eco.hash
+	rm -f $(REFINE)/8_eco_reroute.odb $(REFINE)/8_eco_failed.odb
 	$(refine_env) CORNERS=SS $(call timer,$(REFINE),8_eco_setup) $(OPENROAD) flow/refine/eco.tcl 2>&1 \
 	  | tee $(call refine_log,8_eco_setup)
 	$(refine_env) CORNERS=FF $(call timer,$(REFINE),8_eco_hold) $(OPENROAD) flow/refine/eco.tcl 2>&1 \
 	  | tee $(call refine_log,8_eco_hold)
+	if [ -f $(REFINE)/8_eco_reroute.odb ]; then \
+	  $(refine_env) CORNERS=FF $(call timer,$(REFINE),8_eco_reroute) $(OPENROAD) flow/refine/eco_reroute.tcl 2>&1 \
+	    | tee $(call refine_log,8_eco_reroute); \
+	fi
+	test -f $@
 
 $(REFINE)/final.hash: $(REFINE)/8_eco.odb FORCE
 	@$(STAMP) $@ flow/refine/final.tcl flow/refine/extract.tcl $(REFINE_REPAIR_TCL) flow/common/layout_image.py $(COMMON_TCL) \

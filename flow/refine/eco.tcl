@@ -364,8 +364,11 @@ puts "eco: $markers violations after detailed route"
 global_connect
 check_supplies
 
+# Violations that the route settles on go to eco_reroute.tcl, which make runs
+# next in a process of its own.
 if {$markers} {
-  write_db $level_dir/8_eco_failed.odb
-  error "detailed route after the ECO left $markers violations"
+  write_db $level_dir/8_eco_reroute.odb
+  puts "eco: $markers violations left, written to 8_eco_reroute.odb for eco_reroute.tcl"
+  exit
 }
 write_db $level_dir/8_eco.odb
