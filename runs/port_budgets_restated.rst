@@ -56,8 +56,10 @@ first had 4.4 um and no row.
   now clears the wires of the nets around such a pin and routes again, up to five
   times, as the top's does. Run again on the same database, it cleared 71 nets and
   routed past the pin, but settled on 36 violations from the fourth iteration on, the
-  case that ``eco_reroute.tcl`` answers at the top (release 1.2). The partition has no
-  such step yet, so its ECO stage still failed.
+  case that ``eco_reroute.tcl`` answers at the top (release 1.2). The partition now has
+  the same step (commit 734e6d8). Run by hand on that failed database at 8 threads, it
+  routed the 23 nets of the violation report again and ended with none (51, 1, 1 and 0
+  violations over its iterations). It has not yet run inside make.
 * Top to global route, 4 threads, on release 1.4's partition views with the pin
   limits, the moved cost buffers and 450 ps scan ports: setup -17.4 ps at SS and
   hold -1.5 ps at FF, with 63,030 instances and no overflow (the same stage of the top
@@ -95,6 +97,5 @@ repair, and they were 65, 24, 0 and 32 on the partition to return segments.
   has not run on it.
 * The partition trial missed its own setup by 2.3 ps at 700 ps. The 650 ps split that
   answers it has not been run.
-* The partition's ECO needs the top's reroute step in a process of its own before the
-  restated partition can finish.
+* The partition's reroute step has run only by hand, on one database.
 * The estimates of section 3 assume 13 ps a BUFx2 and ignore load changes.
