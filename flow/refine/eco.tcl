@@ -99,8 +99,13 @@ if {$corner eq "SS"} {
       if {[string match TIE* $master]} continue
       foreach {from to} $faster {
         if {![string match *$from $master]} continue
-        set twin [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
-        if {$twin eq "NULL"} continue
+        set twin_name [string range $master 0 end-[string length $from]]$to
+        set twin [[ord::get_db] findMaster $twin_name]
+
+        # SLVT has its LEF but no Liberty in the flow, and a swap to a cell
+        # without a view stops the timer (equivCellsArcs), as it did on an
+        # LVT AOI21x1 driver at 308 ps. Such a driver stays as it is.
+        if {$twin eq "NULL" || ![llength [get_lib_cells -quiet */$twin_name]]} continue
         if {!$incremental} {
           global_route -start_incremental
           set incremental 1
