@@ -179,20 +179,25 @@ $(REFINE)/9_final.gds: $(REFINE)/gds.hash
 	  2>&1 | tee $(call refine_log,9_gds)
 
 # Views are written one corner a session, because a session with several
-# corners gives the fast view the slow corner's clock-to-output. The SDC copy
-# has no driving cell, which write_timing_model would add to every arc. The
+# corners gives the fast view the slow corner's clock-to-output. The model is
+# written from an SDC without driving cells, which write_timing_model would
+# add to every arc, and without loads: a load on an output is counted twice,
+# which put the clock-to-output of the views 16 to 49 ps late at FF. The
 # clock pin of each view then gets the insertion of the port registers, and
 # each view must read in OpenSTA and OpenROAD without a warning.
 $(REFINE)/abstract.hash: $(REFINE)/9_final.odb FORCE
-	@$(STAMP) $@ flow/refine/abstract.tcl flow/refine/report.tcl flow/refine/insertion.py flow/common/setup.tcl \
+	@$(STAMP) $@ flow/refine/abstract.tcl flow/refine/pins.tcl flow/refine/report.tcl flow/refine/insertion.py flow/common/setup.tcl \
 	  $(REFINE_SDC) $(PLATFORM_STAMP) $<
 
 $(REFINE)/views/fme_refine.lef: $(REFINE)/abstract.hash
 	@mkdir -p $(REFINE)/views
 	grep -v '^ *set_driving_cell' constraints/fme_refine.func.sdc > $(REFINE)/views/fme_refine.sdc
+	grep -v '^ *set_driving_cell\|^ *set_load' constraints/fme_refine.func.sdc > $(REFINE)/10_views_model.sdc
 	for corner in SS TT FF; do \
 	  $(refine_env) CORNERS=$$corner $(call timer,$(REFINE),10_views_$$corner) $(OPENROAD) flow/refine/abstract.tcl 2>&1 \
 	    | tee $(REFINE)/logs/10_views_$$corner.log; \
+	  $(refine_env) CORNERS=$$corner $(call timer,$(REFINE),10_pins_$$corner) $(OPENROAD) flow/refine/pins.tcl 2>&1 \
+	    | tee $(REFINE)/logs/10_pins_$$corner.log; \
 	done
 	$(PYTHON_EXE) flow/refine/insertion.py $(REFINE)/reports $(REFINE)/views
 	for corner in ss tt ff; do \

@@ -15,7 +15,7 @@ source flow/refine/report.tcl
 # extracted parasitics, as sign-off picks it.
 set ::clock_tree_built 1
 read_spef $level_dir/9_final.spef
-read_constraints $views/fme_refine.sdc
+read_constraints $level_dir/10_views_model.sdc
 check_macros
 
 set suffix [string tolower $corner]
@@ -50,22 +50,3 @@ if {$corner eq "SS"} {
   file copy -force $level_dir/9_final.v $views/fme_refine.v
   file copy -force $level_dir/9_final.spef $views/fme_refine.spef
 }
-
-# -----------------------------------------------------------------------------
-# Pin limits
-# -----------------------------------------------------------------------------
-
-# The budget's driver through the top's wire share gives each input its slew
-# at this corner, and the SDC's load gives each output its limit. insertion.py
-# writes them into the view, so the top's repair and sign-off hold to them.
-set driven [get_ports {rst_n wr_* job_* scan_in[*]}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven
-set handle [open $level_dir/reports/10_views_pins_$corner.txt w]
-foreach port $driven {
-  puts $handle [format "%-16s input  max_transition  %.2f" [get_full_name $port] [get_property $port slew_max]]
-}
-foreach port [get_ports {out_* buf_* scan_out[*]}] {
-  puts $handle [format "%-16s output max_capacitance %.2f" [get_full_name $port] \
-    [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]
-}
-close $handle
