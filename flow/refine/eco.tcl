@@ -27,6 +27,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set spef_file  $level_dir/8_eco.spef
 set swap_file  $level_dir/8_eco_swaps.txt
 set slack_file $level_dir/8_eco_setup_slack.txt
+set slew_file  $level_dir/8_eco_slew_nets.txt
 
 # Each session reads the SDC again once it has the parasitics, because the
 # budgets' reference register is picked when the SDC is read, and sign-off
@@ -88,11 +89,16 @@ if {$corner eq "SS"} {
   close $handle
   set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
   set slew_swaps 0
+  set slew_nets {}
   foreach {line pin_name} $slow_pins {
     set net [get_nets -of_objects [get_pins $pin_name]]
     foreach driver [get_pins -of_objects $net -filter "direction == output"] {
       set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $driver]]]]
       set master [[$inst getMaster] getName]
+      if {![string match TIE* $master] && [string match *_ASAP7_75t_L [dict get $masters [$inst getName]]]
+          && [[$block findNet [string map {[ \\[ ] \\]} [get_full_name $net]]] getSigType] ne "CLOCK"} {
+        dict set slew_nets [get_full_name $net] [get_full_name $driver]
+      }
 
       # Tie cells hold constant pins, which carry no transition, and their
       # swap stops the timer (equivCellsArcs).
@@ -117,6 +123,16 @@ if {$corner eq "SS"} {
     }
   }
   puts "eco: [expr {[llength $slow_pins] / 2}] pins within 5% of the slew limit, $slew_swaps drivers to a faster Vt"
+
+  # An LVT driver has no faster twin with a view, so the FF session buffers
+  # its net at the driver. Sign-off read 320.6 ps on such a net, an AOI21x1
+  # across 80 um, where this session read 308 ps.
+  set handle [open $slew_file w]
+  dict for {net driver} $slew_nets {
+    puts $handle [list $net $driver]
+  }
+  close $handle
+  puts "eco: [dict size $slew_nets] nets with an LVT driver go to the FF session for a buffer"
 
   set handle [open $swap_file w]
   set swaps 0
@@ -157,6 +173,31 @@ foreach {name master} [read $handle] {
   dict set changed_cells $name swap
 }
 close $handle
+
+# Slew buffers
+set slew_cell BUFx4_ASAP7_75t_R
+set handle [open $slew_file]
+set slew_list [read $handle]
+close $handle
+set buffered 0
+foreach {net_name driver_name} $slew_list {
+  set driver [get_pins $driver_name]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $driver]]]]
+  set box [[$inst findITerm [get_property $driver lib_pin_name]] getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+  incr buffered
+  insert_buffer -buffer_cell $slew_cell -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
+  set buffer [[[$inst findITerm [get_property $driver lib_pin_name]] getNet] getITerms]
+  foreach iterm $buffer {
+    if {[string match eco_slew_* [[$iterm getInst] getName]]} {
+      dict set changed_cells [[$iterm getInst] getName] new
+    }
+  }
+  puts "eco: $net_name gets a $slew_cell at its driver $driver_name in front of [llength $loads] loads"
+}
 
 set setup_slack {}
 set handle [open $slack_file]
