@@ -510,8 +510,8 @@ File                         Source                                        Conte
 ``lib/fme_refine_ff.lib``    ``build/fme_refine/views/fme_refine_ff.lib``  partition timing model, FF, 0.77 V, 0 C
 ``sdc/fme_top.func.sdc``     ``constraints/fme_top.func.sdc``              top, functional mode
 ``sdc/fme_top.shift.sdc``    ``constraints/fme_top.shift.sdc``             top, scan shift mode
-``sdc/fme_refine.func.sdc``  ``build/fme_refine/views/fme_refine.sdc``     partition, functional mode, as used for its
-                                                                           timing models (no driving cell)
+``sdc/fme_refine.func.sdc``  ``build/fme_refine/views/fme_refine.sdc``     partition, functional mode, without driving
+                                                                           cells (its timing models without loads too)
 ``sdc/fme_refine.shift.sdc`` ``constraints/fme_refine.shift.sdc``          partition, scan shift mode
 ``netlist/fme_top.v``        ``build/fme_top/9_final.v``                   top netlist without taps and fillers
 ``netlist/fme_refine.v``     ``build/fme_refine/views/fme_refine.v``       partition netlist without taps and fillers
@@ -620,9 +620,13 @@ Noticed and left as they are:
 * When the ECO's detailed route settles on violations, ``flow/top/eco_reroute.tcl``
   routes them again in a process of its own. The ECO's route of run T1 ended with no
   violation, so that script has not yet run on a real case.
-* The partition's timing view gives its outputs a later clock-to-output at FF than the
-  timer's own path in the same session, for a cause inside ``write_timing_model`` that
-  was not found (record "Top ECO", section 1). Release 1.4 did not measure it again.
+* The partition's timing views of release 1.4 and earlier give its outputs a later
+  clock-to-output than its own netlist does, because ``write_timing_model`` counts
+  the SDC's output load twice (record "Port budgets restated", section 3; at 20 fF the
+  offset was 16 to 49 ps at FF). Main writes the model without loads, and its views of
+  the same layout agree with the netlist within 0.3 to 9.7 ps. No release has yet been
+  built with them. A view has one table for each output, so its early arrival equals
+  its late one, and hold at the partition's outputs is judged by flat timing.
   The ECO's hold margin covers it at the top.
 
 13 Runs

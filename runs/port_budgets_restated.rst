@@ -67,7 +67,95 @@ first had 4.4 um and no row.
   ``runs/fme_top_place_restated.png`` shows this placement, with cells in the new
   channel beside ``u_refine_1``.
 
-3 Return buses
+3 First build
+=============
+
+The restated set was first built by ``make -k -j5 THREADS=8 signoff`` in a fresh clone
+of 7d5af47, with a copy of the locked limits beside it (17:41 UTC, 23 December). The
+partition's ECO stopped in its first session with a crash of the timer::
+
+    8_eco_setup_before SS: setup 22.1 ps, hold 18.2 ps, ...
+    Signal 11 received
+     2# sta::equivCellsArcs(sta::LibertyCell const*, sta::LibertyCell const*)
+     3# sta::dbStaCbk::inDbInstSwapMasterBefore(odb::dbInst*, odb::dbMaster*)
+
+The ECO's slew step had swapped an LVT AOI21x1 to its SLVT twin, whose LEF the flow
+reads and whose Liberty it does not. Commit 2bf02c2 swaps only to a twin with a view,
+as the top's ECO already did, and ``make`` was resumed in the same clone. The stages up
+to the route were not run again, because their inputs had not changed. Against release
+1.4 the partition read as follows.
+
+=============================== ==================== ====================
+Partition stage                 Release 1.4          Restated set
+=============================== ==================== ====================
+Placement, setup at SS          +37.5 ps             +14.4 ps
+Global route, setup at SS       +11.3 ps             +9.2 ps
+Global route, hold at FF        -5.3 ps              -1.8 ps
+Final, setup at SS              +27.0 ps             +22.1 ps
+Final, hold at FF               +6.0 ps              +6.1 ps
+=============================== ==================== ====================
+
+The ECO swapped one driver for slew and put in 35 hold cells and a port buffer on
+``scan_en``. Its route stopped once on a pin without an access point
+(``segment_select[142]_reg/SE``), cleared 72 nets around it and ended with no
+violation, so the reroute step was not needed. The views carry ``max_transition`` of
+80.2 to 155.0 ps at SS, 54.0 to 105.7 ps at TT and 39.7 to 76.9 ps at FF on the inputs
+(the scan inputs highest, whose nets inside the partition carry the most wire), and
+20 fF on every output.
+
+The partition's sign-off run gave::
+
+    FAIL  electrical   11 of 13 items passed, 1020 s
+            fail slew/func/SS: 2 pins over; worst _087897_/B 0.3206 ns (at most 0.32), _088581_/B 0.3206 ns (at most 0.32)
+    SIGNOFF FAIL fme_refine (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both pins lie on one net that the LVT AOI21x1 of the crash drives across about 80 um.
+The ECO's timer had read 308 ps there, inside its 5% margin, and the cell has no
+faster twin with a view. Commit 744b022 lets the ECO's SS session list such nets and
+its FF session put a BUFx4 at the driver, placed and routed with the hold cells. Run on
+a copy of the same routed database at 4 threads, the ECO buffered that one net and
+routed clean, the final report read setup +22.1 ps at SS and hold +6.1 ps at FF, and
+``signoff run --only electrical`` passed 13 of 13 items. The other checks of the full
+run were not repeated on that copy.
+
+The views of this build give every output a later clock-to-output than the
+partition's own netlist does. Measured with the clock ideal at the ``clk`` port, no
+derate, and the same output load on both sides, the difference is given in the
+following table for a few outputs (late arrival, rising output, in ps).
+
+====================== ======= ======= ============ ========== ==============
+Output                 Corner  Load    Own netlist  View       View, fixed
+====================== ======= ======= ============ ========== ==============
+``out_data[12]``       FF      5 fF    260.6        309.1      260.4
+``out_data[12]``       FF      20 fF   295.6        343.3      294.6
+``out_valid``          FF      5 fF    274.0        299.5      273.3
+``buf_busy``           FF      5 fF    283.2        311.5      283.0
+``out_data[12]``       SS      5 fF    448.2        554.0      447.9
+``out_data[12]``       SS      20 fF   524.7        629.9      523.8
+``buf_free``           SS      20 fF   543.7        587.2      538.0
+====================== ======= ======= ============ ========== ==============
+
+``write_timing_model`` counts the SDC's output load twice: each entry of a table is
+the netlist's arrival at 20 fF less the output inverter's delay into its own short
+wire, plus the inverter's delay at the table's load. Written with the outputs at 5 fF
+every entry falls by 35 ps at FF, and written with no load the model agrees with the
+netlist. The derates play no part (the model written without them is the same file).
+Release 1.4's views were written at 5 fF, so they carried a smaller offset of the same
+kind, which the integration notes recorded as unexplained (record "Top ECO",
+section 1). Commit aaa4329 writes the model from an SDC without driving cells and
+without loads, and the pin limits in a session of their own, since loads given after
+the first timing update were left out of the input slews (up to 69 ps low). On this
+build's layout the fixed views agree with the netlist within 0.3 to 9.7 ps at 5 and
+20 fF, at FF and at SS (last column), and the pin limits equal the earlier ones at all
+three corners. A view has one table for each output, so its early arrival equals its
+late one, and the top's hold at the partition's outputs still rests on flat timing.
+
+Views that put the outputs late make the top's hold at the partition's outputs look
+better than it is, so the top built on them cannot stand as a release. It was kept
+running as the repeat pair of record "Top placement: repeats at 8 threads" (section 7
+there).
+
+4 Return buses
 ==============
 
 The return buses carried 371, 298, 374 and 428 hold buffers in release 1.4. They sit on
@@ -90,12 +178,15 @@ views has to show first that the flat run still holds. The bus plan now counts t
 ECO's hold cells (``eco_hold_*``) as hold cells; release 1.4's table counted them as
 repair, and they were 65, 24, 0 and 32 on the partition to return segments.
 
-4 Open
+5 Open
 ======
 
-* The restated set has not been built through both levels, and ``make port-budgets``
-  has not run on it.
-* The partition trial missed its own setup by 2.3 ps at 700 ps. The 650 ps split that
-  answers it has not been run.
-* The partition's reroute step has run only by hand, on one database.
-* The estimates of section 3 assume 13 ps a BUFx2 and ignore load changes.
+* No top has been built on the fixed views, and ``make port-budgets`` has not run on
+  the restated set. The next release builds both levels with commits aaa4329 and
+  744b022.
+* The 650 ps func scan split holds at the partition. Its worst path at SS runs from
+  ``wr_kind`` (+22.1 ps), and the worst from a scan input keeps +29.3 ps
+  (``scan_in[2]``, whose port net carries 27.1 fF).
+* The partition's reroute step has still run only by hand. The ECO of this build did
+  not need it.
+* The estimates of section 4 assume 13 ps a BUFx2 and ignore load changes.
