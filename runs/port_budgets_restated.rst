@@ -152,7 +152,7 @@ late one, and the top's hold at the partition's outputs still rests on flat timi
 
 Views that put the outputs late make the top's hold at the partition's outputs look
 better than it is, so the top built on them cannot stand as a release. It was kept
-running as the repeat pair of record "Top placement: repeats at 8 threads" (section 7
+running as the repeat pair of record "Top placement: repeats at 8 threads" (section 6
 there).
 
 4 Return buses

@@ -128,9 +128,42 @@ The databases of releases 1.1 and 1.2 are no longer on the machine, so they were
 compared. Their records give the same final netlist (sha256 9f95be20b3d6) as releases
 1.3 and 1.4.
 
-6 What is open
+6 Two runs on the restated views
+================================
+
+The pair was run again on the partition's views of the first build on the restated
+port budgets (record "Port budgets restated", section 3), from commit 2bf02c2. Run A
+is that build's own top, in its clone (``make -k -j5 THREADS=8 signoff``, top stages
+from 19:42 to 22:31 UTC, 23 December). Run B is a fresh clone of 2bf02c2 with a copy
+of run A's partition folder and an empty top folder, where ``make THREADS=8 top-gds``
+ran from 19:46 to 22:34. The two ran side by side, beside the partition's sign-off run
+for the first 40 minutes and a partition trial at 4 threads later. The comparison
+gave::
+
+    file                   A              B              verdict
+    2_floorplan.odb        a8da339c3a0d   a8da339c3a0d   equal
+    5_place_legal.odb      951a99204a49   951a99204a49   equal
+    5_place.odb            5fb5516bb7b7   5fb5516bb7b7   equal
+    6_cts_legal.odb        5d191fb7a9ac   5d191fb7a9ac   equal
+    6_cts_tree.odb         230ddd6b2ee0   230ddd6b2ee0   equal
+    7_grt.odb              035d1e2566e5   035d1e2566e5   equal
+    8_route.odb            95a4f02e8696   95a4f02e8696   equal
+    8_eco.odb              6f30c5436737   6f30c5436737   equal
+    9_final.odb            6f30c5436737   6f30c5436737   equal
+    9_final.v              da9f293deb71   da9f293deb71   equal
+    9_final.spef           65d6e3165715   65d6e3165715   equal
+    9_final.gds            41d93182a208   41d93182a208   equal
+    BUILDS EQUAL: 19 files
+
+(the intermediate databases of the list were equal too). Neither ECO needed the
+reroute step this time: the hold session's route ended with no violation. Both final
+reports read setup +5.9 ps at SS and hold +3.5 ps at FF. The views of this build put
+the partition's outputs late (record "Port budgets restated", section 3), so these
+tops are not a release; they show only that the top repeats on the new inputs.
+
+7 What is open
 ==============
 
-The two runs used release 1.3's partition views. The partition's restated port budgets
-(record "Port budgets restated") change those views, so the pair must be run again on
-them, and the next release's top compared with it.
+The views are fixed on main (commit aaa4329), so the next release's partition gives
+other views again. That release's top has to be compared with a second top run on its
+own views, which is the comparison that the next release carries.
