@@ -364,8 +364,9 @@ Releases
 ========
 
 Every release is built whole by ``make signoff`` and judged by the sign-off command at
-both levels. The releases and the top's ECO run on release 1.0's route are given in
-the following table, with flat setup and hold worst slack in ps.
+both levels. The releases, the top's ECO run on release 1.0's route and the first
+build on the restated port budgets are given in the following table, with flat setup
+and hold worst slack in ps.
 
 .. list-table::
    :header-rows: 1
@@ -421,6 +422,16 @@ the following table, with flat setup and hold worst slack in ps.
        IR drop 1.13%
      - PASS, +6.7 / +6.0
      - ``release_1.4.rst``
+   * - restated budgets
+     - 7d5af47, resumed at 2bf02c2
+     - fresh clone, ``make -k -j5 THREADS=8 signoff``; the partition's ECO crashed and
+       was mended and resumed
+     - SIGNOFF FAIL, 27 passed: slew 320.6 ps on 2 pins (mended in 744b022)
+     - clocks failed (clock slew 93.5 ps at TT on one register), ``drc`` not ended;
+       setup +5.9 ps, hold +3.5 ps in the flow's final report
+     - FAIL, hold -19.0 ps (FF) and -25.4 ps (SS) at the partitions' outputs, from
+       views that put them late (fixed in aaa4329)
+     - ``port_budgets_restated.rst``
 
 Release 1.3 was the first run of the whole chain from an empty ``build/`` to give
 SIGNOFF PASS at the top, and release 1.4 the first in which one ``make signoff`` from a

@@ -153,7 +153,46 @@ late one, and the top's hold at the partition's outputs still rests on flat timi
 Views that put the outputs late make the top's hold at the partition's outputs look
 better than it is, so the top built on them cannot stand as a release. It was kept
 running as the repeat pair of record "Top placement: repeats at 8 threads" (section 6
-there).
+there), and its figures are given here as a trial of the restated set at the top.
+
+=============================== ==================== ====================
+Top stage                       Release 1.4          Restated set
+=============================== ==================== ====================
+Tree, setup at SS               +20.4 ps             -28.8 ps
+Global route, setup at SS       -23.6 ps             -53.2 ps
+Global route, setup TNS at SS   -0.06 ns             -5.78 ns
+ECO, setup at SS after swaps    +7.2 ps              +6.2 ps (888 cells)
+Final, setup at SS              +6.7 ps              +5.9 ps
+Final, hold at FF               +6.8 ps              +3.5 ps
+=============================== ==================== ====================
+
+At global route 81 of the 91 failing endpoints were ``nbr_valid`` into
+``nbr_vector[*]_reg``. The register that the top's port delays count from is clocked
+at 783.7 ps there, against 749.7 ps in release 1.4, and the tree stage gives the
+partitions' clock pins up to 372.0 ps against 329.9 ps. The cause of the later tree
+was not traced. The ECO's Vt swaps closed it.
+
+Flat timing (``make flat-timing``, in the same run) failed on hold at the partitions'
+outputs, where the late views had hidden the need::
+
+    FLAT TIMING FAIL:
+      func FF u_refine_0_out hold -12.2 ps
+      func FF u_refine_1_out hold -11.1 ps
+      func FF u_refine_3_out hold -19.0 ps
+      func SS u_refine_3_out hold -25.4 ps
+
+Every one of these paths runs from a partition's ``out_data`` register to its return
+station (``u_refine_3/out_data[*]_reg`` to ``u_pixel_hub.g_leg[3].u_return``). The
+flat summary's port margins read, in ``func``, hold of -9.6 to -37.8 ps on the outputs
+and -15.0 to -30.6 ps on ``buf_*``, and setup of -102.7 ps and -3.2 ps on ``scan_in``
+of instances 2 and 3. In ``shift`` the scan inputs read -132.5 to -299.6 ps of setup
+and the scan outputs -34.2 to -184.1 ps against the 500 ps share of the top's wire.
+The own checks and the scan simulations passed. The top's sign-off run failed its
+clock slew check at one register (``slew/func/TT: 93.476 ps (at most 60),
+u_cost_rank.pu_sum_vector[2]_reg/CLK``), a sink of a BUFx12 leaf buffer whose 13
+sinks spread over 44 by 30 um beside the moved cost buffers. Its other checks up to
+``sdc`` passed. Its ``drc`` check had not ended when this record was written, and
+``make port-budgets`` was not run on this build.
 
 4 Return buses
 ==============
@@ -184,6 +223,11 @@ repair, and they were 65, 24, 0 and 32 on the partition to return segments.
 * No top has been built on the fixed views, and ``make port-budgets`` has not run on
   the restated set. The next release builds both levels with commits aaa4329 and
   744b022.
+* The top's clock slew at ``u_cost_rank.pu_sum_vector[2]_reg`` (93.5 ps at TT) and the
+  later tree of the restated build are not yet traced.
+* The ``shift`` scan margins above are far beyond the 500 ps share of the top's wire;
+  whether the top's shift hold repair puts that delay on the scan wires has not been
+  checked.
 * The 650 ps func scan split holds at the partition. Its worst path at SS runs from
   ``wr_kind`` (+22.1 ps), and the worst from a scan input keeps +29.3 ps
   (``scan_in[2]``, whose port net carries 27.1 fF).
