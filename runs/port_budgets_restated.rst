@@ -220,9 +220,14 @@ repair, and they were 65, 24, 0 and 32 on the partition to return segments.
 5 Open
 ======
 
-* No top has been built on the fixed views, and ``make port-budgets`` has not run on
-  the restated set. The next release builds both levels with commits aaa4329 and
-  744b022.
+* No top has been built to GDS on the fixed views, and ``make port-budgets`` has not
+  run on the restated set. The next release builds both levels with commits aaa4329
+  and 744b022. A trial of the top to global route at 4 threads (commit 744b022, on the
+  partition of the slew trial with views written by aaa4329) read setup +14.4 ps at
+  the tree stage, and -27.4 ps (TNS -0.18 ns) at SS and hold +1.2 ps at FF at global
+  route, against -28.8 ps, -53.2 ps (TNS -5.78 ns) and the figures of release 1.4
+  above. Its worst paths are again in ``u_decision`` and ``u_cost_rank``, as in
+  release 1.4. Figures at 4 threads serve only to judge.
 * The top's clock slew at ``u_cost_rank.pu_sum_vector[2]_reg`` (93.5 ps at TT) and the
   later tree of the restated build are not yet traced.
 * The ``shift`` scan margins above are far beyond the 500 ps share of the top's wire;
