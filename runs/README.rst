@@ -427,8 +427,8 @@ and hold worst slack in ps.
      - fresh clone, ``make -k -j5 THREADS=8 signoff``; the partition's ECO crashed and
        was mended and resumed
      - SIGNOFF FAIL, 27 passed: slew 320.6 ps on 2 pins (mended in 744b022)
-     - clocks failed (clock slew 93.5 ps at TT on one register), ``drc`` not ended;
-       setup +5.9 ps, hold +3.5 ps in the flow's final report
+     - SIGNOFF FAIL, 27 passed: clock slew 93.5 ps at TT on one register, and
+       ``levels``; setup +5.9 ps, hold +3.5 ps in the flow's final report
      - FAIL, hold -19.0 ps (FF) and -25.4 ps (SS) at the partitions' outputs, from
        views that put them late (fixed in aaa4329)
      - ``port_budgets_restated.rst``

@@ -190,9 +190,13 @@ and the scan outputs -34.2 to -184.1 ps against the 500 ps share of the top's wi
 The own checks and the scan simulations passed. The top's sign-off run failed its
 clock slew check at one register (``slew/func/TT: 93.476 ps (at most 60),
 u_cost_rank.pu_sum_vector[2]_reg/CLK``), a sink of a BUFx12 leaf buffer whose 13
-sinks spread over 44 by 30 um beside the moved cost buffers. Its other checks up to
-``sdc`` passed. Its ``drc`` check had not ended when this record was written, and
-``make port-budgets`` was not run on this build.
+sinks spread over 44 by 30 um beside the moved cost buffers. It ended::
+
+    SIGNOFF FAIL fme_top (not signed off): 27 passed; failed: clocks, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+``levels`` failed because the partition's run had failed, and ``drc`` passed after
+61 minutes. ``make signoff`` ended with exit 2 at 23:36 UTC, and ``make port-budgets``
+was not run on this build.
 
 4 Return buses
 ==============
