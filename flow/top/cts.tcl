@@ -100,6 +100,61 @@ foreach clone $clones {
 puts "cts: $converted cloned clock gates turned into clock buffers"
 
 # -----------------------------------------------------------------------------
+# Registers on the trunk
+# -----------------------------------------------------------------------------
+
+# The tree builder hangs a few registers straight on a net of its upper levels,
+# which also drives leaf buffers up to 90 um away. Such a register sees the
+# trunk's slow edge at the far end of its long wire, one buffer earlier than
+# its neighbours behind their leaf buffers: 13 flops on one trunk net read
+# 93 ps of clock slew at TT at sign-off against the 60 ps limit (first build
+# on the restated port budgets), and one read 56.8 ps at TT on placement
+# parasitics after the tree stage of the next. The registers of every net
+# that also drives a clock buffer move to a leaf buffer of their own at their
+# centroid, at the depth of the leaves beside them.
+set trunk_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      lappend registers $iterm
+    } elseif {[regexp {^BUF} $master]} {
+      incr buffers
+    }
+  }
+  if {!$buffers || ![llength $registers]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name clkbuf_trunk_[incr trunks]
+  set buffer [odb::dbInst_create $block $trunk_buffer $name]
+  $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clknet_trunk_$trunks]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts [format "cts: %s takes %d registers off %s, which drives %d buffers" $name [llength $registers] \
+    [$net getName] $buffers]
+}
+puts "cts: $trunks trunk nets freed of registers"
+
+# -----------------------------------------------------------------------------
 # Long leaves
 # -----------------------------------------------------------------------------
 
@@ -274,6 +329,8 @@ proc register_leaf {net} {
   return [expr {$flops > 0}]
 }
 
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_buffers 0
 foreach {iterm net} $sram_clocks {
   set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
   set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
@@ -294,9 +351,32 @@ foreach {iterm net} $sram_clocks {
   if {$best_distance < 0} {
     error "no register leaf of the tree found for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "cts: %s/clk on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
+  # An SRAM's clock pin loads 25 fF, more than a whole leaf of flops, and on a
+  # register leaf it slowed that leaf's edge to 44 ps at TT on placement
+  # parasitics, against about 15 ps on the other leaves. Each SRAM gets a
+  # buffer of its own beside its pin, driven from the leaf buffer's input, at
+  # the leaf's depth.
+  set leaf_driver [$best getFirstOutput]
+  set parent [[[$leaf_driver getInst] findITerm A] getNet]
+  set name clkbuf_sram_[incr sram_buffers]
+  # The buffer stands 1 um outside the macro's edge nearest the pin.
+  set macro [[$iterm getInst] getBBox]
+  set edges [list \
+    [expr {$pin_x - [$macro xMin]}] [list [expr {[$macro xMin] - 1 * $dbu - [$sram_buffer getWidth]}] $pin_y] \
+    [expr {[$macro xMax] - $pin_x}] [list [expr {[$macro xMax] + 1 * $dbu}] $pin_y] \
+    [expr {$pin_y - [$macro yMin]}] [list $pin_x [expr {[$macro yMin] - 1 * $dbu - [$sram_buffer getHeight]}]] \
+    [expr {[$macro yMax] - $pin_y}] [list $pin_x [expr {[$macro yMax] + 1 * $dbu}]]]
+  set nearest [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  $buffer setLocation {*}$nearest
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clknet_sram_$sram_buffers]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  puts [format "cts: %s/clk on %s beside %s, whose buffer stands %.1f um away" [[$iterm getInst] getName] \
+    $name [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # -----------------------------------------------------------------------------
