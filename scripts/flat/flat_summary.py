@@ -13,10 +13,6 @@ import sys
 import time
 from pathlib import Path
 
-TOP_BUDGET_PS = {"func": 600.0, "shift": 600.0}
-SCAN_BUDGET_PS = {"func": 600.0, "shift": 5000.0}
-
-
 def read_table(path):
     with open(path, newline="") as handle:
         return list(csv.DictReader(handle, delimiter="\t"))
@@ -188,32 +184,26 @@ def main():
     lines += table(["mode", "corner", "context", "setup", "setup TNS", "setup ends", "hold", "hold TNS",
                     "hold ends"], rows) + [""]
 
-    # Partition port budgets, setup at SS and hold at FF
+    # Top side of the partition ports. The budgets themselves are the
+    # partition's constraints, which port_budgets.py (make port-budgets) reads
+    # and judges; this table gives only the top's figures.
     budgets = {}
     for session in sessions:
         for row in read_table(session / "budgets.tsv"):
             budgets[(row["mode"], row["corner"], row["instance"], row["group"])] = row
     rows = []
-    over = []
     for (mode, corner, instance, group), row in sorted(budgets.items()):
         if corner != "SS":
             continue
-        budget = SCAN_BUDGET_PS[mode] if group.startswith("scan") else TOP_BUDGET_PS[mode]
         setup = number(row["top_setup_ps"])
         hold_row = budgets.get((mode, "FF", instance, group))
         hold = number(hold_row["top_hold_margin_ps"]) if hold_row else None
-        setup_margin = None if setup is None else budget - setup
-        rows.append([mode, instance, group, row["direction"], f"{budget:.0f}",
+        rows.append([mode, instance, group, row["direction"],
                      "-" if setup is None else f"{setup:.1f}",
-                     "-" if setup_margin is None else f"{setup_margin:.1f}",
                      "-" if hold is None else f"{hold:.1f}"])
-        if setup_margin is not None and setup_margin < 0:
-            over.append(f"{mode} {instance} {group} setup {setup_margin:.1f} ps")
-        if hold is not None and hold < 0:
-            over.append(f"{mode} {instance} {group} hold {hold:.1f} ps")
-    lines += ["Top side of the partition ports: worst delay at SS and hold margin at FF (ps)", ""]
-    lines += table(["mode", "instance", "group", "dir", "budget", "top delay", "margin", "hold margin"],
-                   rows) + [""]
+    lines += ["Top side of the partition ports: worst top delay at SS and hold margin at FF against",
+              "a 0 ps minimum (ps); make port-budgets judges them against the partition's constraints", ""]
+    lines += table(["mode", "instance", "group", "dir", "top delay", "hold margin"], rows) + [""]
 
     # Bus segments
     rows = []
@@ -252,8 +242,6 @@ def main():
     lines += table(["mode", "corner", "unannotated", "unused inputs", "partial", "unconstrained", "time (s)"],
                    rows) + [""]
 
-    if over:
-        lines += ["Ports over their top-side budget:"] + [f"  {item}" for item in over] + [""]
     if violations:
         lines += ["FLAT TIMING FAIL:"] + [f"  {item}" for item in violations]
     else:
