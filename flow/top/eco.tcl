@@ -344,6 +344,80 @@ dict for {name net} $margin_nets {
 }
 puts "eco: [dict size $slew_nets] slew and margin nets routed again"
 
+# -----------------------------------------------------------------------------
+# Slew at the partitions' pins at FF
+# -----------------------------------------------------------------------------
+
+# The partition's views limit each input's slew to what its budget's driver
+# gives at that corner, 44 to 77 ps at FF against 80 to 155 ps at SS, and the
+# SS session's check left 7 wr_data pins of u_refine_0 and u_refine_1 up to
+# 4.5 ps over at FF (release 1.5 sign-off). The driver of every pin within 5%
+# of its FF limit takes the next larger buffer or the faster Vt twin, as at SS.
+set pin_limits {}
+set handle [open $::env(REFINE_VIEWS)/fme_refine_ff.lib]
+set pin_name ""
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin_name]} continue
+  if {$pin_name ne "" && [regexp {^\s*max_transition\s*:\s*([0-9.]+)} $line -> limit]} {
+    dict set pin_limits $pin_name $limit
+  }
+}
+close $handle
+if {![dict size $pin_limits]} {
+  error "eco: no pin limits in $::env(REFINE_VIEWS)/fme_refine_ff.lib"
+}
+
+set partition_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fme_refine"] -filter "direction == input"] {
+  set name [get_property $pin lib_pin_name]
+  if {[dict exists $pin_limits $name]} {
+    lappend partition_pins $pin [dict get $pin_limits $name]
+  }
+}
+if {![llength $partition_pins]} {
+  error "eco: no partition input pin with a limit found"
+}
+
+set pin_slew_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set drivers {}
+  foreach {pin limit} $partition_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew < 0.95 * $limit} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set name [get_full_name [get_cells -of_objects $driver]]
+      dict set drivers $name [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+  }
+  set count 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} continue
+    set twin_name ""
+    if {[regexp {^(BUFx[0-9f]+)_ASAP7_75t_(R|L|SL)$} $master -> size flavour]} {
+      set index [lsearch -exact $buffer_sizes $size]
+      if {$index >= 0 && $index < [llength $buffer_sizes] - 1} {
+        set twin_name [lindex $buffer_sizes [expr {$index + 1}]]_ASAP7_75t_$flavour
+      }
+    } elseif {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
+      set twin_name ${base}_ASAP7_75t_[dict get {R L L SL} $flavour]
+    }
+    if {$twin_name eq ""} continue
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin eq "NULL" || ![llength [get_lib_cells -quiet */$twin_name]]} continue
+    set width [[$inst getMaster] getWidth]
+    $inst swapMaster $twin
+    if {![dict exists $changed_cells $name] || [dict get $changed_cells $name] eq "swap"} {
+      dict set changed_cells $name [expr {[$twin getWidth] == $width ? "swap" : "resized"}]
+    }
+    incr count
+    incr pin_slew_swaps
+  }
+  puts "eco: pin slew round $round at FF, [dict size $drivers] drivers of pins within 5% of their limit, $count changed"
+  if {!$count} break
+}
+puts "eco: $pin_slew_swaps driver changes for the partitions' pin limits at FF"
+
 set setup_slack {}
 set handle [open $slack_file]
 foreach {name slack} [read $handle] {
