@@ -26,8 +26,8 @@ Return   data     ``out_data``                                      96    1
 
 The four instances have 4 x (199 + 99) = 1,192 bus bits in all.
 
-Every figure in this plan comes from release 1.4 (commit ccc9684, record "Release
-1.4"), built in a fresh clone of that commit with the RTL of 3ec8532, with the
+Every figure in this plan comes from release 1.5 (commit 9ff5700, record "Release
+1.5"), built in a fresh clone of that commit with the RTL of 3ec8532, with the
 partition's database of the same run in its four places, and names its run of
 section 6. The flow places every station whole, found by name, with the far station
 held just outside the partition's pin edge (section 2). It delays each partition's
@@ -83,8 +83,9 @@ forward station, and between the partition's ``out_data`` (``out_valid``) and th
 station, in the routed netlist. It finds the edges of the table in all four instances,
 for data and valid bits alike, as the RTL has them.
 
-In the routed netlist every far-station flop drives one INVx1 from synthesis, and that
-inverter drives the whole last segment into the partition's pin. The return segment of
+In the routed netlist every far-station flop drives one INVx1 from synthesis, and repair
+has buffered the last segment behind that inverter on the way to the partition's pin
+(section 3.2). The return segment of
 every instance likewise holds one inverter from synthesis per data bit. The RTL needs
 neither. Between the near and the far station the data bits have no inverter, as
 intended.
@@ -125,8 +126,8 @@ figures of the bus tables are defined as follows.
   hold. The skew of the segment's worst path is given as well.
 
 The segment slack in the summary of ``make flat-timing`` counts the scan inputs as well,
-so on some segments it reads less hold slack than the tables here (9.9 ps against
-21.6 ps from the hub to the near station of ``u_refine_0``).
+so on some segments it reads less hold slack than the tables here (15.4 ps against
+22.3 ps from the hub to the near station of ``u_refine_0``).
 
 3.2 Summary
 -----------
@@ -139,47 +140,56 @@ segment at the partition's pins (ps).
 ========== ======= ========= ===== ==== ========================== ========================== ======= =======
 Instance   Bus     Wire (um) Cells Hold Worst setup, SS            Worst hold, FF             Skew SS Skew FF
 ========== ======= ========= ===== ==== ========================== ========================== ======= =======
-u_refine_0 forward 50,921    863   0    151.3 (hub to near)        20.3 (near to far)         5.5     1.0
-u_refine_0 return  7,143     545   371  373.2 (return to decision) 8.8 (partition to return)  -19.2   -12.1
-u_refine_1 forward 65,564    961   0    163.8 (hub to near)        14.6 (hub to near)         16.9    20.1
-u_refine_1 return  6,470     428   298  348.7 (return to decision) 11.5 (partition to return) -24.1   -25.9
-u_refine_2 forward 36,361    395   0    89.3 (hub to near)         16.8 (far to partition)    5.7     12.3
-u_refine_2 return  12,635    572   374  262.6 (return to decision) 9.1 (return to decision)   1.8     -11.7
-u_refine_3 forward 29,305    264   0    142.9 (hub to near)        20.1 (near to far)         -7.0    1.6
-u_refine_3 return  7,828     561   428  273.9 (return to decision) 7.2 (partition to return)  3.0     -5.8
+u_refine_0 forward 51,090    948   0    171.6 (hub to near)        22.3 (hub to near)         -3.9    -6.0
+u_refine_0 return  7,630     589   481  436.3 (return to decision) 17.3 (partition to return) -6.3    -2.4
+u_refine_1 forward 63,915    1026  0    177.2 (hub to near)        12.3 (hub to near)         4.2     -0.1
+u_refine_1 return  6,782     600   494  366.4 (return to decision) 21.9 (return to decision)  9.1     15.0
+u_refine_2 forward 36,338    546   0    98.4 (hub to near)         7.8 (far to partition)     29.1    23.5
+u_refine_2 return  12,977    507   302  268.0 (return to decision) 15.8 (return to decision)  -1.6    -4.1
+u_refine_3 forward 29,120    405   31   144.8 (hub to near)        10.2 (far to partition)    16.0    24.4
+u_refine_3 return  7,685     514   414  301.9 (return to decision) 15.3 (return to decision)  -3.6    -14.3
 ========== ======= ========= ===== ==== ========================== ========================== ======= =======
 
 Every segment of every bus meets setup at SS and hold at FF. The worst setup keeps
-89.3 ps, from the hub to the near station of ``u_refine_2``, and the worst hold keeps
-7.2 ps, from the partition's output register into the return station of
-``u_refine_3``. The four segments from the partition into the return station keep 8.8,
-11.5, 12.0 and 7.2 ps of hold at FF at ``u_refine_0`` to ``u_refine_3``. The top's ECO
-stage puts hold cells in front of the return stations with the difference between the
-partition's timing view and its netlist as extra margin (record "Top ECO", section 2).
-These are the HB1xp67 to HB3xp67 cells on those segments (65, 24, 3 and 32), which the
-bus tables count among the repeaters from repair.
+98.4 ps, from the hub to the near station of ``u_refine_2``, and the worst hold keeps
+7.8 ps, from the far station into the partition's pins of ``u_refine_2``. The four
+segments from the partition into the return station keep 17.3, 29.5, 22.8 and 23.9 ps
+of hold at FF at ``u_refine_0`` to ``u_refine_3``. The top's ECO stage puts hold cells
+in front of the return stations, and it still holds every endpoint whose path starts at
+a partition's output to a margin of 31 ps at FF and 46 ps at SS (record "Top ECO",
+section 2). That margin was set when the partition's timing views put its outputs
+later than its netlist does. The views of release 1.5 no longer do, so some of the
+hold cells on the return buses pay for a margin that is no longer needed. The bus
+tables count these cells among the hold buffers (142, 290, 39 and 82 on the segments
+into the return stations).
 
 The partition clock pins are delayed onto their stations in clock tree synthesis and
 balanced again after the first global route. That second step took one BUFx12 off the
-pin of ``u_refine_2`` and left the others, and after the second route every partition's
-port registers stand within 8.5 ps of the mean arrival of its stations
-(``build/fme_top/reports/7_grt_partition_balance.txt``). The skew at the partitions'
-pins is therefore small. At SS it is -7.0 to +16.9 ps on the forward buses and -24.1 to
-+3.0 ps on the return buses. The first return segments keep at least 607.2 ps of setup,
-and the skew of their worst hold path is -22.3 to -6.4 ps at FF.
+pin of ``u_refine_3`` and left the others, and after the second route every partition's
+port registers stand within 13.3 ps of the mean arrival of its stations
+(``build/fme_top/reports/7_grt_partition_balance.txt``). At SS the skew at the
+partitions' pins is -3.9 to +29.1 ps on the forward buses, the largest at
+``u_refine_2``, and -6.3 to +9.1 ps on the return buses. The first return segments
+keep at least 557.5 ps of setup, and the skew of their worst hold path is -13.4 to
++16.4 ps at FF.
 
-The return buses hold 1,471 hold buffers, all on the short segments from the return
-station into decision (spans of 4.7 to 14.0 um), and the forward buses none. Repair put
-about two repeaters on every bit of the segments between the near and the far station
-of ``u_refine_0`` and ``u_refine_1`` (396 and 465 over spans of 114.9 and 161.4 um, from
+The return buses carry 481, 494, 302 and 414 hold buffers at ``u_refine_0`` to
+``u_refine_3``, against 371, 298, 374 and 428 in release 1.4. Of these 1,691 buffers,
+553 stand on the segments from the partition into the return station and 1,138 on the
+short segments from the return station into decision (spans of 4.8 to 19.2 um). The
+forward buses carry 31, all on the last segment of ``u_refine_3``. Repair put about two
+repeaters on every bit of the segments between the near and the far station of
+``u_refine_0`` and ``u_refine_1`` (396 and 488 over spans of 114.9 and 162.1 um, from
 placement and long-wire buffering), and none on those of ``u_refine_2`` and
-``u_refine_3`` (about 35 um). The segments from the hub to the near stations carry 266,
-268, 146 and 63 repeaters. The buses carry 182,151 um of routed wire forward and
-34,076 um back. Most of it runs on M3 and M5. M6 carries at most 5% of a segment's wire
-and M7 at most 20%, except that the last two forward segments of ``u_refine_1``, on the
-south leg, have 14% and 30% on M6 and the first return segment of ``u_refine_3`` has
-12%. Because every station is placed whole, its valid flops stand within 6.6 um of its
-data flops' centre.
+``u_refine_3`` (about 35 um). The segments from the hub to the near stations carry 268,
+268, 146 and 54 repeaters, and the last forward segments carry 83, 69, 199 and 119
+behind the inverters from synthesis. The buses carry 180,463 um of routed wire forward
+and 35,074 um back. Most of it runs on M3 and M5. M6 carries at most 7% of a segment's
+wire, except that the last two forward segments of ``u_refine_1``, on the south leg,
+have 17% and 29% and the first return segment of ``u_refine_3`` has 10%. M7 carries at
+most 14%, except for 23% on the first return segment of ``u_refine_2``. Because every
+station is placed whole, its valid flops stand within 7.5 um of its data flops' centre
+in either direction.
 
 3.3 Instance 0
 --------------
@@ -192,41 +202,41 @@ Figure                      Hub to near Near station Near to far Far station Far
 Edge holding the beat                   2                        3
 Flops, data + valid                     197 + 2                  197 + 2
 Data flops, centre (um)                 161.4, 201.6             157.7, 90.3
-Data flops, extent (um)                 14.0 x 13.2              12.4 x 13.0
-Valid flops, centre (um)                155.4, 195.1             152.3, 83.7
-Valid flops, extent (um)                2.0 x 0.0                0.4 x 0.3
-Span (um)                   77.7                     114.9                   20.6
-Routed wire (um)            20,464                   23,521                  6,936
-Wire per bit (um)           102.8                    118.2                   34.9
-M2 share (%)                2                        2                       8
-M3 share (%)                28                       45                      69
-M4 share (%)                11                       3                       20
-M5 share (%)                42                       47                      3
-M6 share (%)                4                        0                       0
-M7 share (%)                12                       4                       0
+Data flops, extent (um)                 14.1 x 13.0              12.4 x 13.0
+Valid flops, centre (um)                155.4, 194.9             152.3, 83.7
+Valid flops, extent (um)                2.0 x 0.3                0.4 x 0.3
+Span (um)                   77.8                     114.9                   20.6
+Routed wire (um)            20,558                   23,539                  6,993
+Wire per bit (um)           103.3                    118.3                   35.1
+M2 share (%)                2                        2                       13
+M3 share (%)                28                       42                      67
+M4 share (%)                10                       3                       16
+M5 share (%)                44                       49                      4
+M6 share (%)                6                        0                       0
+M7 share (%)                10                       5                       0
 Over own partition (um)     0.0                      0.0                     2.4
 Over other partitions (um)  0.0                      0.0                     0.0
 Pins of other partitions    0                        0                       0
-Cells on the wire           266                      398                     199
+Cells on the wire           268                      398                     282
 Cells from synthesis        0                        2                       199
-Repeaters from repair       266                      396                     0
+Repeaters from repair       268                      396                     83
 Hold buffers                0                        0                       0
-Cell types                  BUFx5 129                BUFx3 199               INVx1 199
-                            BUFx12 67                BUFx6f 193
-                            BUFx10 57                BUFx2 2
-                            BUFx6f 8                 INVx1 2
-                            BUFx3 5                  BUFx10 1
-                                                     BUFx5 1
-Setup slack, SS (ps)        151.3                    676.6                   526.1
-Hold slack, FF (ps)         21.6                     20.3                    33.6
-Launch clock, SS (ps)       677.2                    664.1                   680.0
-Capture clock, SS (ps)      664.1                    680.0                   685.5
-Skew of the means, SS (ps)  -13.1                    15.9                    5.5
-Skew, worst setup path (ps) -16.5                    13.3                    7.2
-Launch clock, FF (ps)       400.2                    387.7                   402.3
-Capture clock, FF (ps)      387.7                    402.3                   403.3
-Skew of the means, FF (ps)  -12.5                    14.6                    1.0
-Skew, worst hold path (ps)  1.0                      23.2                    3.2
+Cell types                  BUFx5 131                BUFx3 199               INVx1 199
+                            BUFx12 71                BUFx6f 193              BUFx2 39
+                            BUFx10 54                BUFx2 2                 BUFx3 20
+                            BUFx3 6                  INVx1 2                 BUFx5 19
+                            BUFx6f 5                 BUFx12 1                BUFx6f 5
+                            BUFx4f 1                 BUFx5 1
+Setup slack, SS (ps)        171.6                    661.9                   435.6
+Hold slack, FF (ps)         22.3                     23.7                    28.3
+Launch clock, SS (ps)       709.3                    685.7                   699.3
+Capture clock, SS (ps)      685.8                    699.3                   695.4
+Skew of the means, SS (ps)  -23.5                    13.6                    -3.9
+Skew, worst setup path (ps) -16.2                    15.1                    -0.1
+Launch clock, FF (ps)       422.5                    402.7                   415.9
+Capture clock, FF (ps)      402.8                    415.9                   409.9
+Skew of the means, FF (ps)  -19.7                    13.2                    -6.0
+Skew, worst hold path (ps)  -14.6                    17.7                    -6.6
 =========================== =========== ============ =========== =========== ================
 
 The return bus of ``u_refine_0`` (runs R1 and R2) is given in the following table.
@@ -236,40 +246,42 @@ Figure                      Partition to return Return station Return to decisio
 =========================== =================== ============== ==================
 Edge holding the beat                           1
 Flops, data + valid                             96 + 3
-Data flops, centre (um)                         175.9, 56.3
-Data flops, extent (um)                         10.0 x 8.6
-Valid flops, centre (um)                        172.8, 52.0
-Valid flops, extent (um)                        4.0 x 0.0
-Span (um)                   49.9                               4.7
-Routed wire (um)            5,100                              2,043
-Wire per bit (um)           51.5                               20.6
-M2 share (%)                22                                 20
-M3 share (%)                33                                 49
-M4 share (%)                31                                 17
-M5 share (%)                14                                 11
-M6 share (%)                0                                  0
-M7 share (%)                0                                  2
+Data flops, centre (um)                         175.9, 56.2
+Data flops, extent (um)                         10.2 x 8.9
+Valid flops, centre (um)                        172.8, 51.9
+Valid flops, extent (um)                        4.0 x 0.3
+Span (um)                   49.9                               4.8
+Routed wire (um)            5,413                              2,217
+Wire per bit (um)           54.7                               22.4
+M2 share (%)                31                                 17
+M3 share (%)                25                                 50
+M4 share (%)                21                                 19
+M5 share (%)                21                                 13
+M6 share (%)                1                                  0
+M7 share (%)                1                                  0
 Over own partition (um)     1.2                                0.0
 Over other partitions (um)  0.0                                0.0
 Pins of other partitions    0                                  0
-Cells on the wire           163                                382
+Cells on the wire           240                                349
 Cells from synthesis        96                                 0
-Repeaters from repair       67                                 11
-Hold buffers                0                                  371
-Cell types                  INVx1 96                           BUFx2 374
-                            HB1xp67 60                         BUFx3 5
-                            HB2xp67 5                          BUFx6f 3
-                            BUFx2 2
-Setup slack, SS (ps)        636.6                              373.2
-Hold slack, FF (ps)         8.8                                25.5
-Launch clock, SS (ps)       697.9                              678.8
-Capture clock, SS (ps)      678.7                              662.1
-Skew of the means, SS (ps)  -19.2                              -16.7
-Skew, worst setup path (ps) -19.5                              -17.1
-Launch clock, FF (ps)       414.1                              402.0
-Capture clock, FF (ps)      402.0                              384.8
-Skew of the means, FF (ps)  -12.1                              -17.2
-Skew, worst hold path (ps)  -9.5                               -16.9
+Repeaters from repair       2                                  10
+Hold buffers                142                                339
+Cell types                  INVx1 96                           BUFx2 342
+                            HB3xp67 43                         BUFx3 4
+                            BUFx2 40                           BUFx6f 3
+                            HB4xp67 28
+                            HB1xp67 23
+                            HB2xp67 10
+Setup slack, SS (ps)        601.9                              436.3
+Hold slack, FF (ps)         17.3                               24.3
+Launch clock, SS (ps)       700.6                              694.4
+Capture clock, SS (ps)      694.3                              671.5
+Skew of the means, SS (ps)  -6.3                               -22.9
+Skew, worst setup path (ps) 6.2                                -17.8
+Launch clock, FF (ps)       413.9                              411.8
+Capture clock, FF (ps)      411.5                              391.7
+Skew of the means, FF (ps)  -2.4                               -20.1
+Skew, worst hold path (ps)  -7.1                               -29.6
 =========================== =================== ============== ==================
 
 3.4 Instance 1
@@ -282,42 +294,42 @@ Figure                      Hub to near Near station Near to far Far station Far
 =========================== =========== ============ =========== =========== ================
 Edge holding the beat                   2                        3
 Flops, data + valid                     197 + 2                  197 + 2
-Data flops, centre (um)                 182.2, 188.5             238.6, 83.5
-Data flops, extent (um)                 14.1 x 13.5              26.9 x 36.2
-Valid flops, centre (um)                176.2, 182.0             237.4, 79.5
-Valid flops, extent (um)                2.0 x 0.3                1.7 x 0.0
-Span (um)                   98.5                     161.4                   42.5
-Routed wire (um)            21,114                   32,755                  11,695
-Wire per bit (um)           106.1                    164.6                   58.8
-M2 share (%)                2                        6                       6
-M3 share (%)                28                       23                      27
-M4 share (%)                13                       15                      11
-M5 share (%)                41                       38                      24
-M6 share (%)                5                        14                      30
-M7 share (%)                11                       3                       3
+Data flops, centre (um)                 182.2, 188.6             241.4, 85.6
+Data flops, extent (um)                 14.2 x 13.5              29.4 x 18.9
+Valid flops, centre (um)                176.2, 182.0             233.9, 79.0
+Valid flops, extent (um)                2.0 x 0.3                0.0 x 1.1
+Span (um)                   98.5                     162.1                   37.8
+Routed wire (um)            21,264                   32,687                  9,964
+Wire per bit (um)           106.9                    164.3                   50.1
+M2 share (%)                2                        6                       8
+M3 share (%)                27                       24                      39
+M4 share (%)                11                       14                      8
+M5 share (%)                44                       38                      15
+M6 share (%)                7                        17                      29
+M7 share (%)                10                       2                       2
 Over own partition (um)     0.0                      0.0                     2.4
 Over other partitions (um)  0.0                      0.0                     0.0
 Pins of other partitions    0                        0                       0
-Cells on the wire           268                      467                     226
+Cells on the wire           268                      490                     268
 Cells from synthesis        0                        2                       199
-Repeaters from repair       268                      465                     27
+Repeaters from repair       268                      488                     69
 Hold buffers                0                        0                       0
-Cell types                  BUFx5 129                BUFx3 343               INVx1 199
-                            BUFx12 67                BUFx6f 112              BUFx3 15
-                            BUFx10 57                BUFx4f 7                BUFx4f 12
-                            BUFx6f 9                 BUFx2 3
-                            BUFx3 4                  INVx1 2
-                            BUFx2 2
-Setup slack, SS (ps)        163.8                    594.7                   489.9
-Hold slack, FF (ps)         14.6                     73.1                    20.8
-Launch clock, SS (ps)       676.6                    682.9                   682.9
-Capture clock, SS (ps)      683.0                    682.9                   699.8
-Skew of the means, SS (ps)  6.4                      0.0                     16.9
-Skew, worst setup path (ps) 4.0                      5.5                     13.3
-Launch clock, FF (ps)       400.3                    402.2                   402.9
-Capture clock, FF (ps)      402.3                    402.9                   423.0
-Skew of the means, FF (ps)  2.0                      0.7                     20.1
-Skew, worst hold path (ps)  4.2                      6.0                     10.0
+Cell types                  BUFx5 131                BUFx3 353               INVx1 199
+                            BUFx12 71                BUFx6f 122              BUFx2 36
+                            BUFx10 54                BUFx4f 10               BUFx5 20
+                            BUFx3 6                  BUFx2 3                 BUFx6f 7
+                            BUFx6f 5                 INVx1 2                 BUFx3 6
+                            BUFx2 1
+Setup slack, SS (ps)        177.2                    600.1                   421.9
+Hold slack, FF (ps)         12.3                     75.1                    26.4
+Launch clock, SS (ps)       709.6                    707.3                   710.8
+Capture clock, SS (ps)      707.4                    710.7                   715.0
+Skew of the means, SS (ps)  -2.2                     3.4                     4.2
+Skew, worst setup path (ps) 8.9                      -0.4                    12.4
+Launch clock, FF (ps)       423.7                    420.8                   422.5
+Capture clock, FF (ps)      420.8                    422.4                   422.4
+Skew of the means, FF (ps)  -2.9                     1.6                     -0.1
+Skew, worst hold path (ps)  9.1                      7.5                     -4.5
 =========================== =========== ============ =========== =========== ================
 
 The return bus of ``u_refine_1`` (runs R1 and R2) is given in the following table.
@@ -327,40 +339,41 @@ Figure                      Partition to return Return station Return to decisio
 =========================== =================== ============== ==================
 Edge holding the beat                           1
 Flops, data + valid                             96 + 3
-Data flops, centre (um)                         243.7, 56.2
+Data flops, centre (um)                         243.7, 56.3
 Data flops, extent (um)                         10.0 x 8.9
 Valid flops, centre (um)                        240.7, 52.0
 Valid flops, extent (um)                        4.0 x 0.0
-Span (um)                   42.0                               6.8
-Routed wire (um)            4,271                              2,199
-Wire per bit (um)           43.1                               22.2
-M2 share (%)                12                                 18
-M3 share (%)                38                                 45
-M4 share (%)                32                                 25
-M5 share (%)                17                                 10
-M6 share (%)                1                                  1
-M7 share (%)                0                                  0
+Span (um)                   42.0                               6.4
+Routed wire (um)            4,812                              1,970
+Wire per bit (um)           48.6                               19.9
+M2 share (%)                29                                 16
+M3 share (%)                43                                 40
+M4 share (%)                17                                 24
+M5 share (%)                12                                 15
+M6 share (%)                0                                  3
+M7 share (%)                0                                  2
 Over own partition (um)     1.2                                0.0
 Over other partitions (um)  0.0                                0.0
 Pins of other partitions    0                                  0
-Cells on the wire           120                                308
+Cells on the wire           386                                214
 Cells from synthesis        96                                 0
-Repeaters from repair       24                                 10
-Hold buffers                0                                  298
-Cell types                  INVx1 96                           BUFx2 298
-                            HB1xp67 24                         BUFx3 6
-                                                               BUFx6f 3
-                                                               BUFx5 1
-Setup slack, SS (ps)        639.8                              348.7
-Hold slack, FF (ps)         11.5                               13.0
-Launch clock, SS (ps)       711.7                              687.2
-Capture clock, SS (ps)      687.6                              670.1
-Skew of the means, SS (ps)  -24.1                              -17.1
-Skew, worst setup path (ps) -28.8                              -
-Launch clock, FF (ps)       432.6                              406.8
-Capture clock, FF (ps)      406.7                              391.6
-Skew of the means, FF (ps)  -25.9                              -15.2
-Skew, worst hold path (ps)  -22.3                              -13.2
+Repeaters from repair       0                                  10
+Hold buffers                290                                204
+Cell types                  BUFx2 182                          BUFx2 204
+                            INVx1 96                           BUFx3 5
+                            HB4xp67 83                         BUFx6f 3
+                            HB3xp67 13                         BUFx4f 1
+                            HB1xp67 12                         BUFx5 1
+Setup slack, SS (ps)        558.8                              366.4
+Hold slack, FF (ps)         29.5                               21.9
+Launch clock, SS (ps)       720.3                              729.6
+Capture clock, SS (ps)      729.4                              693.3
+Skew of the means, SS (ps)  9.1                                -36.3
+Skew, worst setup path (ps) 8.5                                -
+Launch clock, FF (ps)       426.6                              441.6
+Capture clock, FF (ps)      441.6                              404.0
+Skew of the means, FF (ps)  15.0                               -37.6
+Skew, worst hold path (ps)  16.4                               -31.3
 =========================== =================== ============== ==================
 
 3.5 Instance 2
@@ -377,36 +390,37 @@ Data flops, centre (um)                 161.9, 344.1             158.6, 376.0
 Data flops, extent (um)                 14.0 x 13.0              13.4 x 13.0
 Valid flops, centre (um)                155.8, 337.6             152.8, 369.5
 Valid flops, extent (um)                2.0 x 0.0                1.4 x 0.0
-Span (um)                   66.4                     35.2                     51.1
-Routed wire (um)            18,102                   7,597                    10,662
-Wire per bit (um)           91.0                     38.2                     53.6
-M2 share (%)                2                        12                       6
-M3 share (%)                23                       85                       78
-M4 share (%)                6                        1                        14
-M5 share (%)                54                       2                        2
+Span (um)                   65.9                     35.2                     51.1
+Routed wire (um)            18,019                   7,566                    10,753
+Wire per bit (um)           90.5                     38.0                     54.0
+M2 share (%)                2                        12                       11
+M3 share (%)                23                       85                       75
+M4 share (%)                6                        2                        10
+M5 share (%)                53                       2                        4
 M6 share (%)                2                        0                        0
-M7 share (%)                13                       0                        0
+M7 share (%)                14                       0                        0
 Over own partition (um)     0.0                      0.0                      2.4
 Over other partitions (um)  0.0                      0.0                      0.0
 Pins of other partitions    0                        0                        0
-Cells on the wire           146                      2                        247
+Cells on the wire           146                      2                        398
 Cells from synthesis        0                        2                        199
-Repeaters from repair       146                      0                        48
+Repeaters from repair       146                      0                        199
 Hold buffers                0                        0                        0
-Cell types                  BUFx3 80                 INVx1 2                  INVx1 199
-                            BUFx6f 34                                         BUFx2 29
-                            BUFx2 29                                          BUFx3 16
-                            BUFx5 3                                           BUFx4f 3
-Setup slack, SS (ps)        89.3                     772.3                    522.9
-Hold slack, FF (ps)         30.4                     20.0                     16.8
-Launch clock, SS (ps)       678.2                    657.8                    653.6
-Capture clock, SS (ps)      657.8                    653.6                    659.3
-Skew of the means, SS (ps)  -20.4                    -4.2                     5.7
-Skew, worst setup path (ps) -12.1                    -5.2                     4.4
-Launch clock, FF (ps)       401.3                    384.7                    382.3
-Capture clock, FF (ps)      384.7                    382.3                    394.6
-Skew of the means, FF (ps)  -16.6                    -2.4                     12.3
-Skew, worst hold path (ps)  -14.0                    -0.2                     9.4
+Cell types                  BUFx3 92                 INVx1 2                  INVx1 199
+                            BUFx2 28                                          BUFx2 130
+                            BUFx6f 21                                         BUFx5 37
+                            BUFx5 4                                           BUFx3 20
+                            BUFx12 1                                          BUFx6f 12
+Setup slack, SS (ps)        98.4                     772.6                    474.1
+Hold slack, FF (ps)         35.4                     18.2                     7.8
+Launch clock, SS (ps)       708.9                    685.8                    681.3
+Capture clock, SS (ps)      685.8                    681.2                    710.4
+Skew of the means, SS (ps)  -23.1                    -4.6                     29.1
+Skew, worst setup path (ps) -12.0                    -6.1                     36.3
+Launch clock, FF (ps)       422.9                    404.6                    402.4
+Capture clock, FF (ps)      404.6                    402.4                    425.9
+Skew of the means, FF (ps)  -18.3                    -2.2                     23.5
+Skew, worst hold path (ps)  -14.2                    3.9                      17.2
 =========================== =========== ============ =========== ============ ================
 
 The return bus of ``u_refine_2`` (runs R1 and R2) is given in the following table.
@@ -417,39 +431,42 @@ Figure                      Partition to return Return station Return to decisio
 Edge holding the beat                           1
 Flops, data + valid                             96 + 3
 Data flops, centre (um)                         171.2, 276.0
-Data flops, extent (um)                         8.3 x 9.2
-Valid flops, centre (um)                        168.5, 271.7
-Valid flops, extent (um)                        4.0 x 0.3
-Span (um)                   94.2                               14.0
-Routed wire (um)            9,397                              3,238
-Wire per bit (um)           94.9                               32.7
+Data flops, extent (um)                         8.3 x 8.9
+Valid flops, centre (um)                        168.5, 271.8
+Valid flops, extent (um)                        4.0 x 0.0
+Span (um)                   94.3                               19.2
+Routed wire (um)            9,458                              3,519
+Wire per bit (um)           95.5                               35.5
 M2 share (%)                6                                  14
-M3 share (%)                24                                 55
-M4 share (%)                16                                 12
-M5 share (%)                32                                 19
-M6 share (%)                2                                  0
-M7 share (%)                20                                 0
+M3 share (%)                22                                 70
+M4 share (%)                14                                 6
+M5 share (%)                31                                 10
+M6 share (%)                4                                  0
+M7 share (%)                23                                 0
 Over own partition (um)     1.2                                0.0
 Over other partitions (um)  0.0                                0.0
 Pins of other partitions    0                                  0
-Cells on the wire           190                                382
+Cells on the wire           236                                271
 Cells from synthesis        96                                 0
-Repeaters from repair       94                                 8
-Hold buffers                0                                  374
-Cell types                  INVx1 96                           BUFx2 375
-                            BUFx3 51                           HB1xp67 3
-                            BUFx2 34                           BUFx3 2
-                            BUFx6f 9                           BUFx6f 2
-Setup slack, SS (ps)        607.2                              262.6
-Hold slack, FF (ps)         12.0                               9.1
-Launch clock, SS (ps)       671.8                              673.4
-Capture clock, SS (ps)      673.6                              684.9
-Skew of the means, SS (ps)  1.8                                11.5
-Skew, worst setup path (ps) -8.9                               4.8
-Launch clock, FF (ps)       405.5                              393.7
-Capture clock, FF (ps)      393.8                              398.4
-Skew of the means, FF (ps)  -11.7                              4.7
-Skew, worst hold path (ps)  -6.4                               24.5
+Repeaters from repair       101                                8
+Hold buffers                39                                 263
+Cell types                  INVx1 96                           BUFx2 264
+                            BUFx3 47                           BUFx3 5
+                            BUFx2 39                           BUFx6f 2
+                            HB1xp67 33
+                            BUFx6f 15
+                            HB2xp67 5
+                            HB3xp67 1
+Setup slack, SS (ps)        557.5                              268.0
+Hold slack, FF (ps)         22.8                               15.8
+Launch clock, SS (ps)       715.8                              713.7
+Capture clock, SS (ps)      714.2                              726.1
+Skew of the means, SS (ps)  -1.6                               12.4
+Skew, worst setup path (ps) 7.3                                16.9
+Launch clock, FF (ps)       430.1                              426.2
+Capture clock, FF (ps)      426.0                              422.2
+Skew of the means, FF (ps)  -4.1                               -4.0
+Skew, worst hold path (ps)  -2.9                               -3.9
 =========================== =================== ============== ==================
 
 3.6 Instance 3
@@ -463,39 +480,40 @@ Figure                      Hub to near Near station Near to far Far station  Fa
 Edge holding the beat                   2                        3
 Flops, data + valid                     197 + 2                  197 + 2
 Data flops, centre (um)                 161.9, 280.4             158.6, 248.0
-Data flops, extent (um)                 14.1 x 13.0              13.4 x 13.0
+Data flops, extent (um)                 14.0 x 13.0              13.4 x 13.0
 Valid flops, centre (um)                155.8, 273.9             152.8, 241.5
 Valid flops, extent (um)                2.0 x 0.0                1.4 x 0.0
-Span (um)                   5.5                      35.7                     21.4
-Routed wire (um)            14,450                   7,659                    7,196
-Wire per bit (um)           72.6                     38.5                     36.2
-M2 share (%)                2                        7                        12
-M3 share (%)                25                       77                       57
-M4 share (%)                7                        6                        19
-M5 share (%)                58                       10                       12
+Span (um)                   5.0                      35.7                     21.4
+Routed wire (um)            14,304                   7,632                    7,184
+Wire per bit (um)           71.9                     38.4                     36.1
+M2 share (%)                2                        8                        14
+M3 share (%)                24                       77                       62
+M4 share (%)                8                        4                        17
+M5 share (%)                58                       11                       7
 M6 share (%)                2                        0                        0
-M7 share (%)                5                        0                        0
+M7 share (%)                6                        0                        0
 Over own partition (um)     0.0                      0.0                      2.4
 Over other partitions (um)  0.0                      0.0                      0.0
 Pins of other partitions    0                        0                        0
-Cells on the wire           63                       2                        199
+Cells on the wire           54                       2                        349
 Cells from synthesis        0                        2                        199
-Repeaters from repair       63                       0                        0
-Hold buffers                0                        0                        0
-Cell types                  BUFx2 33                 INVx1 2                  INVx1 199
-                            BUFx3 26
-                            BUFx6f 3
-                            BUFx5 1
-Setup slack, SS (ps)        142.9                    722.6                    523.1
-Hold slack, FF (ps)         34.4                     20.1                     37.8
-Launch clock, SS (ps)       678.7                    675.1                    663.9
-Capture clock, SS (ps)      675.1                    663.9                    656.9
-Skew of the means, SS (ps)  -3.6                     -11.2                    -7.0
-Skew, worst setup path (ps) 0.1                      -15.0                    -6.5
-Launch clock, FF (ps)       401.5                    395.7                    387.8
-Capture clock, FF (ps)      395.7                    387.8                    389.4
-Skew of the means, FF (ps)  -5.8                     -7.9                     1.6
-Skew, worst hold path (ps)  -3.1                     -0.8                     4.9
+Repeaters from repair       54                       0                        119
+Hold buffers                0                        0                        31
+Cell types                  BUFx2 28                 INVx1 2                  INVx1 199
+                            BUFx3 24                                          BUFx2 87
+                            BUFx12 1                                          BUFx3 30
+                            BUFx6f 1                                          BUFx5 29
+                                                                              BUFx6f 4
+Setup slack, SS (ps)        144.8                    712.9                    448.9
+Hold slack, FF (ps)         17.0                     25.4                     10.2
+Launch clock, SS (ps)       709.2                    703.8                    683.2
+Capture clock, SS (ps)      703.6                    683.3                    699.2
+Skew of the means, SS (ps)  -5.6                     -20.5                    16.0
+Skew, worst setup path (ps) -1.4                     -22.3                    23.0
+Launch clock, FF (ps)       422.5                    416.6                    401.7
+Capture clock, FF (ps)      416.6                    401.7                    426.1
+Skew of the means, FF (ps)  -5.9                     -14.9                    24.4
+Skew, worst hold path (ps)  8.0                      -4.5                     21.9
 =========================== =========== ============ =========== ============ ================
 
 The return bus of ``u_refine_3`` (runs R1 and R2) is given in the following table.
@@ -505,40 +523,40 @@ Figure                      Partition to return Return station Return to decisio
 =========================== =================== ============== ==================
 Edge holding the beat                           1
 Flops, data + valid                             96 + 3
-Data flops, centre (um)                         175.9, 166.9
-Data flops, extent (um)                         10.1 x 8.6
+Data flops, centre (um)                         175.9, 167.0
+Data flops, extent (um)                         10.1 x 8.9
 Valid flops, centre (um)                        172.8, 162.7
 Valid flops, extent (um)                        4.0 x 0.0
-Span (um)                   50.3                               7.9
-Routed wire (um)            5,052                              2,776
-Wire per bit (um)           51.0                               28.0
-M2 share (%)                8                                  17
-M3 share (%)                37                                 59
-M4 share (%)                32                                 13
-M5 share (%)                10                                 11
-M6 share (%)                12                                 0
-M7 share (%)                0                                  0
+Span (um)                   50.3                               7.1
+Routed wire (um)            5,055                              2,630
+Wire per bit (um)           51.1                               26.6
+M2 share (%)                10                                 18
+M3 share (%)                38                                 57
+M4 share (%)                31                                 13
+M5 share (%)                10                                 8
+M6 share (%)                10                                 1
+M7 share (%)                1                                  3
 Over own partition (um)     1.2                                0.0
 Over other partitions (um)  0.0                                0.0
 Pins of other partitions    0                                  0
-Cells on the wire           128                                433
+Cells on the wire           178                                336
 Cells from synthesis        96                                 0
-Repeaters from repair       32                                 5
-Hold buffers                0                                  428
-Cell types                  INVx1 96                           BUFx2 430
-                            HB1xp67 16                         BUFx3 2
-                            HB2xp67 15                         BUFx6f 1
-                            HB3xp67 1
-Setup slack, SS (ps)        641.9                              273.9
-Hold slack, FF (ps)         7.2                                9.8
-Launch clock, SS (ps)       669.3                              672.4
-Capture clock, SS (ps)      672.3                              699.3
-Skew of the means, SS (ps)  3.0                                26.9
-Skew, worst setup path (ps) -3.0                               16.1
-Launch clock, FF (ps)       400.3                              394.2
-Capture clock, FF (ps)      394.5                              407.2
-Skew of the means, FF (ps)  -5.8                               13.0
-Skew, worst hold path (ps)  -7.4                               13.7
+Repeaters from repair       0                                  4
+Hold buffers                82                                 332
+Cell types                  INVx1 96                           BUFx2 334
+                            HB1xp67 42                         BUFx3 1
+                            BUFx2 35                           BUFx6f 1
+                            HB2xp67 5
+Setup slack, SS (ps)        623.6                              301.9
+Hold slack, FF (ps)         23.9                               15.3
+Launch clock, SS (ps)       704.6                              701.1
+Capture clock, SS (ps)      701.0                              710.8
+Skew of the means, SS (ps)  -3.6                               9.7
+Skew, worst setup path (ps) 3.5                                7.9
+Launch clock, FF (ps)       430.3                              416.0
+Capture clock, FF (ps)      416.0                              412.7
+Skew of the means, FF (ps)  -14.3                              -3.3
+Skew, worst hold path (ps)  -13.4                              -5.7
 =========================== =================== ============== ==================
 
 4 Feedthroughs
@@ -555,7 +573,7 @@ and M7. In run R1 no bus wire lies over another partition. Inside its own partit
 outline every last forward segment has 2.4 um of wire and every first return segment
 1.2 um, at the pins. The top's detailed route and its ECO route in run T1 ended with no
 violation (``build/fme_top/reports/8_route_drc.rpt`` and ``8_eco_drc.rpt`` are empty),
-and the top's sign-off DRC passes (record "Release 1.4", section 3).
+and the drc check of the top's sign-off run passes (record "Release 1.5").
 
 5 Partition port budgets
 ========================
@@ -563,29 +581,30 @@ and the top's sign-off DRC passes (record "Release 1.4", section 3).
 5.1 Budgets
 -----------
 
-One set of port budgets serves all four instances. This section measures the first
-set, against which release 1.4 was built. The restated set, which the partition's
-constraints now carry and no release has yet measured, is given in the integration
-notes (Fanlight-FME integration notes, section 8.2). The first set, as the
-partition's constraints of run R3 set it, is given in the following table.
+One set of port budgets serves all four instances. Release 1.5 is built on the
+restated set, which the partition's constraints carry
+(``constraints/fme_refine.func.sdc`` and ``fme_refine.shift.sdc``), and this section
+measures it. The derivation of each budget is given in the integration notes
+(Fanlight-FME integration notes, section 8.2). The set, as run R3 reads it from the
+partition's constraints, is given in the following table.
 
 ===== ======== === ===== ============== ============== ====== =========
 Mode  Group    Dir Ports Delay max (ps) Delay min (ps) Driver Load (fF)
 ===== ======== === ===== ============== ============== ====== =========
-func  wr       in  132   600.0          0.0            BUFx2  -
-func  job      in  66    600.0          0.0            BUFx2  -
-func  rst_n    in  1     600.0          0.0            BUFx2  -
-func  scan_in  in  4     600.0          0.0            BUFx2  -
-func  out      out 97    600.0          0.0            -      5.00
-func  buf      out 2     600.0          0.0            -      5.00
-func  scan_out out 4     600.0          0.0            -      5.00
-shift wr       in  132   600.0          0.0            BUFx2  -
-shift job      in  66    600.0          0.0            BUFx2  -
-shift rst_n    in  1     600.0          0.0            BUFx2  -
-shift scan_in  in  4     5000.0         0.0            BUFx2  -
-shift out      out 97    600.0          0.0            -      5.00
-shift buf      out 2     600.0          0.0            -      5.00
-shift scan_out out 4     5000.0         0.0            -      5.00
+func  wr       in  132   600.0          -20.0          BUFx2  -
+func  job      in  66    600.0          -20.0          BUFx2  -
+func  rst_n    in  1     600.0          -20.0          BUFx2  -
+func  scan_in  in  4     650.0          -20.0          BUFx2  -
+func  out      out 97    600.0          -50.0          -      20.00
+func  buf      out 2     600.0          -50.0          -      20.00
+func  scan_out out 4     650.0          -50.0          -      20.00
+shift wr       in  132   600.0          -20.0          BUFx2  -
+shift job      in  66    600.0          -20.0          BUFx2  -
+shift rst_n    in  1     600.0          -20.0          BUFx2  -
+shift scan_in  in  4     5500.0         -20.0          BUFx2  -
+shift out      out 97    600.0          -50.0          -      20.00
+shift buf      out 2     600.0          -50.0          -      20.00
+shift scan_out out 4     5500.0         -50.0          -      20.00
 ===== ======== === ===== ============== ============== ====== =========
 
 ``scan_en`` is held by case analysis in both modes (0 in func, 1 in shift) and has no
@@ -606,189 +625,224 @@ The limit of an input is the latest arrival (its max delay) at SS and the earlie
 arrival (its min delay) at FF. The limit of an output is the earliest required time
 (the period less its max delay) at SS and the latest hold requirement (its min delay,
 negated) at FF. A negative margin is a budget that the context does not meet. The four
-contexts in func in release 1.4 (runs R2 and R3) are given in the
-following table (ps).
+contexts in func in release 1.5 (runs R2 and R3) are given in the following table
+(ps).
 
 ========== ======== === ======== ====== ====== ======== ====== ======
 Instance   Group    Dir Limit SS Top SS Margin Limit FF Top FF Margin
 ========== ======== === ======== ====== ====== ======== ====== ======
-u_refine_0 wr       in  600.0    215.8  384.2  0.0      16.0   16.0
-u_refine_0 job      in  600.0    165.4  434.6  0.0      14.1   14.1
-u_refine_0 rst_n    in  600.0    139.3  460.7  0.0      18.4   18.4
-u_refine_0 scan_in  in  600.0    596.7  3.3    0.0      -11.1  -11.1
-u_refine_0 out      out 400.0    798.2  398.2  0.0      30.6   -30.6
-u_refine_0 buf      out 400.0    841.9  441.9  0.0      10.7   -10.7
-u_refine_0 scan_out out 400.0    452.3  52.3   0.0      -38.8  38.8
-u_refine_1 wr       in  600.0    259.1  340.9  0.0      4.9    4.9
-u_refine_1 job      in  600.0    190.5  409.5  0.0      6.2    6.2
-u_refine_1 rst_n    in  600.0    151.9  448.1  0.0      11.8   11.8
-u_refine_1 scan_in  in  600.0    649.8  -49.8  0.0      0.7    0.7
-u_refine_1 out      out 400.0    814.3  414.3  0.0      16.8   -16.8
-u_refine_1 buf      out 400.0    837.7  437.7  0.0      -4.1   4.1
-u_refine_1 scan_out out 400.0    392.3  -7.7   0.0      -73.0  73.0
-u_refine_2 wr       in  600.0    244.9  355.1  0.0      15.4   15.4
-u_refine_2 job      in  600.0    168.7  431.3  0.0      3.0    3.0
-u_refine_2 rst_n    in  600.0    161.6  438.4  0.0      19.6   19.6
-u_refine_2 scan_in  in  600.0    703.9  -103.9 0.0      54.3   54.3
-u_refine_2 out      out 400.0    763.6  363.6  0.0      25.1   -25.1
-u_refine_2 buf      out 400.0    853.9  453.9  0.0      -9.7   9.7
-u_refine_2 scan_out out 400.0    334.3  -65.7  0.0      -72.5  72.5
-u_refine_3 wr       in  600.0    231.4  368.6  0.0      16.9   16.9
-u_refine_3 job      in  600.0    193.2  406.8  0.0      14.5   14.5
-u_refine_3 rst_n    in  600.0    161.8  438.2  0.0      26.2   26.2
-u_refine_3 scan_in  in  600.0    626.2  -26.2  0.0      11.4   11.4
-u_refine_3 out      out 400.0    804.9  404.9  0.0      25.1   -25.1
-u_refine_3 buf      out 400.0    841.7  441.7  0.0      3.6    -3.6
-u_refine_3 scan_out out 400.0    468.7  68.7   0.0      -30.4  30.4
+u_refine_0 wr       in  600.0    277.3  322.7  -20.0    20.9   40.9
+u_refine_0 job      in  600.0    202.4  397.6  -20.0    19.7   39.7
+u_refine_0 rst_n    in  600.0    146.5  453.5  -20.0    24.5   44.5
+u_refine_0 scan_in  in  650.0    544.6  105.4  -20.0    15.3   35.3
+u_refine_0 out      out 400.0    730.7  330.7  50.0     8.6    41.4
+u_refine_0 buf      out 400.0    842.6  442.6  50.0     23.3   26.7
+u_refine_0 scan_out out 350.0    569.8  219.8  50.0     -28.5  78.5
+u_refine_1 wr       in  600.0    306.4  293.6  -20.0    22.1   42.1
+u_refine_1 job      in  600.0    232.5  367.5  -20.0    19.0   39.0
+u_refine_1 rst_n    in  600.0    155.2  444.8  -20.0    21.4   41.4
+u_refine_1 scan_in  in  650.0    610.6  39.4   -20.0    45.4   65.4
+u_refine_1 out      out 400.0    704.4  304.4  50.0     -0.6   50.6
+u_refine_1 buf      out 400.0    808.0  408.0  50.0     10.8   39.2
+u_refine_1 scan_out out 350.0    509.6  159.6  50.0     -54.4  104.4
+u_refine_2 wr       in  600.0    248.8  351.2  -20.0    8.0    28.0
+u_refine_2 job      in  600.0    162.7  437.3  -20.0    -9.2   10.8
+u_refine_2 rst_n    in  600.0    141.5  458.5  -20.0    9.1    29.1
+u_refine_2 scan_in  in  650.0    707.7  -57.7  -20.0    75.6   95.6
+u_refine_2 out      out 400.0    719.5  319.5  50.0     6.2    43.8
+u_refine_2 buf      out 400.0    829.5  429.5  50.0     7.0    43.0
+u_refine_2 scan_out out 350.0    409.7  59.7   50.0     -103.5 153.5
+u_refine_3 wr       in  600.0    259.7  340.3  -20.0    -2.9   17.1
+u_refine_3 job      in  600.0    180.5  419.5  -20.0    -9.3   10.7
+u_refine_3 rst_n    in  600.0    149.0  451.0  -20.0    6.4    26.4
+u_refine_3 scan_in  in  650.0    551.0  99.0   -20.0    11.3   31.3
+u_refine_3 out      out 400.0    763.5  363.5  50.0     9.0    41.0
+u_refine_3 buf      out 400.0    853.9  453.9  50.0     14.4   35.6
+u_refine_3 scan_out out 350.0    553.5  203.5  50.0     -50.2  100.2
 ========== ======== === ======== ====== ====== ======== ====== ======
 
-The four contexts in shift in release 1.4 (runs R2 and R3) are given
-in the following table (ps).
+The four contexts in shift in release 1.5 (runs R2 and R3) are given in the following
+table (ps).
 
 ========== ======== === ======== ====== ====== ======== ====== ======
 Instance   Group    Dir Limit SS Top SS Margin Limit FF Top FF Margin
 ========== ======== === ======== ====== ====== ======== ====== ======
-u_refine_0 wr       in  600.0    215.8  384.2  0.0      16.0   16.0
-u_refine_0 job      in  600.0    165.4  434.6  0.0      14.1   14.1
-u_refine_0 rst_n    in  600.0    139.3  460.7  0.0      18.4   18.4
-u_refine_0 scan_in  in  5000.0   5097.3 -97.3  0.0      -12.0  -12.0
-u_refine_0 out      out 9400.0   9798.2 398.2  0.0      30.6   -30.6
-u_refine_0 buf      out 9400.0   9841.9 441.9  0.0      10.7   -10.7
-u_refine_0 scan_out out 5000.0   4952.8 -47.2  0.0      -39.6  39.6
-u_refine_1 wr       in  600.0    259.1  340.9  0.0      4.9    4.9
-u_refine_1 job      in  600.0    190.5  409.5  0.0      6.2    6.2
-u_refine_1 rst_n    in  600.0    151.9  448.1  0.0      11.8   11.8
-u_refine_1 scan_in  in  5000.0   5150.4 -150.4 0.0      -0.2   -0.2
-u_refine_1 out      out 9400.0   9814.3 414.3  0.0      16.8   -16.8
-u_refine_1 buf      out 9400.0   9837.7 437.7  0.0      -4.1   4.1
-u_refine_1 scan_out out 5000.0   4892.9 -107.1 0.0      -73.9  73.9
-u_refine_2 wr       in  600.0    244.9  355.1  0.0      15.4   15.4
-u_refine_2 job      in  600.0    168.7  431.3  0.0      3.0    3.0
-u_refine_2 rst_n    in  600.0    161.6  438.4  0.0      19.6   19.6
-u_refine_2 scan_in  in  5000.0   5204.5 -204.5 0.0      53.4   53.4
-u_refine_2 out      out 9400.0   9763.6 363.6  0.0      25.1   -25.1
-u_refine_2 buf      out 9400.0   9853.9 453.9  0.0      -9.7   9.7
-u_refine_2 scan_out out 5000.0   4834.8 -165.2 0.0      -73.4  73.4
-u_refine_3 wr       in  600.0    231.4  368.6  0.0      16.9   16.9
-u_refine_3 job      in  600.0    193.2  406.8  0.0      14.5   14.5
-u_refine_3 rst_n    in  600.0    161.8  438.2  0.0      26.2   26.2
-u_refine_3 scan_in  in  5000.0   5126.7 -126.7 0.0      10.5   10.5
-u_refine_3 out      out 9400.0   9804.9 404.9  0.0      25.1   -25.1
-u_refine_3 buf      out 9400.0   9841.7 441.7  0.0      3.6    -3.6
-u_refine_3 scan_out out 5000.0   4969.2 -30.8  0.0      -31.3  31.3
+u_refine_0 wr       in  600.0    277.3  322.7  -20.0    20.9   40.9
+u_refine_0 job      in  600.0    202.4  397.6  -20.0    19.7   39.7
+u_refine_0 rst_n    in  600.0    146.5  453.5  -20.0    24.5   44.5
+u_refine_0 scan_in  in  5500.0   5142.9 357.1  -20.0    15.5   35.5
+u_refine_0 out      out 9400.0   9730.7 330.7  50.0     8.6    41.4
+u_refine_0 buf      out 9400.0   9842.6 442.6  50.0     23.3   26.7
+u_refine_0 scan_out out 4500.0   4968.1 468.1  50.0     -28.3  78.3
+u_refine_1 wr       in  600.0    306.4  293.6  -20.0    22.1   42.1
+u_refine_1 job      in  600.0    232.5  367.5  -20.0    19.0   39.0
+u_refine_1 rst_n    in  600.0    155.2  444.8  -20.0    21.4   41.4
+u_refine_1 scan_in  in  5500.0   5208.9 291.1  -20.0    45.6   65.6
+u_refine_1 out      out 9400.0   9704.4 304.4  50.0     -0.6   50.6
+u_refine_1 buf      out 9400.0   9808.0 408.0  50.0     10.8   39.2
+u_refine_1 scan_out out 4500.0   4907.9 407.9  50.0     -54.2  104.2
+u_refine_2 wr       in  600.0    248.8  351.2  -20.0    8.0    28.0
+u_refine_2 job      in  600.0    162.7  437.3  -20.0    -9.2   10.8
+u_refine_2 rst_n    in  600.0    141.5  458.5  -20.0    9.1    29.1
+u_refine_2 scan_in  in  5500.0   5306.0 194.0  -20.0    75.8   95.8
+u_refine_2 out      out 9400.0   9719.5 319.5  50.0     6.2    43.8
+u_refine_2 buf      out 9400.0   9829.5 429.5  50.0     7.0    43.0
+u_refine_2 scan_out out 4500.0   4808.0 308.0  50.0     -103.3 153.3
+u_refine_3 wr       in  600.0    259.7  340.3  -20.0    -2.9   17.1
+u_refine_3 job      in  600.0    180.5  419.5  -20.0    -9.3   10.7
+u_refine_3 rst_n    in  600.0    149.0  451.0  -20.0    6.4    26.4
+u_refine_3 scan_in  in  5500.0   5149.3 350.7  -20.0    11.5   31.5
+u_refine_3 out      out 9400.0   9763.5 363.5  50.0     9.0    41.0
+u_refine_3 buf      out 9400.0   9853.9 453.9  50.0     14.4   35.6
+u_refine_3 scan_out out 4500.0   4951.8 451.8  50.0     -50.0  100.0
 ========== ======== === ======== ====== ====== ======== ====== ======
 
-Every functional input and output group meets its setup budget, with at least 340.9 ps
-to spare (``wr_`` of ``u_refine_1``). Every functional input meets its minimum delay at
-FF, ``job_`` of ``u_refine_2`` by the least (3.0 ps). ``out_`` misses its 0 ps hold
-budget at every instance, by up to 30.6 ps (``u_refine_0``), and ``buf_`` at
-``u_refine_0``, ``u_refine_2`` and ``u_refine_3``, by up to 10.7 ps. These are the
-partitions' output registers that launch into the return stations (section 3.2).
-``scan_in`` misses its setup budget at three instances in func (down to -103.9 ps) and
-at every instance in shift (down to -204.5 ps), and ``scan_out`` at two instances in
-func and every instance in shift (down to -165.2 ps), because the first set of budgets
-leaves the top's scan wiring no share. ``scan_in`` of ``u_refine_0`` also misses its
-hold budget by 11.1 ps in func and 12.0 ps in shift, and that of ``u_refine_1`` by
-0.2 ps in shift.
+Every functional input and output group meets its setup budget, with at least 293.6 ps
+to spare (``wr_`` of ``u_refine_1``). Every port meets its hold budget at FF in both
+modes, ``job_`` of ``u_refine_3`` by the least (10.7 ps). The outputs that launch into
+the return stations keep at least 26.7 ps (``buf_`` of ``u_refine_0``).
+
+One margin of the four contexts is below zero. ``scan_in`` of ``u_refine_2`` misses
+its setup budget in func by 57.7 ps at SS. The top's scan ports of that partition stand
+on the north edge and its scan pins at the south end of its east edge, so the top's
+wire runs about 150 um down the hub strip and takes about 300 ps against the 250 ps
+share of the func split. Every other scan port keeps at least 39.4 ps in func
+(``scan_in`` of ``u_refine_1``). In shift the top's scan wiring has a share of 500 ps,
+and every scan port meets its budget with at least 194.0 ps to spare.
+
+Note that the port table in the summary of ``make flat-timing`` of release 1.5 still
+compares every port with the first set of budgets (600 ps, and 5,000 ps for the shift
+scan ports, with a hold budget of 0 ps). The ports that it lists as over budget, among
+them every shift scan input, have not missed a budget of the restated set, and the
+margins of this section are the ones to use. Commit 1d17576 drops those budgets from
+the summary's table.
 
 5.3 Driver and load
 -------------------
 
-The budget's driver is a BUFx2 with a sharp input edge, and the budget's load is 5 fF.
+The budget's driver is a BUFx2 with a sharp input edge that drives 15 fF of the top's
+wire, and the budget's load is 20 fF.
 The partition's stand-alone session in run R3 gives the slew that the budget's driver
 produces at the first cell behind each input pin, and its own share of each output's
 load. Run R2 gives the same slew with the top's real driver, and the whole load of each
 output's driver, from which the top's share follows. The worst pin of each group at SS
-in release 1.4 (runs R2 and R3) is given in the following table (slew
-in ps, load in fF).
+in release 1.5 (runs R2 and R3) is given in the following table (slew in ps, load in
+fF).
 
-========== ======== === ========= ====== ====== ======= ============
-Instance   Group    Dir Top cells Budget Top    Margin  Worst pin
-========== ======== === ========= ====== ====== ======= ============
-u_refine_0 wr       in  INVx1 132 14.30  206.80 -192.50 wr_data[0]
-u_refine_0 job      in  INVx1 66  15.40  80.40  -65.00  job_data[50]
-u_refine_0 rst_n    in  INVx1 1   15.00  36.90  -21.90  rst_n
-u_refine_0 scan_in  in  BUFx2 4   13.80  23.90  -10.10  scan_in[2]
-u_refine_0 out      out INVx1 94  5.00   11.15  -6.15   out_data[82]
-                        BUFx2 2
+========== ======== === ========= ====== ====== ====== ============
+Instance   Group    Dir Top cells Budget Top    Margin Worst pin
+========== ======== === ========= ====== ====== ====== ============
+u_refine_0 wr       in  INVx1 83  124.60 63.20  61.40  wr_data[17]
+                        BUFx2 32
+                        BUFx5 13
+                        BUFx3 4
+u_refine_0 job      in  INVx1 42  126.30 46.60  79.70  job_data[26]
+                        BUFx3 16
+                        BUFx2 7
+                        BUFx5 1
+u_refine_0 rst_n    in  INVx1 1   123.80 43.40  80.40  rst_n
+u_refine_0 scan_in  in  BUFx2 2   198.70 106.10 92.60  scan_in[0]
+                        BUFx6f 2
+u_refine_0 out      out INVx1 64  20.00  9.87   10.13  out_data[91]
+                        BUFx2 32
                         AND2x2 1
-u_refine_0 buf      out AND2x2 2  5.00   8.10   -3.10   buf_busy
-u_refine_0 scan_out out BUFx2 4   5.00   4.15   0.85    scan_out[1]
-u_refine_1 wr       in  INVx1 120 14.10  171.60 -157.50 wr_data[16]
-                        BUFx3 12
-u_refine_1 job      in  INVx1 66  12.80  98.30  -85.50  job_data[12]
-u_refine_1 rst_n    in  INVx1 1   15.00  69.00  -54.00  rst_n
-u_refine_1 scan_in  in  BUFx6f 4  13.30  27.30  -14.00  scan_in[3]
-u_refine_1 out      out INVx1 96  5.00   10.36  -5.36   out_data[73]
-                        AND2x2 1
-u_refine_1 buf      out AND2x2 2  5.00   6.75   -1.75   buf_free
-u_refine_1 scan_out out BUFx3 3   5.00   11.53  -6.53   scan_out[3]
+u_refine_0 buf      out AND2x2 2  20.00  8.68   11.32  buf_free
+u_refine_0 scan_out out BUFx2 4   20.00  4.91   15.09  scan_out[2]
+u_refine_1 wr       in  INVx1 81  124.00 66.30  57.70  wr_data[21]
+                        BUFx2 26
+                        BUFx5 15
+                        BUFx3 6
+                        BUFx6f 4
+u_refine_1 job      in  INVx1 56  126.30 56.10  70.20  job_data[26]
+                        BUFx2 10
+u_refine_1 rst_n    in  INVx1 1   123.80 34.70  89.10  rst_n
+u_refine_1 scan_in  in  BUFx6f 4  190.10 50.30  139.80 scan_in[1]
+u_refine_1 out      out BUFx2 94  20.00  8.06   11.94  out_data[89]
+                        INVx1 3
+u_refine_1 buf      out AND2x2 2  20.00  7.34   12.66  buf_free
+u_refine_1 scan_out out BUFx3 3   20.00  9.93   10.07  scan_out[3]
                         BUFx2 1
-u_refine_2 wr       in  INVx1 129 16.00  210.20 -194.20 wr_data[47]
+u_refine_2 wr       in  BUFx2 80  125.30 63.10  62.20  wr_data[121]
+                        BUFx5 24
+                        INVx1 22
+                        BUFx3 6
+u_refine_2 job      in  INVx1 49  124.00 64.50  59.50  job_data[18]
+                        BUFx2 14
                         BUFx3 3
-u_refine_2 job      in  INVx1 66  14.60  75.50  -60.90  job_data[21]
-u_refine_2 rst_n    in  INVx1 1   15.00  44.70  -29.70  rst_n
-u_refine_2 scan_in  in  BUFx10 4  14.60  73.70  -59.10  scan_in[0]
-u_refine_2 out      out INVx1 95  5.00   13.36  -8.36   out_data[74]
-                        BUFx2 1
+u_refine_2 rst_n    in  INVx1 1   123.80 43.80  80.00  rst_n
+u_refine_2 scan_in  in  BUFx2 4   198.70 101.50 97.20  scan_in[0]
+u_refine_2 out      out INVx1 91  20.00  13.14  6.86   out_data[65]
+                        BUFx2 5
                         BUFx3 1
-u_refine_2 buf      out AND2x2 2  5.00   13.60  -8.60   buf_busy
-u_refine_2 scan_out out BUFx3 3   5.00   6.56   -1.56   scan_out[1]
+u_refine_2 buf      out AND2x2 2  20.00  14.40  5.60   buf_busy
+u_refine_2 scan_out out BUFx6f 2  20.00  8.20   11.80  scan_out[0]
                         BUFx12f 1
-u_refine_3 wr       in  INVx1 132 14.80  191.30 -176.50 wr_data[15]
-u_refine_3 job      in  INVx1 66  12.90  118.10 -105.20 job_data[53]
-u_refine_3 rst_n    in  INVx1 1   15.00  42.10  -27.10  rst_n
-u_refine_3 scan_in  in  BUFx2 4   13.30  71.50  -58.20  scan_in[3]
-u_refine_3 out      out INVx1 96  5.00   10.70  -5.70   out_valid
+                        BUFx3 1
+u_refine_3 wr       in  INVx1 59  124.50 67.60  56.90  wr_data[49]
+                        BUFx2 43
+                        BUFx5 18
+                        BUFx3 12
+u_refine_3 job      in  INVx1 31  129.30 49.10  80.20  job_data[54]
+                        BUFx3 18
+                        BUFx2 14
+                        BUFx5 3
+u_refine_3 rst_n    in  INVx1 1   123.80 33.30  90.50  rst_n
+u_refine_3 scan_in  in  BUFx6f 4  190.10 50.30  139.80 scan_in[1]
+u_refine_3 out      out INVx1 69  20.00  10.82  9.18   out_valid
+                        BUFx2 27
                         AND2x2 1
-u_refine_3 buf      out AND2x2 2  5.00   4.63   0.37    buf_busy
-u_refine_3 scan_out out BUFx2 4   5.00   8.93   -3.93   scan_out[3]
-========== ======== === ========= ====== ====== ======= ============
+u_refine_3 buf      out AND2x2 2  20.00  5.55   14.45  buf_busy
+u_refine_3 scan_out out BUFx2 4   20.00  9.74   10.26  scan_out[1]
+========== ======== === ========= ====== ====== ====== ============
 
-No instance meets the driver budget on any input group. The far station's INVx1 of
-section 2 drives each functional input over the whole last segment, which gives up to
-210.2 ps (``wr_`` of ``u_refine_2``) where the budget's driver gives 12.8 to 16.0 ps.
-``scan_in`` reaches 73.7 ps at ``u_refine_2``. The top loads ``out_`` with up to
-13.4 fF, ``buf_`` with up to 13.6 fF and ``scan_out`` with up to 11.5 fF, and only
-``scan_out`` of ``u_refine_0`` and ``buf_`` of ``u_refine_3`` keep within 5 fF.
-``scan_en`` has no budget and is left out of the table.
+Every group of every instance meets its driver and load budget at SS. With the
+repeaters that repair put behind the far station's inverters (section 3.2), the
+functional inputs see 33.3 to 67.6 ps (the worst at ``wr_`` of ``u_refine_3``), where
+the budget's driver gives 123.8 to 129.3 ps. ``scan_in`` reaches 106.1 ps at
+``u_refine_0`` against 198.7 ps. The top loads ``out_`` with up to 13.1 fF, ``buf_``
+with up to 14.4 fF and ``scan_out`` with up to 9.9 fF. ``scan_en`` has no budget and is
+left out of the table.
+
+The table covers SS only. The top's sign-off run checks the same pin limits at every
+corner, and at FF it finds 7 ``wr_data`` pins over their limit in both modes, by up to
+4.5 ps (``wr_data[21]`` of ``u_refine_1``, 49.1 ps against 44.6 ps).
 
 6 Runs
 ======
 
-The figures of this plan come from the runs of release 1.4 in the following table. The
+The figures of this plan come from the runs of release 1.5 in the following table. The
 bus tables combine R1 and R2, and the budget tables R2 and R3. The runs were made in a
-fresh clone of commit ccc9684 on the final databases of both levels that release built
+fresh clone of commit 9ff5700 on the final databases of both levels that release built
 with the RTL of 3ec8532, by ``make -k -j5 THREADS=8 signoff`` and then ``make -k
-THREADS=4 bus-plan port-budgets glsim-workload`` (record "Release 1.4").
+THREADS=4 bus-plan port-budgets glsim-workload`` (record "Release 1.5").
 
 ==== ============================= ===================== ================================================
 Run  Command                       Commit of the run     Inputs
 ==== ============================= ===================== ================================================
-T1   top flow to GDS, part of      ccc9684               the RTL of 3ec8532 and the partition's views of
+T1   top flow to GDS, part of      9ff5700               the RTL of 3ec8532 and the partition's views of
      ``make signoff``                                    the same run
-R1   ``make bus-plan``             ccc9684               ``fme_top`` final database of T1 (sha256
-                                                         4d63b319a99f), and R2
-R2   ``make flat-timing``          ccc9684               final netlist and SPEF of the top of T1
-                                                         (sha256 5403a27d1077, 43710fac911b) and of the
-                                                         partition in the same run (9f95be20b3d6,
-                                                         a400b1a09f23)
-R3   ``make port-budgets``         ccc9684               the partition's netlist and SPEF of R2, its
-                                                         constraints, and R2
+R1   ``make bus-plan``             9ff5700               ``fme_top`` final database of T1 (sha256
+                                                         6a6e03e186a0), and R2
+R2   ``make flat-timing``          9ff5700               final netlist and SPEF of the top of T1
+                                                         (sha256 26b13d534af2, 5b13cba4b703) and of the
+                                                         partition in the same run (824581ff3c7c,
+                                                         323952388cc0)
+R3   ``make port-budgets``         9ff5700               the partition's netlist and SPEF of R2, its
+                                                         restated constraints, and R2
 ==== ============================= ===================== ================================================
 
 ``make bus-plan`` runs ``make bus-routes`` first and writes
 ``build/flat/bus_plan.txt``. ``make port-budgets`` writes ``build/flat/port_budgets.txt``
 and ends with ``PORT BUDGETS FAIL`` while any margin is negative, as it does in run R3
-(54 margins below zero). Both read the sessions of ``make flat-timing`` and refuse any
-that are older than their inputs, so ``make flat-timing`` must run first. A ``FLAT
-TIMING FAIL`` does not stop them. R2 times one corner and mode a session, in 1,399 to
-1,468 s each, and ends with ``FLAT TIMING PASS``. The outputs of R1 and R3 are kept as
-``runs/bus_plan_release_1.4.txt`` and ``runs/port_budgets_release_1.4.txt``, each with
+(one margin below zero, section 5.2). Both read the sessions of ``make flat-timing`` and
+refuse any that are older than their inputs, so ``make flat-timing`` must run first. A
+``FLAT TIMING FAIL`` does not stop them. R2 times one corner and mode a session, in 684
+to 690 s each, and ends with ``FLAT TIMING PASS``. The outputs of R1 and R3 are kept as
+``runs/bus_plan_release_1.5.txt`` and ``runs/port_budgets_release_1.5.txt``, each with
 its commit and the checksums of its inputs. R2's summary is ``build/flat/summary.txt``
-of release 1.4, and its worst paths of every context are kept as
-``runs/flat_worst_paths.txt``. Every figure rests on the SRAMs' typical-only views, so
-all timing here is an estimate.
+of release 1.5, and the worst paths of each context that R2 wrote are kept as
+``runs/flat_worst_paths.txt``.
+Every figure rests on the SRAMs' typical-only views, so all timing here is an estimate.
 
 7 Fixed latencies
 =================
@@ -815,10 +869,9 @@ top-level testbench (module ``fme_tb``) measures both. At the end of every run i
 that edge is the fifth in every instance. In every run that holds ``res_ready`` high its
 task ``check_result_latency`` requires the last result of a case at ``res_`` exactly 13
 edges after the last read of any partition memory, 8 of them in the partition
-(interface, section 12.4) and 5 in the top. In release 1.4 the workload test reports
+(interface, section 12.4) and 5 in the top. In release 1.5 the workload test reports
 ``pixel_latency_cycles`` 5, ``pixel_latency_spread_cycles`` 0 and
-``result_latency_cycles`` 5 on the RTL in the top's sign-off run, and passes with four
-seeds on the final netlist of the top flattened with the partition's, in that run's
-gate-level simulations (``build/signoff/fme_top/gatesim/final``). ``make
-glsim-workload`` gives the same three figures on both final netlists (record "Release
-1.4", section 6).
+``result_latency_cycles`` 5 on the RTL in the top's sign-off run. It reports the same
+three figures and passes with four seeds on the final netlist of the top flattened with
+the partition's, in that run's gate-level simulations
+(``build/signoff/fme_top/gatesim/final``).

@@ -10,11 +10,14 @@ It contains four copies of the hardened partition ``fme_refine`` (``u_refine_0``
 ``u_refine_3``, one per AMP shape), four SRAMs of its own and six in every partition.
 Its ports, links and registers are specified in the interface document (Fanlight-FME
 interface), and its floorplan and clocking in the design plan (Fanlight-FME design
-plan). Both levels are signed off in release 1.4, and section 12 lists what stays
-open. Every figure below comes from release 1.4 (commit ccc9684, record "Release 1.4"),
-in which both levels were built in a fresh clone of that commit with the RTL frozen at
-3ec8532, and names the run of that release that produced it (section 13). A figure
-that release 1.4 did not measure says so and names the run that did.
+plan). In release 1.5 the partition is signed off and the top is not. The top's
+sign-off run fails two checks, electrical (seven partition input pins over their slew
+limits at FF) and clocks (the port register skew of ``clk`` at SS), and section 12
+gives their figures and everything else that stays open. Every figure below comes from
+release 1.5 (commit 9ff5700, record "Release 1.5"), in which both levels were built in
+a fresh clone of that commit with the RTL frozen at 3ec8532, and names the run of that
+release that produced it (section 13). A figure that release 1.5 did not measure says
+so.
 
 ``make handoff`` builds every view that chip integration takes and collects them with
 a manifest in ``build/handoff/`` (section 11).
@@ -53,14 +56,16 @@ Instance                                    Master             Lower left       
 ``u_refine_1``                              fme_refine         (262.224, 2.160)      (409.320, 149.040)    MY     west
 ``u_refine_2``                              fme_refine         (2.160, 317.520)      (149.256, 464.400)    R0     east
 ``u_refine_3``                              fme_refine         (2.160, 159.840)      (149.256, 306.720)    R0     east
-``u_cost_rank.g_cost_ram[0].u_ram.u_macro`` fakeram_256x128    (203.040, 64.800)     (219.760, 148.800)    MY     east
-``u_cost_rank.g_cost_ram[1].u_ram.u_macro`` fakeram_256x128    (241.056, 64.800)     (257.776, 148.800)    R0     west
+``u_cost_rank.g_cost_ram[0].u_ram.u_macro`` fakeram_256x128    (198.720, 64.800)     (215.440, 148.800)    MY     east
+``u_cost_rank.g_cost_ram[1].u_ram.u_macro`` fakeram_256x128    (236.736, 64.800)     (253.456, 148.800)    R0     west
 ``u_ctu_buffer.u_even_ram.u_macro``         fakeram_256x64     (177.552, 315.360)    (194.272, 357.360)    R0     west
 ``u_ctu_buffer.u_odd_ram.u_macro``          fakeram_256x64     (177.552, 267.840)    (194.272, 309.840)    R0     west
 =========================================== ================== ===================== ===================== ====== ========
 
-Each partition is 147.096 x 146.880 um with every signal pin on its east edge (M4)
-and 48 supply pin shapes per rail on M5. Its six ``fakeregfile_128x64`` stand in two
+The cost buffers stand 4.32 um further west than in release 1.4, which leaves a
+channel of 8.768 um between the east one and the pin edge of ``u_refine_1``. Each
+partition is 147.096 x 146.880 um with every signal pin on its east edge (M4) and 48
+supply pin shapes per rail on M5. Its six ``fakeregfile_128x64`` stand in two
 columns of three along its west and east sides.
 
 3 Pins
@@ -165,19 +170,20 @@ with the workload's power at TT (0.70 V).
 Level        Share Rail  Drop             Worst place                                    Run
 ============ ===== ===== ================ ============================================== ====
 fme_refine   0.75% VDD   0.206% (1.44 mV) ``g_window[3].u_bank.u_macro``                 R2
-fme_refine   0.75% VSS   0.553% (3.87 mV) ``clkbuf_macro_4``                             R2
-fme_top      2.25% VDD   1.13% (7.90 mV)  ``wire7110`` at (175.1, 309.2)                 T2
-fme_top      2.25% VSS   1.10% (7.71 mV)  load point of ``u_refine_1`` at (335.7, 75.6)  T2
+fme_refine   0.75% VSS   0.506% (3.54 mV) ``clkbuf_macro_2``                             R2
+fme_top      2.25% VDD   1.05% (7.37 mV)  ``clkbuf_6_17_0_clk_regs`` at (196.1, 70.5)    T2
+fme_top      2.25% VSS   1.12% (7.86 mV)  ``clkbuf_sram_4`` at (175.1, 309.4)            T2
 ============ ===== ===== ================ ============================================== ====
 
 The partition's run feeds its 48 M5 pin shapes per rail ideally and passes. The top's
 run feeds the 564 VDD and 539 VSS points of section 4.1, counts each partition with the
-65.56 mW of its own run (297.5 mW in all) and passes on both rails. The worst VDD node
-is a wire buffer beside the CTU buffer and the hub's steering registers, and the worst
-VSS node is the point at which the analysis loads ``u_refine_1``, as the top's sign-off
-report gives them. Per rail the worst drops of the two levels add to 1.33% on VDD and
-1.65% on VSS against 3%, but the worst places of the two levels are not the same point,
-so the sum is not a bound.
+65.61 mW of its own run (297.8 mW in all) and passes on both rails. The worst VDD node
+is a clock buffer of the register tree just west of the cost buffer
+``g_cost_ram[0]``, and the worst VSS node is the clock buffer of the odd CTU buffer
+SRAM at that SRAM's north-west corner, as the top's sign-off report gives them. Per
+rail the worst drops of the two levels add to 1.26% on VDD and 1.63% on VSS against 3%,
+but the worst places of the two levels are not the same point, so the sum is not a
+bound.
 
 4.3 Power
 ---------
@@ -191,11 +197,11 @@ Figure                                Power (mW) Run
 ===================================== ========== ==============
 One ``fme_refine``                    65.6       R2
 ``fme_top``, its own cells and SRAMs  35.3       T2
-Engine, with four partitions at 65.6  297.5      T2
+Engine, with four partitions at 65.6  297.8      T2
 ===================================== ========== ==============
 
 The engine's figure is the total power of the top's sign-off run, which counts each
-partition at the 65.56 mW of its own run, and the top's own share is that total less
+partition at the 65.61 mW of its own run, and the top's own share is that total less
 the four partitions.
 
 5 Clocks
@@ -227,9 +233,9 @@ units' registers must be clocked at the same time to within the port budgets.
 ================================ ========= ========= ========= ====
 Clock pins                       SS (ps)   TT (ps)   FF (ps)   Run
 ================================ ========= ========= ========= ====
-Top registers, ``clk``           686.3     503.0     401.2     T2
-Top registers, ``clk_axi``       658.6     477.8     377.5     T2
-Partition registers, from the    395.1     284.6     223.4     R2
+Top registers, ``clk``           709.7     521.9     416.9     T2
+Top registers, ``clk_axi``       708.2     521.0     415.9     T2
+Partition registers, from the    397.1     286.3     224.6     R2
 partition's own ``clk`` pin
 ================================ ========= ========= ========= ====
 
@@ -249,9 +255,9 @@ ps).
 ====== ============== ============== ============== ================
 Corner Earliest (min) Latest (max)   Port mean      All flops mean
 ====== ============== ============== ============== ================
-SS     323.6          356.2          336.3          326.7
-TT     241.4          268.7          251.9          246.2
-FF     193.6          217.7          203.9          199.9
+SS     320.5          344.3          330.8          326.9
+TT     236.3          258.6          248.3          246.2
+FF     189.5          210.6          201.4          199.9
 ====== ============== ============== ============== ================
 
 The top balances each partition against these views. After its tree, the clock-tree
@@ -269,26 +275,32 @@ Instance    Buffers Change at  SS, placement  SS, extracted  FF, extracted
             at CTS  global
                     route
 =========== ======= ========== ============== ============== ==============
-u_refine_0  4       0          379.9          350.6          203.0
-u_refine_1  4       0          366.3          360.7          219.4
-u_refine_2  4       -1         365.5          324.4          194.4
-u_refine_3  3       0          347.3          321.9          189.2
+u_refine_0  2       0          387.7          363.5          209.7
+u_refine_1  4       0          405.3          383.6          222.7
+u_refine_2  3       0          390.9          378.9          226.1
+u_refine_3  4       -1         391.8          367.5          226.3
 =========== ======= ========== ============== ============== ==============
 
 The global-route stage's report (``7_grt_partition_balance.txt``, run T1) puts the
-ports of the four instances 8.5, 5.4, 1.0 and 2.3 ps from their stations' mean after its
-second route.
+ports of the four instances 13.3, 7.0, 0.6 and 1.4 ps from their stations' mean after
+its second route.
 
 The skew across the levels is judged at SS on the worst pair of registers at the two
-ends of a path across a partition's pins, against 60 ps. Run C1 reads 32.2, 36.4, 23.7
-and 26.9 ps for instances 0 to 3, so every instance passes. At SS the mean arrival at
-the registers of instances 0, 2 and 3 stands 6.3, 32.6 and 35.1 ps before that at the
-top's registers, and that of instance 1 7.7 ps after it (688.6, 702.5, 662.2 and
-659.7 against 694.8 ps, run C1).
+ends of a path across a partition's pins, against 60 ps. Run C1 reads 19.2, 21.1, 42.6
+and 28.5 ps for instances 0 to 3, so every instance passes. At SS the mean arrival at
+the registers of instances 0, 2 and 3 stands 16.3, 1.3 and 12.7 ps before that at the
+top's registers, and that of instance 1 3.4 ps after it (702.2, 721.8, 717.1 and
+705.7 against 718.4 ps, run C1).
 
-The top's clocks check (run T2) passes every item that measures the tree: the port
-registers stand within 46.4 ps of their mean arrival at SS (limit 50 ps), and the
-clock slew is 54.6 ps at worst at TT (limit 60 ps).
+The top's tree gives each SRAM a clock buffer of its own and takes the registers off
+the nets of its upper levels onto leaf buffers (commit 9ff5700). The top's clocks
+check (run T2) fails one item. At SS in ``func``, 2 of the 990 port registers of
+``clk`` stand more than 50 ps from their mean arrival of 709.7 ps, the worst being
+``u_cost_rank.sv_entry[29]_reg`` at 760.6 ps (50.9 ps). That register sits on a late
+gated branch of ``u_cost_rank`` that the tree stage leaves late. The port registers
+stand within 37.4 ps of their mean at TT and 36.7 ps at FF, those of ``clk_axi``
+within 2.8 ps at SS (limit 100 ps), and the clock slew is 46.8 ps at worst at TT
+(limit 60 ps).
 
 6 Resets
 ========
@@ -363,10 +375,12 @@ Ports                                                       Clock        Externa
 =========================================================== ============ =========================
 
 In ``shift`` the functional ports keep their ``func`` budgets at the 10 ns clock. In
-release 1.0 (run T2) the worst setup and hold paths of the top start at registers
-inside the block (section 12). The closure run's port paths, setup from ``cost_valid``
-at SS (-13.6 ps) and ``shift`` hold from ``s_axi_bready`` at SS (-18.6 ps), are no
-longer the worst, and the shift hold repair on the AXI inputs mends the latter.
+release 1.5 (run T2) the top's worst setup path lies inside the block (section 12).
+Its worst hold path is the ``shift`` hold from ``s_axi_awaddr[6]`` at FF (+4.9 ps),
+which the shift hold repair on the AXI inputs keeps positive. In ``func`` the worst
+hold path at FF lies inside the block (+8.9 ps), and that at SS starts at
+``pix_dest[0]`` (+22.3 ps). The closure run's port paths, setup from ``cost_valid`` at
+SS (-13.6 ps) and ``shift`` hold from ``s_axi_bready`` at SS (-18.6 ps), are met.
 
 8.2 Partition ports
 -------------------
@@ -393,8 +407,9 @@ The figures are derived as follows.
 * Scan maximum. The top's scan ports, its scan wiring and the partition share the
   period. In ``func`` the top's ports keep 400 ps, its wiring 250 ps and the partition
   350 ps. In ``shift`` the tester's strobe keeps 5,000 ps at the top's ports, the
-  wiring 500 ps and the partition 4,500 ps. Release 1.4's wiring took up to 204 ps
-  (``scan_in`` of ``u_refine_2``, func).
+  wiring 500 ps and the partition 4,500 ps. In release 1.5 the top side of
+  ``scan_in`` of ``u_refine_2`` takes 707.7 ps against 650 ps in ``func`` and
+  5,306.0 ps against 5,500 ps in ``shift`` (section 8.3).
 * Input minimum. A far bus station may be clocked up to the skew bar between the
   levels (60 ps at SS, about 36 ps at FF) before the partition. Its clock-to-output and
   output inverter take about 20 ps at FF, so an input may change 16 ps before the
@@ -402,12 +417,15 @@ The figures are derived as follows.
 * Output minimum. The return stations need an output held up to 38.5 ps after the
   partition's mean clock at FF without the top's hold cells (release 1.4, flat run,
   ``u_refine_3``), and the budget asks 50 ps, so the partition pads its own outputs.
+  Release 1.5 did not measure the outputs without the top's hold cells.
 * Drive and load. Each input is driven from a BUFx2 or stronger through at most 15 fF
   of the top's wire, and each output drives at most 20 fF. The partition's timing views
   carry both as pin limits: ``max_transition`` on every input, the slew that the
-  budget's driver gives at that corner (up to 98 ps at SS), and ``max_capacitance`` of
-  20 fF on every output. The top's repair holds every pin to them with its 30% slew
-  margin, and its sign-off checks them as Liberty limits.
+  budget's driver gives at that corner (up to 104.5 ps at SS, 155.0 ps on
+  ``scan_in``), and ``max_capacitance`` of 20 fF on every output. The top's repair
+  works to them with its 30% slew margin at SS, and its sign-off checks them as
+  Liberty limits at every corner. In release 1.5 seven inputs exceed their FF limit
+  (section 12).
 
 The top meets the functional budgets with two bus stations on every write, job and
 reset bus and one on every return bus. Its placement stage reports how much of the
@@ -424,13 +442,35 @@ latest hold requirement at the last cell less the mean clock arrival.
 -----------
 
 Release 1.4 was built against the first set of budgets (600 ps both ways with a 0 ps
-minimum, 600 ps and 5,000 ps on the scan ports, a BUFx2 at the pin and 5 fF). Against
-it ``make port-budgets`` ended ``PORT BUDGETS FAIL: 54 margins below zero``
-(``runs/port_budgets_release_1.4.txt``): the outputs' minimum at FF (down to -30.6 ps),
-the scan ports' maximum (down to -204.5 ps in ``shift``), and the slew and load at the
-pins (worst 194.2 ps over on ``wr_data[47]`` of ``u_refine_2``). The set above restates
-each of those classes. It has not yet been built through both levels, and the item
-stays in ``signoff/pending`` until a release measures it.
+minimum, 600 ps and 5,000 ps on the scan ports, a BUFx2 at the pin and 5 fF) and missed
+it at 54 margins (record "Release 1.4", section 6). The set above restates each class
+of those misses. Release 1.5 is the first release built against it, and ``make
+port-budgets`` ends ``PORT BUDGETS FAIL: 1 margins below zero``
+(``runs/port_budgets_release_1.5.txt``). The worst margin of each class is given in the
+following table (run P1). Maximums are judged at SS, minimums at FF and the drive as
+the slew at SS.
+
+======================== ===== ========= ================================
+Class                    Mode  Margin    Worst place
+======================== ===== ========= ================================
+Input maximum            both  +293.6 ps ``wr_*`` of ``u_refine_1``
+Output maximum           both  +304.4 ps ``out_*`` of ``u_refine_1``
+Scan input maximum       func  -57.7 ps  ``scan_in`` of ``u_refine_2``
+Scan output maximum      func  +59.7 ps  ``scan_out`` of ``u_refine_2``
+Scan input maximum       shift +194.0 ps ``scan_in`` of ``u_refine_2``
+Scan output maximum      shift +308.0 ps ``scan_out`` of ``u_refine_2``
+Input minimum            both  +10.7 ps  ``job_*`` of ``u_refine_3``
+Output minimum           both  +26.7 ps  ``buf_*`` of ``u_refine_0``
+Input drive              both  +56.9 ps  ``wr_data[49]`` of ``u_refine_3``
+Output load              both  +5.60 fF  ``buf_busy`` of ``u_refine_2``
+======================== ===== ========= ================================
+
+The one margin below zero comes from the floorplan. The top's scan ports of
+``u_refine_2`` are on the north edge (section 3), about 150 um from that partition's
+scan pins at the south end of its east edge, and the top side of its ``scan_in`` takes
+707.7 ps in ``func`` against 650 ps. Flat timing of the same path passes (section 12).
+The drive is judged at SS only, and the top's sign-off finds seven inputs over their
+FF limits (section 12). The item stays in ``signoff/pending``.
 
 9 SRAM views
 ============
@@ -548,26 +588,32 @@ of section 5 in its place, is needed to read them. The hand-off has no LEF abstr
 Liberty model of the whole block. Its outline and pins are those of sections 2 and 3,
 and of the GDS.
 
-Run H1 collected 13 files (437,674,316 bytes) and checked them against their SHA-256
-sums. Its manifest records both levels' verdicts as PASS and ``port_budgets`` as the
-open item.
+Run H1 collected 13 files (438,996,932 bytes) and checked them against their SHA-256
+sums. Its manifest records the partition's verdict as PASS, the top's as FAIL and
+``port_budgets`` as the open item, because the top's failed checks were added to
+``signoff/pending`` after commit 9ff5700. It records ``tree_clean`` as false, since
+the release's own runs had rewritten ``runs/flat_worst_paths.txt`` and
+``runs/signoff.csv``, and no other file of the clone had changed.
 
 12 Open items
 =============
 
 The partition's sign-off run (R2) ended as follows, so ``fme_refine`` is signed off::
 
-    SIGNOFF PASS fme_refine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fme_refine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The top's sign-off run (T2) ended as follows, so ``fme_top`` is signed off::
+The top's sign-off run (T2) ended as follows, so ``fme_top`` is not signed off in
+release 1.5::
 
-    SIGNOFF PASS fme_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL fme_top (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-``lock`` is not applicable in a clone, since there is no locked copy of the limits
-beside it. The top's run reads setup +6.7 ps at SS (inside ``u_cost_rank``), hold
-+6.8 ps at FF and +26.1 ps at SS, no pin over the 320 ps slew limit (worst 271.8 ps),
-a clock slew of 54.6 ps at TT, port registers within 46.4 ps of their mean and a static
-drop of 1.13%.
+Both runs had a copy of the locked limits beside the clone, so ``lock`` is checked and
+passes at both levels. The top's run reads setup +11.0 ps at SS (inside
+``u_cost_rank``), hold +8.9 ps at FF and +22.3 ps at SS in ``func`` and +4.9 ps at FF
+in ``shift``, a clock slew of 46.8 ps at TT and a static drop of 1.12%. Its slew check
+reports the partitions' input pins as the pins nearest their limits, so the worst pin
+against the 320 ps limit of the top's own cells is not given in release 1.5. The two
+failed checks are given with the open items below.
 
 Flat timing across both levels (run F1) ends with ``FLAT TIMING PASS: no negative slack
 and no unconstrained endpoint in any context``. Its worst slack of each mode and corner
@@ -576,93 +622,102 @@ is given in the following table (ps).
 ====== ====== ========= ========= ==============================================
 Mode   Corner Setup     Hold      Worst hold context
 ====== ====== ========= ========= ==============================================
-func   SS     +6.7      +21.4     outputs of ``u_refine_1``
-func   FF     +192.7    +6.0      inside ``u_refine_1``
-shift  SS     +443.5    +21.4     outputs of ``u_refine_1``
-shift  FF     +472.6    +6.0      inside ``u_refine_1``
+func   SS     +11.0     +13.6     the top's own registers
+func   FF     +192.7    +6.2      inside every partition
+shift  SS     +436.4    +17.0     the top's own registers
+shift  FF     +470.7    +6.2      inside every partition
 ====== ====== ========= ========= ==============================================
 
 The worst setup lies in the top's own registers in every mode and corner. The
-partitions' outputs into the return stations keep at least 7.2 ps of hold at FF
-(``u_refine_3``), and inside the partitions hold keeps 6.0 ps at FF and setup 32.1 ps
+partitions' outputs into the return stations keep at least 17.3 ps of hold at FF
+(``u_refine_0``), and inside the partitions hold keeps 6.2 ps at FF and setup 32.2 ps
 at SS. The worst slack of each instance is given with the README's figures, and the
 worst paths of every context in ``runs/flat_worst_paths.txt``.
 
-One item stays open in ``signoff/pending``:
+Four items stay open in ``signoff/pending``. They are given in the following table.
 
-========================= =================================================================== ====
-Item                      Figure                                                              Run
-========================= =================================================================== ====
-``port_budgets``          ``PORT BUDGETS FAIL``, 54 margins below zero: the minimum output    P1
-                          delay at FF (down to -30.6 ps on ``out_`` of instance 0), the
-                          minimum delay of ``scan_in`` at FF (down to -12.0 ps), the scan
-                          ports' maximum budgets (down to -204.5 ps), and the slew and load
-                          at the pins against the budgets' BUFx2 driver and 5 fF load
-                          (worst 194.2 ps over on ``wr_data[47]`` of instance 2)
-                          (section 8.3)
-========================= =================================================================== ====
+======================================== ============================================================= ====
+Item                                     Figure                                                        Run
+======================================== ============================================================= ====
+``port_budgets``                         ``PORT BUDGETS FAIL: 1 margins below zero``, the ``func``     P1
+                                         maximum of ``scan_in`` of ``u_refine_2`` at SS, -57.7 ps
+                                         (section 8.3)
+``fme_top:electrical:slew/func/FF``      7 partition input pins over the FF slew limits of the         T2
+                                         partition's views, worst ``u_refine_1/wr_data[21]`` at
+                                         49.05 ps against 44.59 ps (6 ``wr_data`` pins of
+                                         ``u_refine_1`` and 1 of ``u_refine_0``)
+``fme_top:electrical:slew/shift/FF``     the same 7 pins with the same figures                         T2
+``fme_top:clocks:port_skew/func/SS/clk`` 50.9 ps against 50 ps, ``u_cost_rank.sv_entry[29]_reg`` at    T2
+                                         760.6 ps against a mean of 709.7 ps, 2 of 990 port
+                                         registers over (section 5)
+======================================== ============================================================= ====
 
-Flat timing, which times every one of those paths on both levels' own netlists and
-parasitics, passes, so the misses are between the partition's budgets and the top's
-drivers and arrivals rather than on any path.
+Flat timing, which times the ``scan_in`` path of ``u_refine_2`` on both levels' own
+netlists and parasitics, passes, so that miss lies between the partition's budget and
+the top's wiring rather than on any path. The views limit each input's slew to what its
+budget's driver gives at that corner, and the top's ECO in release 1.5 checked slew at
+SS only. On main the ECO's FF session resizes the drivers of pins within 5% of their
+FF limit (commit 10bb729), which no release has measured yet. The late port register hangs on a gated branch
+of ``u_cost_rank`` that the tree stage leaves late, and it is not yet mended.
 
 Noticed and left as they are:
 
 * The top's tree parts the register tree and the gated branches at the clock port, so
   no clock reconvergence credit applies between them and the 5% derates act on the
-  whole insertion of about 690 ps at SS. The ECO mends the paths in ``u_cost_rank``
+  whole insertion of about 710 ps at SS. The ECO mends the paths in ``u_cost_rank``
   that this costs (record "Top ECO", section 1), and the top's worst setup path still
   lies there. A tree with a shared trunk would give that margin back, and has not been
   built.
-* The top's placement does not repeat exactly between runs at a fixed thread count.
-  The cause is found in the mirroring step and the fix is not applied (record "Top
-  placement: repeats at 8 threads").
+* The top's mirroring runs in a session of its own, so its placement repeats between
+  runs at a fixed thread count (record "Top placement: repeats at 8 threads"). Release
+  1.5 builds its top once, so the repeat is not yet shown on its views.
 * When the ECO's detailed route settles on violations, ``flow/top/eco_reroute.tcl``
   routes them again in a process of its own. The ECO's route of run T1 ended with no
   violation, so that script has not yet run on a real case.
-* The partition's timing views of release 1.4 and earlier give its outputs a later
-  clock-to-output than its own netlist does, because ``write_timing_model`` counts
-  the SDC's output load twice (record "Port budgets restated", section 3; at 20 fF the
-  offset was 16 to 49 ps at FF). Main writes the model without loads, and its views of
-  the same layout agree with the netlist within 0.3 to 9.7 ps. No release has yet been
-  built with them. A view has one table for each output, so its early arrival equals
-  its late one, and hold at the partition's outputs is judged by flat timing.
-  The ECO's hold margin covers it at the top.
+* The partition's timing model is written from an SDC without driving cells and loads,
+  so its outputs' clock-to-output agrees with its own netlist, and release 1.5 is the
+  first release built on such views (record "Port budgets restated", section 3). A view
+  has one table for each output, so its early arrival equals its late one, and hold at
+  the partition's outputs is judged by flat timing. The ECO's hold margin covers it at
+  the top, where the return buses of instances 0 to 3 carry 481, 494, 302 and 414 hold
+  buffers (run B1).
 
 13 Runs
 =======
 
-The figures of this document come from the runs of release 1.4 in the following table.
-They were made in a fresh clone of commit ccc9684 with an empty ``build/``, by ``make
+The figures of this document come from the runs of release 1.5 in the following table.
+They were made in a fresh clone of commit 9ff5700 with an empty ``build/``, by ``make
 -k -j5 THREADS=8 signoff``, then ``make -k THREADS=4 bus-plan port-budgets
 glsim-workload`` and ``make -k THREADS=8 handoff``, and are described in the record
-"Release 1.4". The figures of earlier releases and runs are kept in their records and
+"Release 1.5". The figures of earlier releases and runs are kept in their records and
 in the run table (``runs/README.rst``).
 
 ==== ====================================================== =========== ================================================
 Run  Command                                                Commit      Results
 ==== ====================================================== =========== ================================================
-R1   partition flow from synthesis to GDS and views, part   ccc9684,    ``build/fme_refine/9_final.*``,
+R1   partition flow from synthesis to GDS and views, part   9ff5700,    ``build/fme_refine/9_final.*``,
      of ``make signoff``                                    RTL at      ``build/fme_refine/views/``,
                                                             3ec8532     ``build/fme_refine/reports/scan_chains.txt``
-R2   ``signoff run --record -j 4 signoff/fme_refine.toml``  ccc9684     ``build/signoff/fme_refine/report.json``,
-     on R1                                                              ``build/signoff_steps/refine.log``
-T1   top flow from synthesis to GDS on 8 threads, with its  ccc9684,    ``build/fme_top/9_final.*``,
+R2   ``signoff run --record -j 4 signoff/fme_refine.toml``  9ff5700     ``build/signoff/fme_refine/report.json``,
+     on R1, SIGNOFF PASS (section 12)                                   ``build/signoff_steps/refine.log``
+T1   top flow from synthesis to GDS on 8 threads, with its  9ff5700,    ``build/fme_top/9_final.*``,
      ECO stage, part of ``make signoff``                    RTL at      ``build/fme_top/reports/floorplan.json``,
                                                             3ec8532     ``power_sources.txt``, ``scan_chains.txt``,
                                                                         ``6_cts_partition_balance.txt``,
                                                                         ``7_grt_partition_balance.txt``
-T2   ``signoff run --record -j 12 signoff/fme_top.toml``    ccc9684     ``build/signoff/fme_top/report.json``,
-     on T1 and R2, SIGNOFF PASS (section 12)                            ``build/signoff/fme_top/ir/``,
+T2   ``signoff run --record -j 12 signoff/fme_top.toml``    9ff5700     ``build/signoff/fme_top/report.json``,
+     on T1 and R2, SIGNOFF FAIL (section 12)                            ``build/signoff_steps/top.log``,
+                                                                        ``build/signoff/fme_top/ir/``,
                                                                         ``build/signoff/fme_top/timing/``
-F1   ``make flat-timing`` on the final netlists and SPEF    ccc9684     ``build/flat/summary.txt``,
+F1   ``make flat-timing`` on the final netlists and SPEF    9ff5700     ``build/flat/summary.txt``,
      of R1 and T1                                                       ``runs/flat_worst_paths.txt``
-P1   ``make port-budgets`` on F1                            ccc9684     ``runs/port_budgets_release_1.4.txt``
-C1   ``make checks checks-bad`` and the scan shift          ccc9684     ``build/checks/``, ``build/scan/``,
+B1   ``make bus-plan`` on R1 and T1                         9ff5700     ``runs/bus_plan_release_1.5.txt``
+P1   ``make port-budgets`` on F1                            9ff5700     ``runs/port_budgets_release_1.5.txt``
+C1   ``make checks checks-bad`` and the scan shift          9ff5700     ``build/checks/``, ``build/scan/``,
      simulations of both levels on R1 and T1                            ``build/signoff_steps/checks.log``,
                                                                         ``scan.log``
-H1   ``make handoff`` on R1, R2, T1 and T2                  ccc9684     ``build/handoff/``
+H1   ``make handoff`` on R1, R2, T1 and T2                  9ff5700     ``build/handoff/``
 ==== ====================================================== =========== ================================================
 
 The sign-off runs of both levels are the ones recorded in ``runs/signoff.csv``. The top
-netlist of T1 has sha256 5403a27d1077 and the partition netlist of R1 9f95be20b3d6.
+netlist of T1 has sha256 26b13d534af2 and the partition netlist of R1 824581ff3c7c.

@@ -355,7 +355,9 @@ PASS at both levels; its row gives the top's sign-off figures), and ``release_1.
 gives the top's sign-off figures), and ``top_placement_repeat.rst`` (where the top's
 placement parts between runs at a fixed thread count, the fix and two equal top runs), and
 ``port_budgets_restated.rst`` (the restated partition budgets and their trials, with
-the cause of the return buses' hold buffers). The closure rows give the top's hold at the worse of SS and FF.
+the cause of the return buses' hold buffers), and ``release_1.5.rst`` (one ``make
+signoff`` in a fresh clone of 9ff5700 on the restated budgets, with the partition signed
+off, the top not, and two equal top runs). The closure rows give the top's hold at the worse of SS and FF.
 The top ECO rows are the flow's own final reports, whose hold at FF counts the input
 budgets from a mean clock arrival taken before the parasitics are read: sign-off
 found no hold miss on E1 (+2.0 ps at FF) and E2.
@@ -432,13 +434,24 @@ and hold worst slack in ps.
      - FAIL, hold -19.0 ps (FF) and -25.4 ps (SS) at the partitions' outputs, from
        views that put them late (fixed in aaa4329)
      - ``port_budgets_restated.rst``
+   * - 1.5
+     - 9ff5700
+     - fresh clone, one ``make -k -j5 THREADS=8 signoff``, stopped once by the
+       out-of-memory killer and started again in the same clone
+     - SIGNOFF PASS, 28 checks: setup +22.1 ps, hold +6.1 ps
+     - SIGNOFF FAIL, 27 passed: 7 partition inputs over their FF slew limits (up to
+       4.5 ps), port skew 50.9 ps against 50; setup +11.0 ps, hold +4.9 ps, IR drop
+       1.12%; a second top run gave equal databases
+     - PASS, +11.0 / +6.2
+     - ``release_1.5.rst``
 
 Release 1.3 was the first run of the whole chain from an empty ``build/`` to give
 SIGNOFF PASS at the top, and release 1.4 the first in which one ``make signoff`` from a
 clean checkout gives SIGNOFF PASS at both levels with flat timing, the own checks and
-the scan simulations passing. The port budgets missed at 56 margins in release 1.0
-and at 54 on the top ECO's result and in releases 1.3 and 1.4, and they stand in
-``signoff/pending``. Three attempts to close them are recorded in
+the scan simulations passing. Release 1.5, the first on the restated
+port budgets, signs off the partition but not the top. The port budgets missed at 56
+margins in release 1.0, at 54 on the top ECO's result and in releases 1.3 and 1.4, and
+at 1 in release 1.5, and they stand in ``signoff/pending``. Three attempts to close them are recorded in
 ``port_budgets_attempts.rst``.
 
 Figures of earlier runs

@@ -1,9 +1,9 @@
-The targets of the specification and the figures of release 1.4 are given in the
-following table. Release 1.4 is one ``make -k -j5 THREADS=8 signoff`` in a fresh clone
-of commit ccc9684, followed in the same clone by ``make bus-plan port-budgets
-glsim-workload`` and ``make handoff`` (record "Release 1.4", ``runs/release_1.4.rst``).
+The targets of the specification and the figures of release 1.5 are given in the
+following table. Release 1.5 is one ``make -k -j5 THREADS=8 signoff`` in a fresh clone
+of commit 9ff5700, followed in the same clone by ``make bus-plan port-budgets
+glsim-workload`` and ``make handoff`` (record "Release 1.5", ``runs/release_1.5.rst``).
 Its sign-off runs of both levels are the ones recorded in ``runs/signoff.csv``. The Run
-column names the step of release 1.4 that gave each figure. Every timing, power and IR
+column names the step of release 1.5 that gave each figure. Every timing, power and IR
 figure rests on the SRAMs' typical-only views, so it is an estimate.
 
 .. list-table::
@@ -47,15 +47,15 @@ figure rests on the SRAMs' typical-only views, so it is an estimate.
      - top sign-off, size
    * - ``fme_refine`` sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS, 27 checks passed (``lock`` not applicable in a clone)
+     - SIGNOFF PASS, 28 checks passed
      - partition sign-off
    * - ``fme_refine`` setup and hold slack, routed
      - 0 ps or more
-     - +27.0 ps (SS), +6.0 ps (FF)
+     - +22.1 ps (SS), +6.1 ps (FF)
      - partition sign-off, slack
    * - ``fme_refine`` static IR drop
      - at most 0.75%
-     - 0.55% (VSS)
+     - 0.51% (VSS)
      - partition sign-off, ir
    * - ``fme_refine`` power, workload
      - none given
@@ -67,39 +67,43 @@ figure rests on the SRAMs' typical-only views, so it is an estimate.
      - partition sign-off, goals
    * - ``fme_top`` sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS, 28 checks passed (``lock`` not applicable in a clone)
+     - SIGNOFF FAIL, 27 checks passed, failed ``clocks`` and ``electrical`` (open items)
      - top sign-off
    * - ``fme_top`` maximum slew, routed
      - at most 320 ps
-     - no pin over the limit, worst 271.8 ps
+     - no pin over 320 ps; 7 partition inputs over their views' FF limits, worst 49.05 ps against 44.59 ps (open item)
      - top sign-off, electrical, all corners
    * - ``fme_top`` setup slack, routed
      - 0 ps or more
-     - +6.7 ps
+     - +11.0 ps
      - top sign-off, slack, ``func`` at SS
    * - ``fme_top`` hold slack, routed
      - 0 ps or more
-     - +6.8 ps
-     - top sign-off, slack, ``func`` at FF
+     - +8.9 ps (``func``), +4.9 ps (``shift``)
+     - top sign-off, slack, FF
    * - ``fme_top`` static IR drop
      - at most 2.25%
-     - 1.13% (VDD) at 297.5 mW
+     - 1.12% (VSS) at 297.8 mW
      - top sign-off, ir, with the partitions' power
    * - ``fme_top`` clock slew at TT
      - at most 60 ps
-     - 54.6 ps
+     - 46.8 ps
+     - top sign-off, clocks
+   * - ``fme_top`` port registers from their mean clock arrival
+     - at most 50 ps
+     - 50.9 ps at SS, 2 of 990 registers over (open item)
      - top sign-off, clocks
    * - Flat setup and hold, all contexts, both modes
      - 0 ps or more
-     - FLAT TIMING PASS, setup +6.7 ps (SS), hold +6.0 ps (FF)
+     - FLAT TIMING PASS, setup +11.0 ps (SS), hold +6.2 ps (FF)
      - ``make flat-timing``, by context in the table below
    * - Clock skew across levels, boundary registers
      - at most 60 ps
-     - 23.7 to 36.4 ps
+     - 19.2 to 42.6 ps
      - ``make check-clock-skew``, SS
    * - Partition port budgets
      - no margin below zero
-     - PORT BUDGETS FAIL, 54 margins below zero (open item)
+     - PORT BUDGETS FAIL, 1 margin below zero, -57.7 ps (open item)
      - ``make port-budgets``
    * - ``fme_refine`` utilization
      - 52% at floorplan
@@ -130,7 +134,7 @@ figure rests on the SRAMs' typical-only views, so it is an estimate.
      - 100%, 99.2%
      - partition sign-off, coverage
 
-The worst flat setup and hold slack of each instance in release 1.4 is given in the
+The worst flat setup and hold slack of each instance in release 1.5 is given in the
 following table, in ps, as setup / hold. An instance's figure is the worst of its three
 contexts: the paths into its pins, the paths out of its pins and the paths inside it.
 The last row is the top's own context, whose paths start and end in the top. The clock
@@ -146,31 +150,31 @@ listed in ``runs/flat_worst_paths.txt``.
      - ``shift``, SS
      - ``shift``, FF
    * - ``u_refine_0``
-     - +32.1 / +25.8
-     - +292.9 / +6.1
-     - +4,656.1 / +25.8
-     - +4,795.6 / +6.1
+     - +32.2 / +23.7
+     - +383.1 / +6.2
+     - +4,673.8 / +23.7
+     - +4,784.8 / +6.2
    * - ``u_refine_1``
-     - +32.1 / +21.4
-     - +267.3 / +6.0
-     - +4,590.9 / +21.4
-     - +4,770.1 / +6.0
+     - +32.2 / +23.7
+     - +345.6 / +6.2
+     - +4,606.7 / +23.7
+     - +4,747.4 / +6.2
    * - ``u_refine_2``
-     - +19.1 / +25.8
-     - +207.3 / +6.1
-     - +4,518.6 / +25.8
-     - +4,710.0 / +6.1
+     - +32.2 / +23.7
+     - +300.3 / +6.2
+     - +4,502.6 / +23.7
+     - +4,702.1 / +6.2
    * - ``u_refine_3``
-     - +32.1 / +24.4
-     - +261.6 / +6.1
-     - +4,597.1 / +24.4
-     - +4,764.3 / +6.1
+     - +32.2 / +23.7
+     - +394.4 / +6.2
+     - +4,669.6 / +23.7
+     - +4,796.1 / +6.2
    * - top's own logic
-     - +6.7 / +26.1
-     - +192.7 / +6.8
-     - +443.5 / +26.1
-     - +472.6 / +6.8
+     - +11.0 / +13.6
+     - +192.7 / +8.9
+     - +436.4 / +17.0
+     - +470.7 / +6.7
 
-The least setup slack of a partition lies on a scan input (``scan_in[10]`` into
-``u_refine_2``, +19.1 ps at SS), and the least hold slack lies inside the partitions at
-FF. The worst setup of the whole block is the top's own, inside ``u_cost_rank``.
+The least setup slack of every partition lies inside it (+32.2 ps at SS), and so does
+the least hold slack (+6.2 ps at FF). The worst setup of the whole block is the top's
+own, inside ``u_cost_rank`` at SS, and the worst hold lies inside the partitions at FF.

@@ -183,10 +183,15 @@ outputs, where the late views had hidden the need::
 
 Every one of these paths runs from a partition's ``out_data`` register to its return
 station (``u_refine_3/out_data[*]_reg`` to ``u_pixel_hub.g_leg[3].u_return``). The
-flat summary's port margins read, in ``func``, hold of -9.6 to -37.8 ps on the outputs
+flat summary's port table read, in ``func``, hold of -9.6 to -37.8 ps on the outputs
 and -15.0 to -30.6 ps on ``buf_*``, and setup of -102.7 ps and -3.2 ps on ``scan_in``
-of instances 2 and 3. In ``shift`` the scan inputs read -132.5 to -299.6 ps of setup
-and the scan outputs -34.2 to -184.1 ps against the 500 ps share of the top's wire.
+of instances 2 and 3, and in ``shift`` -132.5 to -299.6 ps on the scan inputs and
+-34.2 to -184.1 ps on the scan outputs. That table compared the top's delays with the
+first set of budgets (600 ps, 5,000 ps for the scan ports in ``shift``) and its holds
+with a 0 ps minimum, so these are not margins against the restated set. Against it the
+``shift`` figures are the top's wire delays, 132.5 to 299.6 ps, inside the 500 ps share,
+and ``make port-budgets`` of release 1.5 finds them passing (record "Release 1.5",
+section 8). Commit 1d17576 drops the first set's figures from that table.
 The own checks and the scan simulations passed. The top's sign-off run failed its
 clock slew check at one register (``slew/func/TT: 93.476 ps (at most 60),
 u_cost_rank.pu_sum_vector[2]_reg/CLK``), a sink of a BUFx12 leaf buffer whose 13
@@ -234,12 +239,15 @@ repair, and they were 65, 24, 0 and 32 on the partition to return segments.
   release 1.4. Figures at 4 threads serve only to judge.
 * The top's clock slew at ``u_cost_rank.pu_sum_vector[2]_reg`` (93.5 ps at TT) and the
   later tree of the restated build are not yet traced.
-* The ``shift`` scan margins above are far beyond the 500 ps share of the top's wire;
-  whether the top's shift hold repair puts that delay on the scan wires has not been
-  checked.
+* The ``shift`` scan figures above were read against the first set of budgets; against
+  the restated set they pass (section 3).
 * The 650 ps func scan split holds at the partition. Its worst path at SS runs from
   ``wr_kind`` (+22.1 ps), and the worst from a scan input keeps +29.3 ps
   (``scan_in[2]``, whose port net carries 27.1 fF).
 * The partition's reroute step has still run only by hand. The ECO of this build did
   not need it.
 * The estimates of section 4 assume 13 ps a BUFx2 and ignore load changes.
+
+Release 1.5 (record "Release 1.5") is the first release on the restated set, built
+with commits aaa4329 and 744b022. ``make port-budgets`` there leaves one margin below
+zero, ``scan_in`` of ``u_refine_2`` in ``func`` at -57.7 ps.

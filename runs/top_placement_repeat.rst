@@ -167,3 +167,13 @@ tops are not a release; they show only that the top repeats on the new inputs.
 The views are fixed on main (commit aaa4329), so the next release's partition gives
 other views again. That release's top has to be compared with a second top run on its
 own views, which is the comparison that the next release carries.
+
+8 Release 1.5
+=============
+
+Release 1.5 (commit 9ff5700, record "Release 1.5", section 5) carries the comparison
+on its own views. Its top and a second top, built side by side in a fresh clone of the
+same commit from a copy of the release's partition folder and an empty top folder,
+gave ``BUILDS EQUAL: 19 files`` from ``2_floorplan.odb`` to ``9_final.gds``. The
+release's partition also equals, database for database, a build of 3265887 in another
+clone (``BUILDS EQUAL: 18 files``).
