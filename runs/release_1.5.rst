@@ -28,6 +28,9 @@ stage before the route had kept its stamp, so ``make`` started again at the rout
 no file of the clone had changed. The partition's databases of this run equal those
 of the other clone's build of 3265887, which ran without a stop (section 3).
 
+CI (``bash .ci/run`` on a fresh clone of d1520ca, this record's first commit, with an
+empty ``HOME``) ended ``13 passed, 0 failed`` in 715 s on the otherwise idle machine.
+
 ``make signoff`` ended with exit 2 at 04:09, 2 h 42 min after the clone (2 h 4 min from
 the second start)::
 
