@@ -154,7 +154,9 @@ They are driven by BUFx5 repeaters of the top's repair and read 45.3 to 49.3 ps.
 ECO checks slew at SS only, where the same pins keep their margin. The port skew comes
 from the gated branch of ``u_cost_rank.g_sv_entry[1]``, whose registers stand 50.9 ps
 after the mean arrival of the port registers at SS (release 1.4 read 46.4 ps at its
-worst). The tree stage buffers branches that are early and leaves late ones alone.
+worst). The tree stage buffers branches that are early and leaves late ones alone, and on
+this run's tree-stage database the branch already stood 71.9 ps after the mean of the
+top's registers at SS on placement parasitics (853.1 against 781.2 ps).
 Both are open in ``signoff/pending``.
 
 5 Two top runs
