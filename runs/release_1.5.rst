@@ -268,7 +268,14 @@ exit 2, from ``port-budgets`` alone.
   ``signoff run --only electrical,clocks,slack`` passed ``electrical`` (13 of 13) and
   ``slack`` (36 of 36) and failed ``clocks`` on the same port skew. The other checks
   were not run on that copy, and no release has measured the change. The late branch of
-  ``u_cost_rank.g_sv_entry[1]`` has no fix yet.
+  ``u_cost_rank.g_sv_entry[1]`` has no fix yet. A trial of the tree stage on this
+  release's placement, which moved the gate of every branch whose latest register
+  stood more than 40 ps after the mean one buffer up its feeding chain, right after the
+  early branches are delayed, did not list this branch (it moved 12 gates of
+  ``u_job_builder`` and the output gate of ``u_decision``), while the stage's own
+  database puts it 71.9 ps late. A later step of the stage makes it late, and that step
+  is not yet traced. The trial was stopped after the tree stage and its change was not
+  kept.
 * The ``func`` scan split of ``u_refine_2`` (section 8).
 * The ECO's hold margin for paths from the partitions' outputs can come down to the
   common margin now that the views are fixed.
