@@ -13,7 +13,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_axi", "+test=bottom_row", "+test=shapes",
-                 "+test=res_stall", "+test=axi", "+test=merge_rate", "+test=pu_vectors", "+test=jitter"]
+                 "+test=res_stall", "+test=axi", "+test=merge_rate", "+test=pu_vectors", "+test=jitter",
+                 "+test=sv_on_demand"]
   },
   "spec": "doc/interface.rst",
   "model": "model/engine.py",

@@ -299,18 +299,21 @@ module fme_tb;
   // Streams
   // ==========================================================================
 
+  task automatic write_settings(input int ctu);
+    reg_write(REG_LAMBDA, ctu_lambda[ctu], 4'hF, RESP_OKAY);
+    reg_write(REG_CONTROL, ctu_control[ctu], 4'hF, RESP_OKAY);
+    written_lambda  = ctu_lambda[ctu];
+    written_control = ctu_control[ctu];
+  endtask
+
   // Settings go out before each header, whose acceptance frees the port.
-  task automatic cost_stream(input bit write_settings);
+  task automatic cost_stream(input bit settings);
     bit taken;
     taken = 1'b1;
     for (int ctu = 0; ctu < ctu_count && taken; ctu++) begin
       u_axi.lock();
-      if (write_settings) begin
-        reg_write(REG_LAMBDA, ctu_lambda[ctu], 4'hF, RESP_OKAY);
-        reg_write(REG_CONTROL, ctu_control[ctu], 4'hF, RESP_OKAY);
-        written_lambda  = ctu_lambda[ctu];
-        written_control = ctu_control[ctu];
-      end
+      if (settings)
+        write_settings(ctu);
       drive_point();
       u_search.send_cost_header(ctu, taken);
       u_axi.unlock();
@@ -319,9 +322,41 @@ module fme_tb;
     end
   endtask
 
-  task automatic run_pass(input bit write_settings);
+  // The settings of the next CTU are written while the body of this one goes
+  // out, after its header has captured its own, so that every cost beat is
+  // offered right after the one before. A write ends on a drive point, so the
+  // join is always on one.
+  task automatic cost_stream_gapless();
+    bit     taken;
+    longint body_end;
+    u_axi.lock();
+    write_settings(0);
+    drive_point();
+    taken = 1'b1;
+    for (int ctu = 0; ctu < ctu_count && taken; ctu++) begin
+      u_search.send_cost_header(ctu, taken);
+      u_axi.unlock();
+      if (!taken)
+        break;
+      fork
+        begin
+          u_search.send_cost_body(ctu, taken);
+          body_end = cycle;
+        end
+        if (ctu + 1 < ctu_count) begin
+          u_axi.lock();
+          write_settings(ctu + 1);
+        end
+      join
+      if (taken && ctu + 1 < ctu_count && cycle != body_end)
+        error($sformatf("settings of CTU %0d written %0d cycles after the body of CTU %0d",
+                        ctu + 1, cycle - body_end, ctu));
+    end
+  endtask
+
+  task automatic run_pass(input bit settings);
     fork
-      cost_stream(write_settings);
+      cost_stream(settings);
       begin
         drive_point();
         u_search.run_pixels();
@@ -628,6 +663,29 @@ module fme_tb;
     wait_done();
   endtask
 
+  task automatic test_sv_on_demand();
+    bit full_pair;
+    full_pair = 1'b0;
+    for (int ctu = 1; ctu < ctu_count; ctu++)
+      if (ctu_mask[ctu - 1] == 20'hF_FFFF && ctu_mask[ctu] == 20'hF_FFFF)
+        full_pair = 1'b1;
+    if (!full_pair)
+      error($sformatf("case %s has no two consecutive CTUs with every CU present", case_name));
+
+    fork
+      cost_stream_gapless();
+      begin
+        drive_point();
+        u_search.run_pixels();
+      end
+      begin
+        drive_point();
+        u_decision.run_nbr();
+      end
+    join
+    wait_done();
+  endtask
+
   // ==========================================================================
   // Final checks
   // ==========================================================================
@@ -823,12 +881,15 @@ module fme_tb;
         case_name = test_name;
       "reset_core", "reset_axi", "res_stall", "axi", "jitter":
         case_name = "small";
+      "sv_on_demand":
+        case_name = "workload";
       default: begin
         fatal($sformatf("unknown test %s", test_name));
         return;
       end
     endcase
     void'($value$plusargs("case=%s", case_name));
+    sv_on_demand = (test_name == "sv_on_demand");
     if (!$value$plusargs("cases=%s", case_root))
       case_root = "tests/cases";
     $display("test %s, case %s, clk period %0.3f ns", test_name, case_name, period_ns);
@@ -850,6 +911,8 @@ module fme_tb;
         test_reset_axi();
       "axi":
         test_axi();
+      "sv_on_demand":
+        test_sv_on_demand();
       default: begin
         if (test_name == "jitter") begin
           jitter                = 1'b1;

@@ -39,6 +39,7 @@ package fme_tb_pkg;
   string   test_name;
   string   case_name;
   bit      jitter;
+  bit      sv_on_demand;
   int      max_errors;
 
   // res_ready patterns

@@ -126,8 +126,29 @@ module fme_tb_search (
       sv_waiting = 1'b0;
 
     #(skew_ns);
-    sv_ready = jitter ? (random_range(sv_random, 0, 3) != 0) : 1'b1;
+    if (!sv_on_demand)
+      sv_ready = jitter ? (random_range(sv_random, 0, 3) != 0) : 1'b1;
   end
+
+  // The handshake is sampled here, not through sv_count, because the sink may
+  // count the beat only after this process has woken on the same edge. sv_ready
+  // would then stay high for another cycle and could take the next CU's beat.
+  task automatic take_sv(input int serial, output bit taken);
+    if (sv_count != serial)
+      error($sformatf("%0d sv_ beats taken before CU %0d of the case asked for its own", sv_count, serial));
+    pix_idle();
+    sv_ready = 1'b1;
+    taken    = 1'b0;
+    while (!taken) begin
+      @(posedge clk);
+      if (sv_valid && sv_ready)
+        taken = 1'b1;
+      else if (stream_abort)
+        break;
+    end
+    #(skew_ns);
+    sv_ready = 1'b0;
+  endtask
 
   // ==========================================================================
   // Cost link
@@ -295,7 +316,9 @@ module fme_tb_search (
           continue;
 
         serial = cu_sequence(ctu, cu);
-        if (sv_count <= serial) begin
+        if (sv_on_demand)
+          take_sv(serial, taken);
+        else if (sv_count <= serial) begin
           pix_idle();
           while (sv_count <= serial && !stream_abort)
             @(posedge clk);

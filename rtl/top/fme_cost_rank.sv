@@ -328,8 +328,6 @@ module fme_cost_rank (
   logic        rank_clear;
   logic        emit;
   logic        emit_last;
-  logic        sv_write_pointer;
-  logic [1:0]  sv_entry_valid;
 
   function automatic logic [2:0] lowest_position(input logic [4:0] present);
     logic [2:0] result;
@@ -348,7 +346,7 @@ module fme_cost_rank (
   assign rank_total   = (rank_position == 3'd0) ? 8'd131 : 8'd35;
   assign rank_release = (rank_state == RANK_READ) && (rank_count == rank_total) &&
                         (rank_others == 5'd0);
-  assign emit         = (rank_state == RANK_EMIT) && !sv_entry_valid[sv_write_pointer];
+  assign emit         = (rank_state == RANK_EMIT);
   assign emit_last    = emit && (rank_others == 5'd0);
 
   // Read tags follow the memory by two edges
@@ -748,50 +746,69 @@ module fme_cost_rank (
   // Start-vector link
   // ==========================================================================
 
-  // sv_ready arrives late in the cycle, so it must reach no clock gate or
-  // wide select. Two entries sit between ranking and the port: emit waits
-  // for a free entry, and sv_ready moves only the read pointer and the two
-  // valid flags.
-  logic             sv_read_pointer;
-  logic             sv_taken;
-  logic [1:0][28:0] sv_entry;
+  // The integer search may take each sv_ beat only when it needs it, so the
+  // ranking never waits for sv_ready. A CU's beat is written on its emit and
+  // taken before its first window, and its job-table slot is released only
+  // after its job, so no more than the ten CUs of the two slots are ever
+  // waiting: ten entries always have room on an emit. sv_ready moves only
+  // the one-hot read pointer and the valid flags. The entries take a plain
+  // enable, so that they share the ungated tree with the other port
+  // registers.
+  localparam int SV_DEPTH = 10;
 
-  assign sv_taken = sv_entry_valid[sv_read_pointer] && sv_ready;
+  logic [SV_DEPTH-1:0]        sv_entry_valid;
+  logic [SV_DEPTH-1:0]        sv_write_select;
+  logic [SV_DEPTH-1:0]        sv_read_select;
+  logic [SV_DEPTH-1:0][28:0]  sv_entry;
+  logic                       sv_head_valid;
+  logic                       sv_taken;
+  logic [28:0]                sv_head;
+
+  assign sv_head_valid = |(sv_entry_valid & sv_read_select);
+  assign sv_taken      = sv_head_valid && sv_ready;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      sv_entry_valid   <= 2'b00;
-      sv_write_pointer <= 1'b0;
-      sv_read_pointer  <= 1'b0;
+      sv_entry_valid  <= '0;
+      sv_write_select <= SV_DEPTH'(1);
+      sv_read_select  <= SV_DEPTH'(1);
     end
     else begin
-      if (emit) begin
-        sv_entry_valid[sv_write_pointer] <= 1'b1;
-        sv_write_pointer                 <= !sv_write_pointer;
-      end
-      if (sv_taken) begin
-        sv_entry_valid[sv_read_pointer] <= 1'b0;
-        sv_read_pointer                 <= !sv_read_pointer;
-      end
+      sv_entry_valid <= (sv_entry_valid | (emit ? sv_write_select : '0)) & ~(sv_taken ? sv_read_select : '0);
+      if (emit)
+        sv_write_select <= {sv_write_select[SV_DEPTH-2:0], sv_write_select[SV_DEPTH-1]};
+      if (sv_taken)
+        sv_read_select <= {sv_read_select[SV_DEPTH-2:0], sv_read_select[SV_DEPTH-1]};
     end
   end
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_sv_entry
-    logic entry_clock;
-
-    fme_clock_gate u_gate (
-      .clock       (clock),
-      .enable      (emit && (sv_write_pointer == 1'(entry))),
-      .test_enable (test_enable),
-      .gated_clock (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock)
-      sv_entry[entry] <= {5'(5 * rank_quadrant) + 5'(rank_position), best_index};
+  for (genvar entry = 0; entry < SV_DEPTH; entry++) begin : g_sv_entry
+    always_ff @(posedge clock) begin
+      if (emit && sv_write_select[entry])
+        sv_entry[entry] <= {5'(5 * rank_quadrant) + 5'(rank_position), best_index};
+    end
   end
 
-  assign sv_valid = sv_entry_valid[sv_read_pointer] && reset_n;
-  assign sv_data  = {3'd0, sv_entry[sv_read_pointer]};
+  // The read select is one-hot, which keeps the ten-way choice to an AND-OR
+  always_comb begin
+    sv_head = '0;
+    for (int entry = 0; entry < SV_DEPTH; entry++) begin
+      if (sv_read_select[entry])
+        sv_head = sv_head | sv_entry[entry];
+    end
+  end
+
+  assign sv_valid = sv_head_valid && reset_n;
+  assign sv_data  = {3'd0, sv_head};
+
+`ifndef SYNTHESIS
+  // The bound of ten entries above: an emit always finds its entry free
+  always_ff @(posedge clock) begin
+    if (reset_n && emit)
+      assert (!(|(sv_entry_valid & sv_write_select)))
+        else $error("fme_cost_rank: start-vector entry still full on an emit");
+  end
+`endif
 
   // ==========================================================================
   // Job table
