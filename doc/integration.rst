@@ -319,8 +319,9 @@ Reset         Domain         Synchronizer                            Port constr
               ``clk_axi``    ``clk_axi`` flop
 ============= ============== ======================================= =================================
 
-Both assert asynchronously at the port and release through their synchronizers. The
-synchronizer flops are left out of the scan chains.
+Both edges of each reset are synchronized, so ``clk`` must run while a reset is held,
+and ``axi_phase`` must keep toggling for the register reset. The synchronizer flops are
+left out of the scan chains.
 
 7 Scan
 ======
@@ -347,7 +348,8 @@ stitched by location after placement, so a new placement can change the top's fo
 lengths. Run T1 gives the top's chains 2,512, 2,512, 2,511 and 2,511 flops, and the
 shift simulation of all 20 chains, through the partitions' netlists, passes (run C1,
 10,160 shift cycles). Only the ``func`` and ``shift`` modes are constrained. Capture is
-not timed at speed.
+not timed at speed. ``scan_en`` is held constant in both modes, so its delay to the
+scan flops and clock gates is not timed.
 
 8 Port budgets
 ==============
@@ -370,7 +372,7 @@ Ports                                                       Clock        Externa
 ``s_axi_*``                                                 ``clk_axi``  1,100 ps of 2,000 ps
 ``axi_phase``                                               ``clk``      350 ps
 ``scan_in``, ``scan_out`` in ``func``                       ``clk``      400 ps
-``scan_en``, ``scan_in``, ``scan_out`` in ``shift``         ``clk``      5,000 ps of 10,000 ps
+``scan_in``, ``scan_out`` in ``shift``                     ``clk``      5,000 ps of 10,000 ps
 ``rst_n``, ``axi_rst_n``                                    none         see section 6
 =========================================================== ============ =========================
 
@@ -519,7 +521,8 @@ The SoC must do the following.
 
 - Drive ``axi_phase`` high in exactly the ``clk`` cycle that begins on a rising edge of
   its 500 MHz register clock, and clock the AXI master with that register clock.
-- Hold each reset for at least four register-clock cycles.
+- Hold each reset for at least four register-clock cycles, with ``clk`` running and
+  ``axi_phase`` toggling.
 - Hold ``scan_en`` at 0 in functional operation.
 - Place the block on its bump grid with the offsets of section 4.1, and keep the notch
   for the integer search.

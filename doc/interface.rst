@@ -175,9 +175,12 @@ in every instance. The four instances have equal latency.
 ===================
 
 For each present CU the engine sends one ``sv_`` beat once the CU has been ranked
-(section 5.3), which needs every cost beat of its quadrant. Beats are in CU order, and a CU's beat always precedes the first
-window beat of that CU on the pixel link, because the windows are cut around these
-vectors. The beat's fields are given in the following table.
+(section 5.3), which needs every cost beat of its quadrant. Beats are in CU order, and
+a CU's beat always precedes the first window beat of that CU on the pixel link, because
+the windows are cut around these vectors. The integer search may take each beat only
+when it needs it, for example just before the CU's first window. ``sv_ready`` holds back
+only this link: the cost, pixel and neighbour links and the refinement of CUs whose
+windows are in never wait for it. The beat's fields are given in the following table.
 
 =========== ==============================================================
 Bits        Field
@@ -271,9 +274,9 @@ Bits        Field
 [6:5]       Chosen shape
 [7]         1 when no shape is enabled; every other field but the CU index is 0
 [8]         PU0 merge flag
-[11:9]      PU0 merge index
+[11:9]      PU0 merge index, 0 when the flag is 0
 [12]        PU1 merge flag
-[15:13]     PU1 merge index
+[15:13]     PU1 merge index, 0 when the flag is 0
 [47:16]     PU0 final vector, 32-bit format
 [79:48]     PU1 final vector, 32-bit format
 [99:80]     SATD of the CU under the chosen shape (PU0 plus PU1)
@@ -318,8 +321,9 @@ first CTU's refills. The neighbour link likewise restarts with the first CTU's b
 
 While the register domain is in reset, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low, and every register
-returns to its reset value. The core keeps running. A CTU whose header was accepted
-before keeps its captured settings, and the next header captures the reset values.
+returns to its reset value. The core keeps running. The registers take their reset
+values on the edge on which the register domain enters reset. A header accepted on or
+before that edge captures the earlier values, and a later one the reset values.
 
 These outputs are driven from flip-flops in their own domain, so they change only on
 clock edges and never through the reset port directly.
@@ -338,7 +342,7 @@ Offset  Name         Access Reset       Fields
 0x08    CU_COUNT     RO     0           results sent, wraps
 0x0C    CTU_COUNT    RO     0           CTUs whose last result was sent, wraps
 0x10    STALL_COUNT  RO     0           ``clk`` cycles with res_valid high and res_ready low, wraps
-0x14    STATUS       RO     0           [3:0] instance busy; [8] core domain in reset
+0x14    STATUS       RO     0           [3:0] bit s high while instance s holds a job (its ``buf_busy``); [8] core domain in reset
 0x18    ID           RO     0x464D4531  Identification
 ======= ============ ====== =========== ================================================
 
@@ -349,12 +353,16 @@ is answered SLVERR, reads returning 0. Write strobes select the bytes written.
 
 The port takes one write and one read at a time. A write address and its data may come
 in either order, and the write takes effect on the ``clk_axi`` edge after both have been
-accepted, together with ``s_axi_bvalid``. Where requests meet, the outcome is:
+accepted, together with ``s_axi_bvalid``. A read returns the register as it stands one
+``clk`` cycle after the ``clk_axi`` edge on which the read is accepted. Where requests
+meet, the outcome is:
 
 - a read and a write to one register accepted on the same edge: the read returns the
   value before the write;
+- a read accepted on the edge on which a write takes effect: the read returns the
+  written value;
 - a counter read on the edge on which the counter steps: the read returns the value
-  before the step;
+  after the step;
 - a write to LAMBDA or CONTROL on the edge on which a CTU header is accepted: the CTU
   captures the value before the write.
 
@@ -399,7 +407,7 @@ is skipped by the rules of section 11.3.
 ---------------------
 
 An instance searches PU0 and then PU1. Offsets are from the start vector S in quarter
-pels. The positions are evaluated in this order, and a later position replaces the best
+pels. Offsets and their order are in the instance's orientation. The positions are evaluated in this order, and a later position replaces the best
 only with a strictly lower cost:
 
 1. S;
@@ -537,9 +545,9 @@ Bits      Field
 [81:76]   Bins of PU0
 [87:82]   Bins of PU1
 [88]      PU0 merge flag
-[91:89]   PU0 merge index
+[91:89]   PU0 merge index, 0 when the flag is 0
 [92]      PU1 merge flag
-[95:93]   PU1 merge index
+[95:93]   PU1 merge index, 0 when the flag is 0
 ========= ===================================================
 
 12.4 Timing of a result
