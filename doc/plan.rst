@@ -20,18 +20,20 @@ which this plan does not repeat.
 
 The main figures are given in the following table.
 
-======================== ================================ ==========================
-Quantity                 Target                           Source
-======================== ================================ ==========================
-Clock                    1.0 ns at SS, 0.63 V, 100 C      specification
-Register clock           2.0 ns, gated from ``clk``       specification
-32x32 CU, four shapes    at most 1,900 cycles             specification
-64x64 CTU                at most 16,000 cycles            specification (4Kp30)
-Pixel beat to memory     5 cycles, equal in all instances specification
-Last result to port      at most 6 cycles                 specification
-Cells                    66,000 per partition, 30,000 top plan, ceilings twice that
-SRAMs                    28                               plan
-======================== ================================ ==========================
+======================== ========================================== ==========================
+Quantity                 Target                                     Source
+======================== ========================================== ==========================
+Clock                    1.0 ns at SS, 0.63 V, 100 C                specification
+Register clock           2.0 ns, gated from ``clk``                 specification
+32x32 CU, four shapes    at most 1,900 cycles                       specification
+64x64 CTU                at most 16,000 cycles                      specification (4Kp30)
+Pixel beat to memory     5 cycles, equal in all instances           specification
+Last result to port      at most 6 cycles                           specification
+Cells of a partition     26,000, missed (65,691 synthesized)        specification
+Cells of the top's logic 15,000, missed (33,209 synthesized)        specification
+Cells of the engine      about 119,000, missed (about 297,000)      specification
+SRAMs                    28                                         plan
+======================== ========================================== ==========================
 
 2 Processing order and throughput
 =================================
@@ -235,11 +237,10 @@ Die                             147.10 x 146.88 um
 Utilization at floorplan        51.8%
 =============================== ===================
 
-The plan's first estimate was 10,500 um2 for 26,000 cells. The partition synthesizes to
-about 66,000 cells at 16 pixels per cycle, which both throughput targets need, so the
-cell targets are corrected to the first synthesis (66,000 per partition, 30,000 for the
-top's own logic, each with a ceiling of twice that) and the outline is about twice the
-first estimate.
+The first estimate was 10,500 um2 for the specification's 26,000 cells. The partition
+synthesizes to 65,691 cells at 16 pixels per cycle, which both throughput targets need,
+so it misses the specification's size by about 2.5 times, and the outline is about
+twice the first estimate.
 
 7.2 Top
 -------

@@ -38,13 +38,17 @@ figure rests on the SRAMs' typical-only views, so it is an estimate.
      - equal (1,222 / 10,076 / 5 / 0 / 5)
      - ``make glsim-workload`` on the final netlists of both levels
    * - ``fme_refine`` cells
-     - 66,000, ceiling 132,000
-     - 65,691 synthesized
+     - 26,000
+     - 65,691 synthesized, missed
      - partition sign-off, size
    * - ``fme_top`` own cells
-     - 30,000, ceiling 60,000
-     - 32,025 synthesized, 30,026 logic
+     - 15,000
+     - 32,025 synthesized, 30,026 logic, missed
      - top sign-off, size
+   * - Engine cells (four partitions and the top)
+     - about 119,000
+     - about 295,000 synthesized, missed
+     - both sign-off runs, size
    * - ``fme_refine`` sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS, 28 checks passed

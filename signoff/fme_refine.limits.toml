@@ -3,9 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# planned 66,000 cells at 16 pixels per cycle (first synthesis); the ceiling
-# is twice that
-cells = 132000
+# the specification's size: 26,000 cells per partition at 16 pixels per cycle
+cells = 26000
 
 [[timing.clock]]
 name           = "clk"

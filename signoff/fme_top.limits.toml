@@ -3,9 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# planned 30,000 cells of the top's own logic (first synthesis); the ceiling
-# is twice that
-cells = 60000
+# the specification's size: 15,000 cells of the top's own logic
+cells = 15000
 
 [[timing.clock]]
 name           = "clk"
