@@ -160,7 +160,16 @@ puts "cts: $trunks trunk nets freed of registers"
 
 # The tree builder clustered a gated branch's few flops over 130 um into one
 # leaf, 93 ps of clock slew at TT against the 60 ps limit. Flops more than
-# 50 um from their leaf buffer get a buffer of their own at their centroid.
+# 50 um from their leaf buffer get a buffer of their own at their centroid,
+# driven from the leaf buffer's input. Hung below the leaf buffer, it put
+# three result port registers about 75 ps behind their branch at SS.
+proc driver_input {inst} {
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { return $input }
+  }
+  return "NULL"
+}
+
 set leaf_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set far_limit [expr {50 * $dbu}]
 set split 0
@@ -190,7 +199,7 @@ foreach net [$block getNets] {
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect [[driver_input [$driver getInst]] getNet]
   [$buffer findITerm Y] connect $output
   foreach iterm $far {
     $iterm disconnect
@@ -211,13 +220,6 @@ puts "cts: $split long leaves split"
 # clock-gate enable launched there (setup -176 ps at SS after repair).
 set_propagated_clock [all_clocks]
 set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-
-proc driver_input {inst} {
-  foreach input [$inst getITerms] {
-    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { return $input }
-  }
-  return "NULL"
-}
 
 proc gate_of {iterm} {
   set net [$iterm getNet]
