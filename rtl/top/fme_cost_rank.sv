@@ -801,10 +801,19 @@ module fme_cost_rank (
   assign sv_valid = sv_head_valid && reset_n;
   assign sv_data  = {3'd0, sv_head};
 
+  // The bound of ten entries above: an emit always finds its entry free. The
+  // check is armed by a reset of five edges or more, because the state before
+  // the first reset is arbitrary in a gate-level run and the synchronizer's
+  // first values can look like a short reset.
 `ifndef SYNTHESIS
-  // The bound of ten entries above: an emit always finds its entry free
+  int unsigned sv_reset_edges = 0;
+  bit          sv_check_armed = 1'b0;
+
   always_ff @(posedge clock) begin
-    if (reset_n && emit)
+    sv_reset_edges <= reset_n ? 0 : sv_reset_edges + 1;
+    if (!reset_n && (sv_reset_edges >= 4))
+      sv_check_armed <= 1'b1;
+    if (sv_check_armed && reset_n && emit)
       assert (!(|(sv_entry_valid & sv_write_select)))
         else $error("fme_cost_rank: start-vector entry still full on an emit");
   end
