@@ -335,6 +335,16 @@ routing overflow, DRC count, and area (cell area, and core area).
      - 
      - 0
      - 7,948 / 188,305
+   * - release 1.6
+     - d869b8f
+     - fme_top
+     - sign-off
+     - +8.1
+     - 0
+     - -2.2
+     - 
+     - 0
+     - 8,279 / 188,305
 
 Overflow and DRC are empty until the first routing. Hold of the top is not reported
 before its clock tree. The partition's final row is OpenROAD's, with SS and FF in one
@@ -357,7 +367,8 @@ placement parts between runs at a fixed thread count, the fix and two equal top 
 ``port_budgets_restated.rst`` (the restated partition budgets and their trials, with
 the cause of the return buses' hold buffers), and ``release_1.5.rst`` (one ``make
 signoff`` in a fresh clone of 9ff5700 on the restated budgets, with the partition signed
-off, the top not, and two equal top runs). The closure rows give the top's hold at the worse of SS and FF.
+off, the top not, and two equal top runs), and ``release_1.6.rst`` (the top with the
+ten-entry start-vector buffer, under the specification's cell limits). The closure rows give the top's hold at the worse of SS and FF.
 The top ECO rows are the flow's own final reports, whose hold at FF counts the input
 budgets from a mean clock arrival taken before the parasitics are read: sign-off
 found no hold miss on E1 (+2.0 ps at FF) and E2.
@@ -444,14 +455,26 @@ and hold worst slack in ps.
        1.12%; a second top run gave equal databases
      - PASS, +11.0 / +6.2
      - ``release_1.5.rst``
+   * - 1.6
+     - d869b8f
+     - clone of d869b8f; the partition's stages and the top's up to placement taken
+       over by content stamps from a build of 259d121 and 7c6c67e with the same inputs
+     - SIGNOFF OPEN, 27 passed, ``size`` open (62,621 cells against 26,000): setup
+       +22.1 ps, hold +6.1 ps
+     - SIGNOFF FAIL, 24 passed: hold -2.2 ps in ``shift`` at FF, three stale pending
+       rows, ``size`` and ``levels`` open; setup +8.1 ps, port skew 39.5 ps, IR drop 1.10%
+     - FAIL, setup +8.1 ps, hold -8.6 ps (FF) at the inputs of ``u_refine_3``
+     - ``release_1.6.rst``
 
 Release 1.3 was the first run of the whole chain from an empty ``build/`` to give
 SIGNOFF PASS at the top, and release 1.4 the first in which one ``make signoff`` from a
 clean checkout gives SIGNOFF PASS at both levels with flat timing, the own checks and
 the scan simulations passing. Release 1.5, the first on the restated
-port budgets, signs off the partition but not the top. The port budgets missed at 56
+port budgets, signs off the partition but not the top. From release 1.6 on, the locked
+limits carry the specification's cell counts, which both levels miss, so neither level
+can be signed off. The port budgets missed at 56
 margins in release 1.0, at 54 on the top ECO's result and in releases 1.3 and 1.4, and
-at 1 in release 1.5, and they stand in ``signoff/pending``. Three attempts to close them are recorded in
+at 1 in release 1.5 and at 5 in release 1.6, and they stand in ``signoff/pending``. Three attempts to close them are recorded in
 ``port_budgets_attempts.rst``.
 
 Figures of earlier runs

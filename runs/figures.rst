@@ -1,10 +1,10 @@
-The targets of the specification and the figures of release 1.5 are given in the
-following table. Release 1.5 is one ``make -k -j5 THREADS=8 signoff`` in a fresh clone
-of commit 9ff5700, followed in the same clone by ``make bus-plan port-budgets
-glsim-workload`` and ``make handoff`` (record "Release 1.5", ``runs/release_1.5.rst``).
-Its sign-off runs of both levels are the ones recorded in ``runs/signoff.csv``. The Run
-column names the step of release 1.5 that gave each figure. Every timing, power and IR
-figure rests on the SRAMs' typical-only views, so it is an estimate.
+The targets of the specification and the figures of release 1.6 are given in the
+following table. Release 1.6 is ``make -k -j5 THREADS=8 signoff`` in a clone of commit
+d869b8f, followed in the same clone by ``make bus-plan port-budgets glsim-workload``
+and ``make handoff`` (record "Release 1.6", ``runs/release_1.6.rst``). Its sign-off runs
+of both levels are the ones recorded in ``runs/signoff.csv``. The Run column names the
+step of release 1.6 that gave each figure. Every timing, power and IR figure rests on
+the SRAMs' typical-only views, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -35,23 +35,24 @@ figure rests on the SRAMs' typical-only views, so it is an estimate.
      - top sign-off, bench
    * - Same five figures on the gate-level netlists
      - equal to RTL
-     - equal (1,222 / 10,076 / 5 / 0 / 5)
+     - not measured in release 1.6 (the run had not finished); the sign-off runs'
+       ``gatesim`` passed every run on both netlists
      - ``make glsim-workload`` on the final netlists of both levels
    * - ``fme_refine`` cells
      - 26,000
-     - 65,691 synthesized, missed
+     - 62,621, buffers and ties aside (65,691 synthesized), missed
      - partition sign-off, size
    * - ``fme_top`` own cells
      - 15,000
-     - 32,025 synthesized, 30,026 logic, missed
+     - 31,040, buffers and ties aside (33,209 synthesized), missed
      - top sign-off, size
    * - Engine cells (four partitions and the top)
      - about 119,000
-     - about 295,000 synthesized, missed
+     - 281,524, buffers and ties aside (about 296,000 synthesized), missed
      - both sign-off runs, size
    * - ``fme_refine`` sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF OPEN, 27 checks passed, ``size`` open
      - partition sign-off
    * - ``fme_refine`` setup and hold slack, routed
      - 0 ps or more
@@ -71,43 +72,43 @@ figure rests on the SRAMs' typical-only views, so it is an estimate.
      - partition sign-off, goals
    * - ``fme_top`` sign-off
      - SIGNOFF PASS
-     - SIGNOFF FAIL, 27 checks passed, failed ``clocks`` and ``electrical`` (open items)
+     - SIGNOFF FAIL, 24 checks passed, failed ``slack``, ``clocks`` and ``electrical``, open ``size`` and ``levels``
      - top sign-off
    * - ``fme_top`` maximum slew, routed
      - at most 320 ps
-     - no pin over 320 ps; 7 partition inputs over their views' FF limits, worst 49.05 ps against 44.59 ps (open item)
+     - no pin over 320 ps, and no partition input over its views' limits
      - top sign-off, electrical, all corners
    * - ``fme_top`` setup slack, routed
      - 0 ps or more
-     - +11.0 ps
+     - +8.1 ps
      - top sign-off, slack, ``func`` at SS
    * - ``fme_top`` hold slack, routed
      - 0 ps or more
-     - +8.9 ps (``func``), +4.9 ps (``shift``)
+     - +8.8 ps (``func``), -2.2 ps (``shift``, open item)
      - top sign-off, slack, FF
    * - ``fme_top`` static IR drop
      - at most 2.25%
-     - 1.12% (VSS) at 297.8 mW
+     - 1.10% at 298.5 mW
      - top sign-off, ir, with the partitions' power
    * - ``fme_top`` clock slew at TT
      - at most 60 ps
-     - 46.8 ps
+     - 46.0 ps
      - top sign-off, clocks
    * - ``fme_top`` port registers from their mean clock arrival
      - at most 50 ps
-     - 50.9 ps at SS, 2 of 990 registers over (open item)
+     - 39.5 ps at SS
      - top sign-off, clocks
    * - Flat setup and hold, all contexts, both modes
      - 0 ps or more
-     - FLAT TIMING PASS, setup +11.0 ps (SS), hold +6.2 ps (FF)
+     - FLAT TIMING FAIL, setup +8.1 ps (SS), hold -8.6 ps (FF, open item)
      - ``make flat-timing``, by context in the table below
    * - Clock skew across levels, boundary registers
      - at most 60 ps
-     - 19.2 to 42.6 ps
+     - 13.0 to 38.7 ps
      - ``make check-clock-skew``, SS
    * - Partition port budgets
      - no margin below zero
-     - PORT BUDGETS FAIL, 1 margin below zero, -57.7 ps (open item)
+     - PORT BUDGETS FAIL, 5 margins below zero, worst -37.2 ps (open item)
      - ``make port-budgets``
    * - ``fme_refine`` utilization
      - 52% at floorplan
@@ -138,7 +139,7 @@ figure rests on the SRAMs' typical-only views, so it is an estimate.
      - 100%, 99.2%
      - partition sign-off, coverage
 
-The worst flat setup and hold slack of each instance in release 1.5 is given in the
+The worst flat setup and hold slack of each instance in release 1.6 is given in the
 following table, in ps, as setup / hold. An instance's figure is the worst of its three
 contexts: the paths into its pins, the paths out of its pins and the paths inside it.
 The last row is the top's own context, whose paths start and end in the top. The clock
@@ -155,30 +156,32 @@ listed in ``runs/flat_worst_paths.txt``.
      - ``shift``, FF
    * - ``u_refine_0``
      - +32.2 / +23.7
-     - +383.1 / +6.2
-     - +4,673.8 / +23.7
-     - +4,784.8 / +6.2
+     - +384.1 / +6.2
+     - +4,651.2 / +23.7
+     - +4,794.7 / +6.2
    * - ``u_refine_1``
      - +32.2 / +23.7
-     - +345.6 / +6.2
-     - +4,606.7 / +23.7
-     - +4,747.4 / +6.2
+     - +343.6 / +6.2
+     - +4,600.6 / +23.7
+     - +4,754.2 / +6.2
    * - ``u_refine_2``
-     - +32.2 / +23.7
-     - +300.3 / +6.2
-     - +4,502.6 / +23.7
-     - +4,702.1 / +6.2
+     - +32.2 / +21.0
+     - +322.0 / -4.3
+     - +4,524.2 / +21.0
+     - +4,722.2 / -4.3
    * - ``u_refine_3``
-     - +32.2 / +23.7
-     - +394.4 / +6.2
-     - +4,669.6 / +23.7
-     - +4,796.1 / +6.2
+     - +32.2 / +22.0
+     - +382.0 / -8.6
+     - +4,616.5 / +22.0
+     - +4,792.6 / -8.6
    * - top's own logic
-     - +11.0 / +13.6
-     - +192.7 / +8.9
-     - +436.4 / +17.0
-     - +470.7 / +6.7
+     - +8.1 / +23.2
+     - +186.9 / +8.1
+     - +445.0 / +15.2
+     - +474.6 / -0.2
 
-The least setup slack of every partition lies inside it (+32.2 ps at SS), and so does
-the least hold slack (+6.2 ps at FF). The worst setup of the whole block is the top's
-own, inside ``u_cost_rank`` at SS, and the worst hold lies inside the partitions at FF.
+The least setup slack of every partition lies inside it (+32.2 ps at SS), and the worst
+setup of the whole block is the top's own (+8.1 ps at SS). Hold at FF fails on the
+station-to-partition paths of ``u_refine_3`` (-8.6 ps, 52 endpoints) and ``u_refine_2``
+(-4.3 ps, 7 endpoints), inside ``u_refine_2`` (-1.0 ps, 4 endpoints) and at one
+endpoint of the top's own logic in ``shift`` (-0.2 ps).
