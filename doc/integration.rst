@@ -10,14 +10,19 @@ It contains four copies of the hardened partition ``fme_refine`` (``u_refine_0``
 ``u_refine_3``, one per AMP shape), four SRAMs of its own and six in every partition.
 Its ports, links and registers are specified in the interface document (Fanlight-FME
 interface), and its floorplan and clocking in the design plan (Fanlight-FME design
-plan). In release 1.5 the partition is signed off and the top is not. The top's
-sign-off run fails two checks, electrical (seven partition input pins over their slew
-limits at FF) and clocks (the port register skew of ``clk`` at SS), and section 12
-gives their figures and everything else that stays open. Every figure below comes from
-release 1.5 (commit 9ff5700, record "Release 1.5"), in which both levels were built in
-a fresh clone of that commit with the RTL frozen at 3ec8532, and names the run of that
-release that produced it (section 13). A figure that release 1.5 did not measure says
-so.
+plan). In release 1.6 neither level is signed off. The partition synthesizes to 65,691
+cells (62,621 with buffers and ties aside) against the specification's 26,000, and the
+top's own logic to 33,209 (31,040) against 15,000, so the ``size`` check is open at
+both levels and both rows stand in ``signoff/pending``. Section 12 gives the sign-off
+results and everything else that stays open. Every figure below comes from release 1.6
+(commit d869b8f, record "Release 1.6") and names the run of that release that produced
+it (section 13). The partition's netlist is that of release 1.5, and its layout was
+built at commit 259d121 and taken over by the release's build through content stamps.
+Besides ``size``, the top misses one hold item in scan shift by 2.2 ps, and flat timing
+across both levels misses hold at FF in the contexts of ``u_refine_2`` and
+``u_refine_3`` by up to 8.6 ps. The hand-off (run H1) had not ended when these notes
+were brought up to release 1.6, so its figures are not given. A figure that release 1.6
+did not measure says so.
 
 ``make handoff`` builds every view that chip integration takes and collects them with
 a manifest in ``build/handoff/`` (section 11).
@@ -62,8 +67,8 @@ Instance                                    Master             Lower left       
 ``u_ctu_buffer.u_odd_ram.u_macro``          fakeram_256x64     (177.552, 267.840)    (194.272, 309.840)    R0     west
 =========================================== ================== ===================== ===================== ====== ========
 
-The cost buffers stand 4.32 um further west than in release 1.4, which leaves a
-channel of 8.768 um between the east one and the pin edge of ``u_refine_1``. Each
+A channel of 8.768 um is left between the east cost buffer and the pin edge of
+``u_refine_1``. Each
 partition is 147.096 x 146.880 um with every signal pin on its east edge (M4) and 48
 supply pin shapes per rail on M5. Its six ``fakeregfile_128x64`` stand in two
 columns of three along its west and east sides.
@@ -171,19 +176,16 @@ Level        Share Rail  Drop             Worst place                           
 ============ ===== ===== ================ ============================================== ====
 fme_refine   0.75% VDD   0.206% (1.44 mV) ``g_window[3].u_bank.u_macro``                 R2
 fme_refine   0.75% VSS   0.506% (3.54 mV) ``clkbuf_macro_2``                             R2
-fme_top      2.25% VDD   1.05% (7.37 mV)  ``clkbuf_6_17_0_clk_regs`` at (196.1, 70.5)    T2
-fme_top      2.25% VSS   1.12% (7.86 mV)  ``clkbuf_sram_4`` at (175.1, 309.4)            T2
+fme_top      2.25% VDD   0.99% (6.91 mV)  ``u_refine_2`` at (75.9, 391.0)                T2
+fme_top      2.25% VSS   1.10% (7.73 mV)  ``u_refine_1`` at (335.7, 75.6)                T2
 ============ ===== ===== ================ ============================================== ====
 
 The partition's run feeds its 48 M5 pin shapes per rail ideally and passes. The top's
 run feeds the 564 VDD and 539 VSS points of section 4.1, counts each partition with the
-65.61 mW of its own run (297.8 mW in all) and passes on both rails. The worst VDD node
-is a clock buffer of the register tree just west of the cost buffer
-``g_cost_ram[0]``, and the worst VSS node is the clock buffer of the odd CTU buffer
-SRAM at that SRAM's north-west corner, as the top's sign-off report gives them. Per
-rail the worst drops of the two levels add to 1.26% on VDD and 1.63% on VSS against 3%,
-but the worst places of the two levels are not the same point, so the sum is not a
-bound.
+65.61 mW of its own run and passes on both rails. Its worst node on each rail is the
+point at which it loads a partition, in ``u_refine_2`` for VDD and in ``u_refine_1``
+for VSS. Per rail the worst drops of the two levels add to 1.20% on VDD and 1.61% on
+VSS against 3%.
 
 4.3 Power
 ---------
@@ -196,8 +198,8 @@ estimates.
 Figure                                Power (mW) Run
 ===================================== ========== ==============
 One ``fme_refine``                    65.6       R2
-``fme_top``, its own cells and SRAMs  35.3       T2
-Engine, with four partitions at 65.6  297.8      T2
+``fme_top``, its own cells and SRAMs  36.0       T2
+Engine, with four partitions at 65.6  298.5      T2
 ===================================== ========== ==============
 
 The engine's figure is the total power of the top's sign-off run, which counts each
@@ -233,14 +235,14 @@ units' registers must be clocked at the same time to within the port budgets.
 ================================ ========= ========= ========= ====
 Clock pins                       SS (ps)   TT (ps)   FF (ps)   Run
 ================================ ========= ========= ========= ====
-Top registers, ``clk``           709.7     521.9     416.9     T2
-Top registers, ``clk_axi``       708.2     521.0     415.9     T2
 Partition registers, from the    397.1     286.3     224.6     R2
 partition's own ``clk`` pin
+Top registers, ``clk``           692.3     504.4     400.6     T2
+Top registers, ``clk_axi``       765.2     561.4     448.1     T2
 ================================ ========= ========= ========= ====
 
 The top's figures are the means of the register clock arrivals that the sign-off timing
-writes for mode ``func`` (``build/signoff/fme_top/timing/func/*/sta.tsv``), 9,866 sinks
+writes for mode ``func`` (``build/signoff/fme_top/timing/func/*/sta.tsv``), 10,124 sinks
 of ``clk`` and 184 of ``clk_axi``.
 
 The partition's timing views carry the insertion from its clock pin to its 289 port
@@ -275,32 +277,30 @@ Instance    Buffers Change at  SS, placement  SS, extracted  FF, extracted
             at CTS  global
                     route
 =========== ======= ========== ============== ============== ==============
-u_refine_0  2       0          387.7          363.5          209.7
-u_refine_1  4       0          405.3          383.6          222.7
-u_refine_2  3       0          390.9          378.9          226.1
-u_refine_3  4       -1         391.8          367.5          226.3
+u_refine_0  3       0          366.8          349.1          200.8
+u_refine_1  3       0          367.0          348.0          207.7
+u_refine_2  0       0          358.5          336.0          217.8
+u_refine_3  0       0          349.1          330.1          212.2
 =========== ======= ========== ============== ============== ==============
 
 The global-route stage's report (``7_grt_partition_balance.txt``, run T1) puts the
-ports of the four instances 13.3, 7.0, 0.6 and 1.4 ps from their stations' mean after
+ports of the four instances 3.3, 6.4, 10.9 and 2.4 ps from their stations' mean after
 its second route.
 
 The skew across the levels is judged at SS on the worst pair of registers at the two
-ends of a path across a partition's pins, against 60 ps. Run C1 reads 19.2, 21.1, 42.6
-and 28.5 ps for instances 0 to 3, so every instance passes. At SS the mean arrival at
-the registers of instances 0, 2 and 3 stands 16.3, 1.3 and 12.7 ps before that at the
-top's registers, and that of instance 1 3.4 ps after it (702.2, 721.8, 717.1 and
-705.7 against 718.4 ps, run C1).
+ends of a path across a partition's pins, against 60 ps. Run C1 reads 13.0, 13.7, 38.0
+and 38.7 ps for instances 0 to 3, so every instance passes. At SS the mean arrival at
+the registers of instances 0 to 3 stands 12.7, 14.0, 3.7 and 10.8 ps before that at
+the top's registers (687.6, 686.3, 696.6 and 689.5 against 700.3 ps, run C1).
 
 The top's tree gives each SRAM a clock buffer of its own and takes the registers off
-the nets of its upper levels onto leaf buffers (commit 9ff5700). The top's clocks
-check (run T2) fails one item. At SS in ``func``, 2 of the 990 port registers of
-``clk`` stand more than 50 ps from their mean arrival of 709.7 ps, the worst being
-``u_cost_rank.sv_entry[29]_reg`` at 760.6 ps (50.9 ps). That register sits on a late
-gated branch of ``u_cost_rank`` that the tree stage leaves late. The port registers
-stand within 37.4 ps of their mean at TT and 36.7 ps at FF, those of ``clk_axi``
-within 2.8 ps at SS (limit 100 ps), and the clock slew is 46.8 ps at worst at TT
-(limit 60 ps).
+the nets of its upper levels onto leaf buffers. When it splits a long leaf, the split
+buffer hangs beside the leaf buffer and not below it (commit 3dda77d). The start-vector
+buffer in front of ``sv_`` in ``u_cost_rank`` holds its ten entries in plain-enable
+registers without clock gates (commit 780730c).
+In the top's clocks check (run T2) the port registers of ``clk`` stand within 39.5 ps
+of their mean arrival at SS (limit 50 ps), so the port skew item of release 1.5 is
+closed (section 12). The clock slew is 46.0 ps at worst (limit 60 ps).
 
 6 Resets
 ========
@@ -337,19 +337,18 @@ Chains      Ports                      Flops per chain    Lies in              R
 4 to 7      ``scan_in/out[7:4]``       2,002              ``u_refine_1``       R1
 8 to 11     ``scan_in/out[11:8]``      2,002              ``u_refine_2``       R1
 12 to 15    ``scan_in/out[15:12]``     2,002              ``u_refine_3``       R1
-16, 17      ``scan_in/out[17:16]``     2,512              top logic            T1
-18, 19      ``scan_in/out[19:18]``     2,511              top logic            T1
+16 to 19    ``scan_in/out[19:16]``     2,576              top logic            T1
 =========== ========================== ================== ==================== ====
 
 Chains 0 to 15 run straight from the top's ports to the partition's chain of the same
-index modulo 4. The longest chain needs 2,512 shift cycles, 25.12 us at 100 MHz. The
+index modulo 4. The longest chain needs 2,576 shift cycles, 25.76 us at 100 MHz. The
 lengths are read from the scan reports of each level's placement, and the chains are
 stitched by location after placement, so a new placement can change the top's four
-lengths. Run T1 gives the top's chains 2,512, 2,512, 2,511 and 2,511 flops, and the
-shift simulation of all 20 chains, through the partitions' netlists, passes (run C1,
-10,160 shift cycles). Only the ``func`` and ``shift`` modes are constrained. Capture is
-not timed at speed. ``scan_en`` is held constant in both modes, so its delay to the
-scan flops and clock gates is not timed.
+lengths. Run T1 gives each of the top's four chains 2,576 flops. The shift simulation
+of the partition's four chains passes (run C1, 8,120 shift cycles), and so does that of
+all 20 chains through the partitions' netlists (run C1, 10,416 shift cycles). Only the ``func``
+and ``shift`` modes are constrained. Capture is not timed at speed. ``scan_en`` is held
+constant in both modes, so its delay to the scan flops and clock gates is not timed.
 
 8 Port budgets
 ==============
@@ -372,17 +371,16 @@ Ports                                                       Clock        Externa
 ``s_axi_*``                                                 ``clk_axi``  1,100 ps of 2,000 ps
 ``axi_phase``                                               ``clk``      350 ps
 ``scan_in``, ``scan_out`` in ``func``                       ``clk``      400 ps
-``scan_in``, ``scan_out`` in ``shift``                     ``clk``      5,000 ps of 10,000 ps
+``scan_in``, ``scan_out`` in ``shift``                      ``clk``      5,000 ps of 10,000 ps
 ``rst_n``, ``axi_rst_n``                                    none         see section 6
 =========================================================== ============ =========================
 
 In ``shift`` the functional ports keep their ``func`` budgets at the 10 ns clock. In
-release 1.5 (run T2) the top's worst setup path lies inside the block (section 12).
-Its worst hold path is the ``shift`` hold from ``s_axi_awaddr[6]`` at FF (+4.9 ps),
-which the shift hold repair on the AXI inputs keeps positive. In ``func`` the worst
-hold path at FF lies inside the block (+8.9 ps), and that at SS starts at
-``pix_dest[0]`` (+22.3 ps). The closure run's port paths, setup from ``cost_valid`` at
-SS (-13.6 ps) and ``shift`` hold from ``s_axi_bready`` at SS (-18.6 ps), are met.
+release 1.6 (run T2) the top's worst setup path lies inside the block, in
+``u_cost_rank`` (+8.1 ps at SS). Its worst hold path is the ``shift`` hold from
+``s_axi_wdata[6]`` at FF (-2.2 ps), the one item that the top misses besides its size
+(section 12), and the next AXI inputs keep +9.6 ps (``s_axi_araddr[4]``). In ``func``
+the worst hold paths at FF (+8.8 ps) and at SS (+23.2 ps) lie inside the block.
 
 8.2 Partition ports
 -------------------
@@ -409,9 +407,7 @@ The figures are derived as follows.
 * Scan maximum. The top's scan ports, its scan wiring and the partition share the
   period. In ``func`` the top's ports keep 400 ps, its wiring 250 ps and the partition
   350 ps. In ``shift`` the tester's strobe keeps 5,000 ps at the top's ports, the
-  wiring 500 ps and the partition 4,500 ps. In release 1.5 the top side of
-  ``scan_in`` of ``u_refine_2`` takes 707.7 ps against 650 ps in ``func`` and
-  5,306.0 ps against 5,500 ps in ``shift`` (section 8.3).
+  wiring 500 ps and the partition 4,500 ps.
 * Input minimum. A far bus station may be clocked up to the skew bar between the
   levels (60 ps at SS, about 36 ps at FF) before the partition. Its clock-to-output and
   output inverter take about 20 ps at FF, so an input may change 16 ps before the
@@ -419,15 +415,16 @@ The figures are derived as follows.
 * Output minimum. The return stations need an output held up to 38.5 ps after the
   partition's mean clock at FF without the top's hold cells (release 1.4, flat run,
   ``u_refine_3``), and the budget asks 50 ps, so the partition pads its own outputs.
-  Release 1.5 did not measure the outputs without the top's hold cells.
+  Release 1.6 did not measure the outputs without the top's hold cells.
 * Drive and load. Each input is driven from a BUFx2 or stronger through at most 15 fF
   of the top's wire, and each output drives at most 20 fF. The partition's timing views
   carry both as pin limits: ``max_transition`` on every input, the slew that the
   budget's driver gives at that corner (up to 104.5 ps at SS, 155.0 ps on
   ``scan_in``), and ``max_capacitance`` of 20 fF on every output. The top's repair
   works to them with its 30% slew margin at SS, and its sign-off checks them as
-  Liberty limits at every corner. In release 1.5 seven inputs exceed their FF limit
-  (section 12).
+  Liberty limits at every corner. The top's ECO also resizes the drivers of inputs
+  within 5% of their FF limit (commit 10bb729). In release 1.6 the ECO made 23 such
+  driver changes in four rounds (run T1).
 
 The top meets the functional budgets with two bus stations on every write, job and
 reset bus and one on every return bus. Its placement stage reports how much of the
@@ -446,33 +443,35 @@ latest hold requirement at the last cell less the mean clock arrival.
 Release 1.4 was built against the first set of budgets (600 ps both ways with a 0 ps
 minimum, 600 ps and 5,000 ps on the scan ports, a BUFx2 at the pin and 5 fF) and missed
 it at 54 margins (record "Release 1.4", section 6). The set above restates each class
-of those misses. Release 1.5 is the first release built against it, and ``make
-port-budgets`` ends ``PORT BUDGETS FAIL: 1 margins below zero``
-(``runs/port_budgets_release_1.5.txt``). The worst margin of each class is given in the
+of those misses, and every release from 1.5 on is built against it.
+In release 1.6 ``make port-budgets`` ends ``PORT BUDGETS FAIL: 5 margins below zero``
+(``runs/port_budgets_release_1.6.txt``). The worst margin of each class is given in the
 following table (run P1). Maximums are judged at SS, minimums at FF and the drive as
 the slew at SS.
 
 ======================== ===== ========= ================================
 Class                    Mode  Margin    Worst place
 ======================== ===== ========= ================================
-Input maximum            both  +293.6 ps ``wr_*`` of ``u_refine_1``
-Output maximum           both  +304.4 ps ``out_*`` of ``u_refine_1``
-Scan input maximum       func  -57.7 ps  ``scan_in`` of ``u_refine_2``
-Scan output maximum      func  +59.7 ps  ``scan_out`` of ``u_refine_2``
-Scan input maximum       shift +194.0 ps ``scan_in`` of ``u_refine_2``
-Scan output maximum      shift +308.0 ps ``scan_out`` of ``u_refine_2``
-Input minimum            both  +10.7 ps  ``job_*`` of ``u_refine_3``
-Output minimum           both  +26.7 ps  ``buf_*`` of ``u_refine_0``
-Input drive              both  +56.9 ps  ``wr_data[49]`` of ``u_refine_3``
-Output load              both  +5.60 fF  ``buf_busy`` of ``u_refine_2``
+Input maximum            both  +281.4 ps ``wr_*`` of ``u_refine_1``
+Output maximum           both  +341.6 ps ``out_*`` of ``u_refine_2``
+Scan input maximum       func  -37.2 ps  ``scan_in`` of ``u_refine_2``
+Scan output maximum      func  +42.9 ps  ``scan_out`` of ``u_refine_2``
+Scan input maximum       shift +214.6 ps ``scan_in`` of ``u_refine_2``
+Scan output maximum      shift +291.1 ps ``scan_out`` of ``u_refine_2``
+Input minimum            both  -0.8 ps   ``job_*`` of ``u_refine_2``
+Output minimum           both  +29.7 ps  ``out_*`` of ``u_refine_0``
+Input drive              both  +59.2 ps  ``wr_data[86]`` of ``u_refine_0``
+Output load              both  +3.17 fF  ``out_data[78]`` of ``u_refine_2``
 ======================== ===== ========= ================================
 
-The one margin below zero comes from the floorplan. The top's scan ports of
-``u_refine_2`` are on the north edge (section 3), about 150 um from that partition's
-scan pins at the south end of its east edge, and the top side of its ``scan_in`` takes
-707.7 ps in ``func`` against 650 ps. Flat timing of the same path passes (section 12).
-The drive is judged at SS only, and the top's sign-off finds seven inputs over their
-FF limits (section 12). The item stays in ``signoff/pending``.
+One margin below zero comes from the floorplan and four from hold behind the far
+stations. The top's scan ports of ``u_refine_2`` are still on the north edge
+(section 3), and the top side of its ``scan_in`` takes 687.2 ps in ``func`` against
+650 ps, while flat timing of the same path passes. In both modes the ``job_`` inputs of
+``u_refine_2`` and ``u_refine_3`` change 20.8 and 20.1 ps before the partition's mean
+clock at FF, which is 0.8 and 0.1 ps earlier than the -20 ps minimum allows. Flat
+timing misses hold on the same far-station segments (section 12). The item stays in
+``signoff/pending``.
 
 9 SRAM views
 ============
@@ -509,6 +508,10 @@ The integer search must do the following.
   present CU of that quadrant.
 - Drive the cost link independently of the pixel link, and send a CTU's header beat
   without waiting for any pixel beat of that CTU to be taken.
+
+The integer search may take each ``sv_`` beat only when it needs it, for example just
+before the CU's first window (interface, section 4). The engine buffers up to ten
+beats in front of the port, so its ranking never waits for ``sv_ready``.
 
 Mode decision must do the following.
 
@@ -591,136 +594,177 @@ of section 5 in its place, is needed to read them. The hand-off has no LEF abstr
 Liberty model of the whole block. Its outline and pins are those of sections 2 and 3,
 and of the GDS.
 
-Run H1 collected 13 files (438,996,932 bytes) and checked them against their SHA-256
-sums. Its manifest records the partition's verdict as PASS, the top's as FAIL and
-``port_budgets`` as the open item, because the top's failed checks were added to
-``signoff/pending`` after commit 9ff5700. It records ``tree_clean`` as false, since
-the release's own runs had rewritten ``runs/flat_worst_paths.txt`` and
-``runs/signoff.csv``, and no other file of the clone had changed.
+The hand-off of release 1.6 (run H1) is not given (section 1).
 
 12 Open items
 =============
 
-The partition's sign-off run (R2) ended as follows, so ``fme_refine`` is signed off::
+The partition's sign-off run (R2) ended as follows, so ``fme_refine`` is not signed
+off::
 
-    SIGNOFF PASS fme_refine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN fme_refine (not signed off): 27 passed; open: size; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The top's sign-off run (T2) ended as follows, so ``fme_top`` is not signed off in
-release 1.5::
+Every check but ``size`` passed, among them ``electrical``, ``clocks``, ``ir`` and
+``gatesim``, with setup +22.1 ps at SS and hold +6.1 ps at FF. The run had a copy of
+the locked limits beside the clone, so ``lock`` is checked and passes. ``size`` counts
+62,621 cells with buffers and ties aside, against the specification's 26,000 and the
+check's bar of 39,000.
 
-    SIGNOFF FAIL fme_top (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+The top's sign-off run (T2) ended as follows, so ``fme_top`` is not signed off::
 
-Both runs had a copy of the locked limits beside the clone, so ``lock`` is checked and
-passes at both levels. The top's run reads setup +11.0 ps at SS (inside
-``u_cost_rank``), hold +8.9 ps at FF and +22.3 ps at SS in ``func`` and +4.9 ps at FF
-in ``shift``, a clock slew of 46.8 ps at TT and a static drop of 1.12%. Its slew check
-reports the partitions' input pins as the pins nearest their limits, so the worst pin
-against the 320 ps limit of the top's own cells is not given in release 1.5. The two
-failed checks are given with the open items below.
+    SIGNOFF FAIL fme_top (not signed off): 24 passed; failed: slack, clocks, electrical; open: size, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-Flat timing across both levels (run F1) ends with ``FLAT TIMING PASS: no negative slack
-and no unconstrained endpoint in any context``. Its worst slack of each mode and corner
-is given in the following table (ps).
+The checks that did not pass are given in the following table. ``levels`` is open
+because the partition's own run is open on ``size``.
 
-====== ====== ========= ========= ==============================================
-Mode   Corner Setup     Hold      Worst hold context
-====== ====== ========= ========= ==============================================
-func   SS     +11.0     +13.6     the top's own registers
-func   FF     +192.7    +6.2      inside every partition
-shift  SS     +436.4    +17.0     the top's own registers
-shift  FF     +470.7    +6.2      inside every partition
-====== ====== ========= ========= ==============================================
+============== ====== ===================================================================
+Check          Result Figure
+============== ====== ===================================================================
+``size``       OPEN   31,040 cells of the top's own logic with buffers and ties aside,
+                      against the check's bar of 22,500
+``slack``      FAIL   hold in ``shift`` at FF, -2.2 ps, from ``s_axi_wdata[6]`` to
+                      ``u_registers.write_data[6]_reg/D``, 1 of 21,835 endpoints
+``electrical`` FAIL   nothing fails under the rows ``fme_top:electrical:slew/func/FF``
+                      and ``fme_top:electrical:slew/shift/FF``
+``clocks``     FAIL   nothing fails under the row ``fme_top:clocks:port_skew/func/SS/clk``
+============== ====== ===================================================================
 
-The worst setup lies in the top's own registers in every mode and corner. The
-partitions' outputs into the return stations keep at least 17.3 ps of hold at FF
-(``u_refine_0``), and inside the partitions hold keeps 6.2 ps at FF and setup 32.2 ps
-at SS. The worst slack of each instance is given with the README's figures, and the
-worst paths of every context in ``runs/flat_worst_paths.txt``.
+No partition input pin exceeds its FF slew limit in release 1.6, and the port
+registers of ``clk`` stand within 39.5 ps of their mean at SS. The ``electrical`` and
+``clocks`` checks reported FAIL only because the run found their rows of release 1.5
+still standing in ``signoff/pending``, with nothing failing under them. Those rows are
+now removed. Every other check
+that applies passed, among them ``ir``, ``power``, ``gatesim``, ``drc``, ``lvs`` and
+``equiv``. The run reads setup +8.1 ps at SS (inside ``u_cost_rank``), hold +8.8 ps at
+FF and +23.2 ps at SS in ``func`` and -2.2 ps at FF in ``shift``, a static drop of
+1.10% (section 4.2), a clock slew of 46.0 ps and 298.5 mW (section 4.3).
 
-Four items stay open in ``signoff/pending``. They are given in the following table.
+Flat timing across both levels (run F1) ends with ``FLAT TIMING FAIL``. Setup is met in
+every context, and hold misses at FF in both modes. The worst slack of each context is
+given in the following table (ps).
 
-======================================== ============================================================= ====
-Item                                     Figure                                                        Run
-======================================== ============================================================= ====
-``port_budgets``                         ``PORT BUDGETS FAIL: 1 margins below zero``, the ``func``     P1
-                                         maximum of ``scan_in`` of ``u_refine_2`` at SS, -57.7 ps
-                                         (section 8.3)
-``fme_top:electrical:slew/func/FF``      7 partition input pins over the FF slew limits of the         T2
-                                         partition's views, worst ``u_refine_1/wr_data[21]`` at
-                                         49.05 ps against 44.59 ps (6 ``wr_data`` pins of
-                                         ``u_refine_1`` and 1 of ``u_refine_0``)
-``fme_top:electrical:slew/shift/FF``     the same 7 pins with the same figures                         T2
-``fme_top:clocks:port_skew/func/SS/clk`` 50.9 ps against 50 ps, ``u_cost_rank.sv_entry[29]_reg`` at    T2
-                                         760.6 ps against a mean of 709.7 ps, 2 of 990 port
-                                         registers over (section 5)
-======================================== ============================================================= ====
+========================= ========= ======== ========= ========
+Context                   ``func``  ``func`` ``shift`` ``shift``
+                          setup, SS hold, FF setup, SS hold, FF
+========================= ========= ======== ========= ========
+``u_refine_0`` inputs     +249.4    +13.9    +4,651.2  +13.9
+``u_refine_0`` outputs    +327.6    +13.4    +4,725.8  +13.4
+inside ``u_refine_0``     +32.2     +6.2     +9,032.2  +6.2
+``u_refine_1`` inputs     +198.8    +7.7     +4,600.6  +7.7
+``u_refine_1`` outputs    +283.4    +24.7    +4,681.6  +24.7
+inside ``u_refine_1``     +32.2     +6.2     +9,032.2  +6.2
+``u_refine_2`` inputs     +122.5    -4.3     +4,524.2  -4.3
+``u_refine_2`` outputs    +155.8    +46.2    +4,554.0  +46.2
+inside ``u_refine_2``     +32.2     -1.0     +9,032.2  -1.0
+``u_refine_3`` inputs     +214.7    -8.6     +4,616.5  -8.6
+``u_refine_3`` outputs    +311.7    +43.0    +4,709.9  +43.0
+inside ``u_refine_3``     +32.2     +0.2     +9,032.2  +0.2
+the top's own logic       +8.1      +8.1     +445.0    -0.2
+========================= ========= ======== ========= ========
 
-Flat timing, which times the ``scan_in`` path of ``u_refine_2`` on both levels' own
-netlists and parasitics, passes, so that miss lies between the partition's budget and
-the top's wiring rather than on any path. The views limit each input's slew to what its
-budget's driver gives at that corner, and the top's ECO in release 1.5 checked slew at
-SS only. On main the ECO's FF session resizes the drivers of pins within 5% of their
-FF limit (commit 10bb729), which no release has measured yet. The late port register hangs on a gated branch
-of ``u_cost_rank`` that the tree stage leaves late, and it is not yet mended.
+Hold at SS keeps at least 15.2 ps and setup at FF at least 186.9 ps. The worst miss is
+on the far-station segment of ``u_refine_3``, from
+``u_pixel_hub.g_leg[3].u_station_2`` to ``u_refine_3/job_beat[9]`` (-8.6 ps, 52
+endpoints below zero). That of ``u_refine_2`` runs from its far station to
+``u_refine_2/reset_n_reg`` (-4.3 ps, 7 endpoints), and inside ``u_refine_2`` four
+endpoints miss by up to 1.0 ps. The top's one miss is the ``s_axi_wdata[6]`` path that
+run T2 also reports. The worst paths of every context are kept in
+``runs/flat_worst_paths.txt``.
+
+Six items stay open in ``signoff/pending``. They are given with release 1.6's figures in
+the following table.
+
+============================================ ================================================================ ====
+Item                                         Figure                                                           Run
+============================================ ================================================================ ====
+``fme_refine:size``                          62,621 cells with buffers and ties aside (65,691 synthesized),   R2
+                                             against the specification's 26,000 and the check's bar of 39,000
+``fme_top:size``                             31,040 cells of the top's own logic with buffers and ties aside  T2
+                                             (33,209 synthesized), against the specification's 15,000 and
+                                             the check's bar of 22,500
+``port_budgets``                             ``PORT BUDGETS FAIL: 5 margins below zero``, worst the ``func``  P1
+                                             maximum of ``scan_in`` of ``u_refine_2`` at SS, -37.2 ps
+                                             (section 8.3)
+``fme_top:electrical:slew/func/FF``          closed, no partition input pin over its FF slew limit            T2
+``fme_top:electrical:slew/shift/FF``         closed, as ``slew/func/FF``                                      T2
+``fme_top:clocks:port_skew/func/SS/clk``     closed, port register skew within 50 ps                          T2
+============================================ ================================================================ ====
+
+The three closed rows must be taken out of ``signoff/pending``. The misses that release
+1.6 adds are not yet in it: hold in ``shift`` at FF at the top (-2.2 ps, run T2) and flat
+hold at FF in the contexts of ``u_refine_2`` and ``u_refine_3`` (worst -8.6 ps, run
+F1). Most of the partition's cells lie in its datapath, 16 pixels a cycle wide, which
+both throughput targets need, and 10,308 of the top's are flip-flops that the
+architecture sets. The ``size`` check is open at both levels, and neither level can be
+signed off while these rows stand. The ECO's FF session of release 1.6 made 23 driver
+changes for partition input pins within 5% of their FF limits (section 8.2), and the
+start-vector buffer of ``u_cost_rank`` now holds its entries in plain-enable registers
+without clock gates (section 5).
 
 Noticed and left as they are:
 
 * The top's tree parts the register tree and the gated branches at the clock port, so
   no clock reconvergence credit applies between them and the 5% derates act on the
-  whole insertion of about 710 ps at SS. The ECO mends the paths in ``u_cost_rank``
+  whole insertion of about 700 ps at SS. The ECO mends the paths in ``u_cost_rank``
   that this costs (record "Top ECO", section 1), and the top's worst setup path still
-  lies there. A tree with a shared trunk would give that margin back, and has not been
-  built.
+  lies there (+8.1 ps at SS). A tree with a shared trunk would give that margin back,
+  and has not been built.
 * The top's mirroring runs in a session of its own, so its placement repeats between
   runs at a fixed thread count (record "Top placement: repeats at 8 threads"). Release
-  1.5 builds its top once, so the repeat is not yet shown on its views.
+  1.6 builds its top once, so its views do not show the repeat.
 * When the ECO's detailed route settles on violations, ``flow/top/eco_reroute.tcl``
   routes them again in a process of its own. The ECO's route of run T1 ended with no
   violation, so that script has not yet run on a real case.
 * The partition's timing model is written from an SDC without driving cells and loads,
-  so its outputs' clock-to-output agrees with its own netlist, and release 1.5 is the
-  first release built on such views (record "Port budgets restated", section 3). A view
-  has one table for each output, so its early arrival equals its late one, and hold at
-  the partition's outputs is judged by flat timing. The ECO's hold margin covers it at
-  the top, where the return buses of instances 0 to 3 carry 481, 494, 302 and 414 hold
-  buffers (run B1).
+  so its outputs' clock-to-output agrees with its own netlist (record "Port budgets
+  restated", section 3). A view has one table for each output, so its early arrival
+  equals its late one, and hold at the partition's outputs is judged by flat timing.
+  The ECO's hold margin covers it at the top, where the return buses of instances 0 to
+  3 carry 508, 642, 379 and 672 hold buffers (run B1).
 
 13 Runs
 =======
 
-The figures of this document come from the runs of release 1.5 in the following table.
-They were made in a fresh clone of commit 9ff5700 with an empty ``build/``, by ``make
--k -j5 THREADS=8 signoff``, then ``make -k THREADS=4 bus-plan port-budgets
-glsim-workload`` and ``make -k THREADS=8 handoff``, and are described in the record
-"Release 1.5". The figures of earlier releases and runs are kept in their records and
-in the run table (``runs/README.rst``).
+The figures of this document come from the runs of release 1.6 in the following table.
+They were made in a clone of commit d869b8f by ``make -k -j5 THREADS=8 signoff``, then
+``make -k THREADS=4 bus-plan port-budgets glsim-workload`` and ``make -k THREADS=8
+handoff``, and are described in the record "Release 1.6". The partition's inputs are
+those of release 1.5, so its layout was built at commit 259d121 in another clone and
+taken over by the release's build through content stamps, and its netlist equals that
+of release 1.5. The top's synthesis gave the netlist of an earlier build, whose
+floorplan, grid and placement were taken over likewise, so the top was built from its
+tree stage on. The figures of earlier releases and runs are kept in their records and
+in the run table.
 
 ==== ====================================================== =========== ================================================
 Run  Command                                                Commit      Results
 ==== ====================================================== =========== ================================================
-R1   partition flow from synthesis to GDS and views, part   9ff5700,    ``build/fme_refine/9_final.*``,
-     of ``make signoff``                                    RTL at      ``build/fme_refine/views/``,
-                                                            3ec8532     ``build/fme_refine/reports/scan_chains.txt``
-R2   ``signoff run --record -j 4 signoff/fme_refine.toml``  9ff5700     ``build/signoff/fme_refine/report.json``,
-     on R1, SIGNOFF PASS (section 12)                                   ``build/signoff_steps/refine.log``
-T1   top flow from synthesis to GDS on 8 threads, with its  9ff5700,    ``build/fme_top/9_final.*``,
-     ECO stage, part of ``make signoff``                    RTL at      ``build/fme_top/reports/floorplan.json``,
-                                                            3ec8532     ``power_sources.txt``, ``scan_chains.txt``,
+R1   partition flow from synthesis to GDS and views, built  259d121     ``build/fme_refine/9_final.*``,
+     in another clone and taken over by content stamps                  ``build/fme_refine/views/``,
+                                                                        ``build/fme_refine/reports/scan_chains.txt``
+R2   ``signoff run --record -j 4 signoff/fme_refine.toml``  d869b8f     ``build/signoff/fme_refine/report.json``,
+     on R1, SIGNOFF OPEN (section 12)                                   ``build/signoff_steps/refine.log``
+T1   top flow from synthesis to GDS on 8 threads, with its  d869b8f     ``build/fme_top/9_final.*``,
+     ECO stage, part of ``make signoff``                                ``build/fme_top/reports/floorplan.json``,
+                                                                        ``power_sources.txt``, ``scan_chains.txt``,
                                                                         ``6_cts_partition_balance.txt``,
                                                                         ``7_grt_partition_balance.txt``
-T2   ``signoff run --record -j 12 signoff/fme_top.toml``    9ff5700     ``build/signoff/fme_top/report.json``,
+T2   ``signoff run --record -j 12 signoff/fme_top.toml``    d869b8f     ``build/signoff/fme_top/report.json``,
      on T1 and R2, SIGNOFF FAIL (section 12)                            ``build/signoff_steps/top.log``,
                                                                         ``build/signoff/fme_top/ir/``,
                                                                         ``build/signoff/fme_top/timing/``
-F1   ``make flat-timing`` on the final netlists and SPEF    9ff5700     ``build/flat/summary.txt``,
+F1   ``make flat-timing`` on the final netlists and SPEF    d869b8f     ``build/flat/summary.txt``,
      of R1 and T1                                                       ``runs/flat_worst_paths.txt``
-B1   ``make bus-plan`` on R1 and T1                         9ff5700     ``runs/bus_plan_release_1.5.txt``
-P1   ``make port-budgets`` on F1                            9ff5700     ``runs/port_budgets_release_1.5.txt``
-C1   ``make checks checks-bad`` and the scan shift          9ff5700     ``build/checks/``, ``build/scan/``,
+B1   ``make bus-plan`` on R1 and T1                         d869b8f     ``runs/bus_plan_release_1.6.txt``
+P1   ``make port-budgets`` on F1                            d869b8f     ``runs/port_budgets_release_1.6.txt``
+C1   ``make checks checks-bad`` and the scan shift          d869b8f     ``build/checks/``, ``build/scan/``,
      simulations of both levels on R1 and T1                            ``build/signoff_steps/checks.log``,
                                                                         ``scan.log``
-H1   ``make handoff`` on R1, R2, T1 and T2                  9ff5700     ``build/handoff/``
+H1   ``make handoff`` on R1, R2, T1 and T2                  d869b8f     ``build/handoff/``
 ==== ====================================================== =========== ================================================
 
-The sign-off runs of both levels are the ones recorded in ``runs/signoff.csv``. The top
-netlist of T1 has sha256 26b13d534af2 and the partition netlist of R1 824581ff3c7c.
+Run H1 had not ended when these notes were brought up to release 1.6, so its figures
+are not given.
+
+The partition's sign-off run is the one recorded in ``runs/signoff.csv``. The partition
+netlist of R1 has sha256 824581ff3c7c, and the top netlist of T1 2fe21c16f1c7.
