@@ -4,6 +4,7 @@
 
 read_db $::env(LEVEL_DIR)/5_place.odb
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_balance.tcl
 read_constraints constraints/fme_top.func.sdc
 
 set block [ord::get_db_block]
@@ -382,81 +383,212 @@ foreach {iterm net} $sram_clocks {
 }
 
 # -----------------------------------------------------------------------------
-# Partitions onto their stations
+# Partition feeds
 # -----------------------------------------------------------------------------
 
-# A partition's port registers stand the view's insertion behind its clock
-# pin. Delay buffers in front of the pin bring them onto the mean arrival of
-# the far and return stations that talk to them, so that both ends of every
-# bus segment meet the skew bar between the levels.
-set port_insertion [view_port_insertion SS]
+# The tree builder hangs the partitions on its macro tree with the clock gates,
+# on nets of up to 165 um from one buffer, so a pin can see a slow edge at the
+# end of a long wire. A view's insertion holds for a sharp edge at the pin, and
+# a path of long wires scales from SS to FF unlike the registers' path of
+# cells, so a partition balanced at SS alone can stand late at FF. Each
+# partition is fed instead from the root chain of the register tree, through
+# BUFx12 repeaters at most 30 um apart and one beside its pin. That path is
+# cells and short wires, so its arrival scales from SS to FF like the
+# registers' own, and the part of it that it shares with them is common to
+# both ends of every bus segment. The tap is the latest net of the chain that
+# still leaves the partition early at SS; delay buffers at the pin then
+# balance it in cts_partitions.tcl, at SS and FF together.
+set feed_cell    [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set feed_spacing [expr {30 * $dbu}]
+set feed_step_ss [dict get $partition_step SS]
 
+# Nets from the clk port to the register tree's first buffer, port first
+proc root_chain {} {
+  global block
+  set root [$block findInst clkbuf_regs_0_clk]
+  if {$root eq "NULL"} {
+    error "no register tree root clkbuf_regs_0_clk"
+  }
+  set chain {}
+  set net [[driver_input $root] getNet]
+  while {$net ne "NULL"} {
+    set chain [linsert $chain 0 $net]
+    if {[llength [$net getBTerms]]} {
+      return $chain
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set input [driver_input [$driver getInst]]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  error "the register tree's root chain does not reach the clk port"
+}
+
+# Boxes that no cell may stand on: the partitions, the SRAMs and the notch
+proc obstructions {} {
+  global block
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc inside {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return $box }
+  }
+  return {}
+}
+
+# A point on an obstruction moves 1 um past its nearest edge.
+proc clear_point {x y boxes} {
+  global dbu
+  for {set step 0} {$step < 4} {incr step} {
+    set box [inside $x $y $boxes]
+    if {![llength $box]} break
+    lassign $box x0 y0 x1 y1
+    set gap [expr {1 * $dbu}]
+    set moves [list [expr {$x - $x0}] [list [expr {$x0 - $gap}] $y] [expr {$x1 - $x}] [list [expr {$x1 + $gap}] $y] \
+                    [expr {$y - $y0}] [list $x [expr {$y0 - $gap}]] [expr {$y1 - $y}] [list $x [expr {$y1 + $gap}]]]
+    lassign [lindex [lsort -integer -stride 2 -index 0 $moves] 1] x y
+  }
+  return [list $x $y]
+}
+
+# Points every spacing along an L from one point to another, without either
+# end, on the L that crosses fewer obstructions
+proc feed_points {x0 y0 x1 y1 spacing boxes} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set segments [expr {max(1, int(ceil(double($length) / $spacing)))}]
+  set best {}
+  set best_blocked -1
+  foreach corner [list [list $x0 $y1] [list $x1 $y0]] {
+    lassign $corner cx cy
+    set points {}
+    set blocked 0
+    for {set index 1} {$index < $segments} {incr index} {
+      set along [expr {double($length) * $index / $segments}]
+      set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
+      if {$along <= $first} {
+        set fraction [expr {$first ? $along / $first : 0.0}]
+        set px [expr {int($x0 + ($cx - $x0) * $fraction)}]
+        set py [expr {int($y0 + ($cy - $y0) * $fraction)}]
+      } else {
+        set second [expr {$length - $first}]
+        set fraction [expr {($along - $first) / $second}]
+        set px [expr {int($cx + ($x1 - $cx) * $fraction)}]
+        set py [expr {int($cy + ($y1 - $cy) * $fraction)}]
+      }
+      if {[llength [inside $px $py $boxes]]} { incr blocked }
+      lappend points [list $px $py]
+    }
+    if {$best_blocked < 0 || $blocked < $best_blocked} {
+      set best $points
+      set best_blocked $blocked
+    }
+  }
+  return [lmap point $best {clear_point {*}$point $boxes}]
+}
+
+proc net_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [[$driver getInst] getLocation]
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+proc feed_buffer {name x y input} {
+  global block feed_cell
+  set buffer [odb::dbInst_create $block $feed_cell ${name}_buf]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack -max
-set balance {}
+
+# SS arrival at each net of the chain, at the next buffer's input
+set chain [root_chain]
+set chain_arrivals {}
+set next_buffers [lrange [lmap net $chain {
+  expr {[$net getFirstOutput] eq "NULL" ? [continue] : [[$net getFirstOutput] getInst]}
+}] 0 end]
+lappend next_buffers [$block findInst clkbuf_regs_0_clk]
+foreach net $chain buffer $next_buffers {
+  set arrival [clock_arrival [get_pins [$buffer getName]/A] SS max]
+  if {$arrival eq ""} {
+    error "no SS arrival on the root chain's net [$net getName]"
+  }
+  lappend chain_arrivals $arrival
+}
+
+set boxes [obstructions]
+set feeds [open $top_dir/reports/6_cts_partition_feeds.txt w]
+puts $feeds [format "%-12s %-24s %9s %9s %10s %10s" partition tap "tap SS" cells "length um" "target SS"]
 foreach leg {0 1 2 3} {
   set part u_refine_$leg
-  dict set balance $part before [expr {[partition_arrival $part] + $port_insertion}]
-  dict set balance $part target [station_mean $leg]
-}
-
-# One buffer a round for each partition that is still early by more than
-# half a buffer's delay.
-dict for {part entry} $balance { dict set balance $part count 0 }
-for {set round 1} {$round <= 12} {incr round} {
-  set added 0
-  foreach part [dict keys $balance] {
-    set now [expr {[partition_arrival $part] + $port_insertion}]
-    if {[dict get $balance $part target] - $now < 11.0} continue
-    delay_partition $part 1 partdelay
-    dict set balance $part count [expr {[dict get $balance $part count] + 1}]
-    incr added
+  set inst [$block findInst $part]
+  set clock_pin [$inst findITerm clk]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  # The buffer beside the pin stands 1 um outside the partition's edge.
+  set part_box [$inst getBBox]
+  if {$pin_x - [$part_box xMin] < [$part_box xMax] - $pin_x} {
+    set near_x [expr {[$part_box xMin] - 1 * $dbu - [$feed_cell getWidth]}]
+  } else {
+    set near_x [expr {[$part_box xMax] + 1 * $dbu}]
   }
-  if {!$added} break
-  estimate_parasitics -placement
-  sta::worst_slack -max
+  set near_y [expr {$pin_y - [$feed_cell getHeight] / 2}]
+
+  # Latest tap whose repeaters leave the partition early at SS
+  set target [expr {[station_mean_at $leg SS] - [view_port_insertion SS]}]
+  set tap 0
+  for {set index 0} {$index < [llength $chain]} {incr index} {
+    lassign [net_location [lindex $chain $index]] x y
+    set length [expr {abs($near_x - $x) + abs($near_y - $y)}]
+    set cells [expr {max(1, int(ceil(double($length) / $feed_spacing)))}]
+    if {[lindex $chain_arrivals $index] + $cells * $feed_step_ss <= $target - $feed_step_ss / 2} {
+      set tap $index
+    }
+  }
+  set tap_net [lindex $chain $tap]
+  lassign [net_location $tap_net] x y
+  set points [feed_points $x $y $near_x $near_y $feed_spacing $boxes]
+  lappend points [list $near_x $near_y]
+
+  set old [$clock_pin getNet]
+  $clock_pin disconnect
+  remove_dangling $old
+  set net $tap_net
+  set index 0
+  foreach point $points {
+    set net [feed_buffer partfeed_${leg}_[incr index] {*}$point $net]
+  }
+  $clock_pin connect $net
+  puts $feeds [format "%-12s %-24s %9.1f %9d %10.1f %10.1f" $part [$tap_net getName] \
+    [lindex $chain_arrivals $tap] [llength $points] \
+    [expr {double(abs($near_x - $x) + abs($near_y - $y)) / $dbu}] $target]
 }
+close $feeds
 
-set report [open $top_dir/reports/6_cts_partition_balance.txt w]
-puts $report [format "%-12s %10s %10s %10s %10s %8s" partition "pin ps" "ports ps" "stations" "- target" buffers]
-foreach part [dict keys $balance] {
-  set pin [partition_arrival $part]
-  set ports [expr {$pin + $port_insertion}]
-  puts $report [format "%-12s %10.1f %10.1f %10.1f %10.1f %8d" $part $pin $ports \
-    [dict get $balance $part target] [expr {$ports - [dict get $balance $part target]}] \
-    [dict get $balance $part count]]
-}
-dict for {part entry} $balance {
-  puts $report [format "%-12s %10s %10.1f %10.1f %10.1f   (before, SS)" $part "" [dict get $entry before] \
-    [dict get $entry target] [expr {[dict get $entry before] - [dict get $entry target]}]]
-}
-close $report
-
-# -----------------------------------------------------------------------------
-# Post-tree repair
-# -----------------------------------------------------------------------------
-
-# Port budgets count from the mean arrival at the registers, which only the
-# built tree gives, so the SDC is read again before any repair. This session
-# holds SS alone and repairs setup; repair.tcl then takes hold at FF.
-set ::clock_tree_built 1
-read_constraints constraints/fme_top.func.sdc
-
-estimate_parasitics -placement
-repair_clock_nets
-
-# Both modes hold scan_en by case analysis, and repair_design leaves a constant
-# net alone, so its 10,000 loads would stay on one unbuffered wire. It is freed
-# while the design is repaired and held again before timing repair.
-unset_case_analysis [get_ports scan_en]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports scan_en]
-set_input_delay 0 -clock clk [get_ports scan_en]
-repair_design -max_wire_length 80 -slew_margin 30
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 30 -repair_tns 100
-
-detailed_placement
-
-# optimize_mirroring runs in a session of its own (cts_mirror.tcl), as in the
-# place stage.
-write_db $top_dir/6_cts_legal.odb
+# Delay buffers at the pins and the repair after the tree follow in
+# cts_partitions.tcl, which holds SS and FF together.
+write_db $top_dir/6_cts_built.odb

@@ -59,6 +59,12 @@ set slack_listed  200.0
 set hold_margin 9.0
 set partition_margin [dict get {FF 31.0 SS 46.0} $corner]
 
+# The margin of an endpoint at a partition's input. Through the view this
+# level read the worst input of u_refine_0 4.5 ps and of u_refine_1 10.8 ps
+# better at FF than flat timing did, where a buffer beside the clock pin gave
+# each a sharp edge (release 1.6), so those endpoints keep 12 ps more.
+set partition_input_margin [expr {$hold_margin + 12.0}]
+
 # Hold cells and their delay in ps at FF and at SS, from the kit's tables at
 # a load of 1.44 fF
 set hold_cells {
@@ -76,6 +82,10 @@ proc hold_needs {} {
                   -slack_max $::partition_margin] {
     set slack [get_property $path slack]
     set margin $::hold_margin
+    set end [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {[llength $end] && [get_property $end ref_name] eq "fme_refine"} {
+      set margin $::partition_input_margin
+    }
     set start [get_cells -quiet -of_objects [get_property $path startpoint]]
     if {[llength $start] && [get_property $start ref_name] eq "fme_refine"} {
       set margin $::partition_margin
@@ -84,6 +94,13 @@ proc hold_needs {} {
     lappend found [get_full_name [get_property $path endpoint]] $slack [expr {$margin - $slack}]
   }
   return $found
+}
+
+# In shift the AXI inputs count from clk's mean and land on clk_axi registers,
+# as repair.tcl sets out. Both sessions add that reference to the func SDC
+# before they look for hold, so that the hold cells cover both modes.
+proc add_shift_reference {} {
+  set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay [get_ports -filter "direction == input" s_axi_*]
 }
 
 # Buffers by drive strength, for drivers of long wires that cross a partition,
@@ -223,6 +240,7 @@ if {$corner eq "SS"} {
   close $handle
 
   # Hold at SS is mended in the FF session, which places the cells.
+  add_shift_reference
   set handle [open $hold_ss_file w]
   foreach {name slack need} [hold_needs] {
     puts $handle [list $name $slack $need]
@@ -239,6 +257,7 @@ if {$corner eq "SS"} {
 
 read_spef $spef_file
 read_constraints constraints/fme_top.func.sdc
+add_shift_reference
 
 # The die's margin beside a partition is 2.16 um wide and free of it on every
 # layer, and the router ran long AXI nets along it on M3 (36 ohm/um against

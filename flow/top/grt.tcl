@@ -4,6 +4,7 @@
 
 read_db $::env(LEVEL_DIR)/6_cts.odb
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_balance.tcl
 set ::clock_tree_built 1
 read_constraints constraints/fme_top.func.sdc
 
@@ -34,31 +35,33 @@ write_timing_summary 7_grt_before "global-route parasitics, before repair"
 # Partition clock pins
 # -----------------------------------------------------------------------------
 
-# The tree's stage set each partition's clock-pin delay on placement
-# parasitics, and the extracted clock routes to the pins came out 13 to 33 ps
-# later. On global-route parasitics each partition's port registers are put
-# back onto its stations, one BUFx12 (24 ps at SS) at a time.
-set port_insertion [view_port_insertion SS]
-set buffer_step 24.0
+# The tree's stage balanced each partition's port registers against its
+# stations at SS and FF together on placement parasitics. This session holds
+# SS alone, so it corrects only the drift that global routing brings at SS,
+# one BUFx12 (about 24 ps at SS) for each whole step of drift.
+set reference {}
+set handle [open $top_dir/reports/6_cts_partition_errors_SS.txt]
+foreach {part value} [read $handle] {
+  dict set reference $part $value
+}
+close $handle
 sta::worst_slack -max
 set balance [open $top_dir/reports/7_grt_partition_balance.txt w]
-puts $balance [format "%-12s %10s %10s %10s %8s" partition "ports ps" "stations" "- target" change]
+puts $balance "ps late against the stations at SS, global-route parasitics"
+puts $balance [format "%-12s %10s %10s %10s %8s" partition "tree" "now" drift change]
 foreach leg {0 1 2 3} {
   set part u_refine_$leg
-  set ports [expr {[partition_arrival $part] + $port_insertion}]
-  set target [station_mean $leg]
-  set change [expr {-int(round(($ports - $target) / $buffer_step))}]
+  set now [partition_error $leg SS]
+  set drift [expr {$now - [dict get $reference $part]}]
+  set change [expr {-int(round($drift / [dict get $partition_step SS]))}]
+  set change [expr {max($change, -[partition_delays $part])}]
   if {$change > 0} {
     delay_partition $part $change partdelay_grt
   }
-  set removed 0
-  while {$removed < -$change && [undelay_partition $part]} {
-    incr removed
+  for {set index 0} {$index < -$change} {incr index} {
+    undelay_partition $part
   }
-  if {$change < 0} {
-    set change -$removed
-  }
-  puts $balance [format "%-12s %10.1f %10.1f %10.1f %8d" $part $ports $target [expr {$ports - $target}] $change]
+  puts $balance [format "%-12s %10.1f %10.1f %10.1f %8d" $part [dict get $reference $part] $now $drift $change]
 }
 close $balance
 
@@ -86,11 +89,6 @@ write_timing_summary 7_grt_setup "global-route parasitics"
 
 set balance [open $top_dir/reports/7_grt_partition_balance.txt a]
 puts $balance "after the second route:"
-foreach leg {0 1 2 3} {
-  set part u_refine_$leg
-  set ports [expr {[partition_arrival $part] + $port_insertion}]
-  set target [station_mean $leg]
-  puts $balance [format "%-12s %10.1f %10.1f %10.1f" $part $ports $target [expr {$ports - $target}]]
-}
+report_partition_errors $balance
 close $balance
 write_db $top_dir/7_grt_setup.odb

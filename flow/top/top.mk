@@ -81,11 +81,15 @@ top_repair = $(top_env) CORNERS=$(if $(filter setup shift,$(2)),SS,FF) REPAIR_ST
              $(OPENROAD) flow/top/repair.tcl 2>&1 | tee $(call top_log,$(1)_$(2))
 
 $(TOP)/cts.hash: $(TOP)/5_place.odb FORCE
-	@$(STAMP) $@ flow/top/cts.tcl flow/top/cts_mirror.tcl flow/top/repair.tcl $(TOP_TCL) $(TOP_SDC) $(TOP_VIEWS) \
+	@$(STAMP) $@ flow/top/cts.tcl flow/top/clock_balance.tcl flow/top/cts_partitions.tcl flow/top/cts_repair.tcl flow/top/cts_mirror.tcl flow/top/repair.tcl $(TOP_TCL) $(TOP_SDC) $(TOP_VIEWS) \
 	  $(PLATFORM_STAMP) $<
 
 $(TOP)/6_cts.odb: $(TOP)/cts.hash
 	$(top_env) CORNERS=SS $(call timer,$(TOP),6_cts) $(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(call top_log,6_cts)
+	$(top_env) CORNERS="SS FF" $(call timer,$(TOP),6_cts_partitions) $(OPENROAD) flow/top/cts_partitions.tcl 2>&1 \
+	  | tee $(call top_log,6_cts_partitions)
+	$(top_env) CORNERS=SS $(call timer,$(TOP),6_cts_repair) $(OPENROAD) flow/top/cts_repair.tcl 2>&1 \
+	  | tee $(call top_log,6_cts_repair)
 	$(top_env) CORNERS=SS $(call timer,$(TOP),6_cts_mirror) $(OPENROAD) flow/top/cts_mirror.tcl 2>&1 \
 	  | tee $(call top_log,6_cts_mirror)
 	$(call top_repair,6_cts,hold,placement,6_cts_tree.odb,6_cts_hold.odb)
@@ -93,7 +97,7 @@ $(TOP)/6_cts.odb: $(TOP)/cts.hash
 	$(call top_repair,6_cts,report,placement,6_cts.odb,)
 
 $(TOP)/grt.hash: $(TOP)/6_cts.odb FORCE
-	@$(STAMP) $@ flow/top/grt.tcl flow/top/repair.tcl $(TOP_TCL) $(TOP_SDC) $(TOP_VIEWS) $(PLATFORM_STAMP) $<
+	@$(STAMP) $@ flow/top/grt.tcl flow/top/clock_balance.tcl flow/top/repair.tcl $(TOP_TCL) $(TOP_SDC) $(TOP_VIEWS) $(PLATFORM_STAMP) $<
 
 $(TOP)/7_grt.odb: $(TOP)/grt.hash
 	$(top_env) CORNERS=SS $(call timer,$(TOP),7_grt) $(OPENROAD) flow/top/grt.tcl 2>&1 | tee $(call top_log,7_grt)
