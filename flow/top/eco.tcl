@@ -65,6 +65,14 @@ set partition_margin [dict get {FF 31.0 SS 46.0} $corner]
 # each a sharp edge (release 1.6), so those endpoints keep 12 ps more.
 set partition_input_margin [expr {$hold_margin + 12.0}]
 
+# The margin of an endpoint whose path starts at an input port. The port's
+# input delay counts from the register that the SDC picks nearest the mean
+# clock arrival, and each session picks it again on its own parasitics. On
+# the first route of 0f3f7ab the final stage's pick stood 13.1 ps earlier at
+# FF than the ECO's, and eight pix_data inputs that the ECO had left at 9 ps
+# read down to -2.0 ps, so those endpoints keep 15 ps more.
+set port_input_margin [expr {$hold_margin + 15.0}]
+
 # Hold cells and their delay in ps at FF and at SS, from the kit's tables at
 # a load of 1.44 fF
 set hold_cells {
@@ -89,6 +97,8 @@ proc hold_needs {} {
     set start [get_cells -quiet -of_objects [get_property $path startpoint]]
     if {[llength $start] && [get_property $start ref_name] eq "fme_refine"} {
       set margin $::partition_margin
+    } elseif {![llength $start] && [get_property [get_property $path startpoint] is_port]} {
+      set margin $::port_input_margin
     }
     if {$slack >= $margin} continue
     lappend found [get_full_name [get_property $path endpoint]] $slack [expr {$margin - $slack}]
