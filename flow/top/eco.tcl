@@ -94,11 +94,14 @@ proc hold_needs {} {
     if {[llength $end] && [get_property $end ref_name] eq "fme_refine"} {
       set margin $::partition_input_margin
     }
-    set start [get_cells -quiet -of_objects [get_property $path startpoint]]
-    if {[llength $start] && [get_property $start ref_name] eq "fme_refine"} {
-      set margin $::partition_margin
-    } elseif {![llength $start] && [get_property [get_property $path startpoint] is_port]} {
+    set start_pin [get_property $path startpoint]
+    if {[get_property $start_pin is_port]} {
       set margin $::port_input_margin
+    } else {
+      set start [get_cells -quiet -of_objects $start_pin]
+      if {[llength $start] && [get_property $start ref_name] eq "fme_refine"} {
+        set margin $::partition_margin
+      }
     }
     if {$slack >= $margin} continue
     lappend found [get_full_name [get_property $path endpoint]] $slack [expr {$margin - $slack}]
