@@ -173,7 +173,10 @@ Macro                       Use                          Per level Total
 
 ``clk`` is the only root. Each partition builds its own tree, and the top balances its
 tree to the partitions' clock pins using the insertion delay of their timing views.
-SRAM clock pins join the register tree.
+Each partition's clock pin is fed from the root chain of the top's register tree
+through repeaters at most 30 um apart and a buffer beside the pin, so that its arrival
+scales from corner to corner like that of the top's registers, and the delay in front of
+the pin is set at SS and FF together. SRAM clock pins join the register tree.
 
 Inside the partition the clock runs on M4 and M5, the widest layers it has, and the
 tree is built of LVT BUFx4 to BUFx12 with the clock gates as branch points. The
