@@ -10,19 +10,24 @@ It contains four copies of the hardened partition ``fme_refine`` (``u_refine_0``
 ``u_refine_3``, one per AMP shape), four SRAMs of its own and six in every partition.
 Its ports, links and registers are specified in the interface document (Fanlight-FME
 interface), and its floorplan and clocking in the design plan (Fanlight-FME design
-plan). In release 1.6 neither level is signed off. The partition synthesizes to 65,691
+plan). In release 1.7 neither level is signed off. The partition synthesizes to 65,691
 cells (62,621 with buffers and ties aside) against the specification's 26,000, and the
 top's own logic to 33,209 (31,040) against 15,000, so the ``size`` check is open at
 both levels and both rows stand in ``signoff/pending``. Section 12 gives the sign-off
-results and everything else that stays open. Every figure below comes from release 1.6
-(commit d869b8f, record "Release 1.6") and names the run of that release that produced
-it (section 13). The partition's netlist is that of release 1.5, and its layout was
-built at commit 259d121 and taken over by the release's build through content stamps.
-Besides ``size``, the top misses one hold item in scan shift by 2.2 ps, and flat timing
-across both levels misses hold at FF in the contexts of ``u_refine_2`` and
-``u_refine_3`` by up to 8.6 ps. The hand-off (run H1) had not ended when these notes
-were brought up to release 1.6, so its figures are not given. A figure that release 1.6
-did not measure says so.
+results and everything else that stays open. Every figure below comes from release 1.7
+(commit 201394b, record "Release 1.7") and names the run of that release that produced
+it (section 13). The partition is that of releases 1.3 to 1.6 (netlist sha256
+824581ff3c7c). Its layout was built at commit 259d121 and taken over by the release's
+build through content stamps. Release 1.7 builds the top again from its clock-tree
+stage on, with each partition's clock pin fed from the register tree's root and
+balanced at SS and FF together (section 5). Flat timing across both levels passes in
+every context (run F1). Besides ``size``, the top's sign-off run (S1) fails its clocks
+check on one port register of ``clk`` that stands 52.9 ps after the mean at SS, against
+50 ps, and its slack check only on a row of ``signoff/pending`` under which nothing
+fails. S1 had not ended when these notes were brought up to release 1.7, so its verdict
+and the figures of its later checks are not given. The hand-off (run H1) had not been
+run, so its figures are not given either. A figure that release 1.7 did not measure
+says so.
 
 ``make handoff`` builds every view that chip integration takes and collects them with
 a manifest in ``build/handoff/`` (section 11).
@@ -176,16 +181,18 @@ Level        Share Rail  Drop             Worst place                           
 ============ ===== ===== ================ ============================================== ====
 fme_refine   0.75% VDD   0.206% (1.44 mV) ``g_window[3].u_bank.u_macro``                 R2
 fme_refine   0.75% VSS   0.506% (3.54 mV) ``clkbuf_macro_2``                             R2
-fme_top      2.25% VDD   0.99% (6.91 mV)  ``u_refine_2`` at (75.9, 391.0)                T2
-fme_top      2.25% VSS   1.10% (7.73 mV)  ``u_refine_1`` at (335.7, 75.6)                T2
+fme_top      2.25% VDD   0.99% (6.91 mV)  not yet reported                               S1
+fme_top      2.25% VSS   1.10% (7.73 mV)  not yet reported                               S1
 ============ ===== ===== ================ ============================================== ====
 
 The partition's run feeds its 48 M5 pin shapes per rail ideally and passes. The top's
-run feeds the 564 VDD and 539 VSS points of section 4.1, counts each partition with the
-65.61 mW of its own run and passes on both rails. Its worst node on each rail is the
-point at which it loads a partition, in ``u_refine_2`` for VDD and in ``u_refine_1``
-for VSS. Per rail the worst drops of the two levels add to 1.20% on VDD and 1.61% on
-VSS against 3%.
+run feeds the 564 VDD and 539 VSS points of section 4.1 and counts each partition with
+the 65.61 mW of its own run. Its analysis reads the drops of the table on the two rails
+(``build/signoff/fme_top/ir/VDD.log`` and ``VSS.log``), within the top's 2.25%, and
+its ir check passes on both rails (``build/signoff_steps/top.log``). S1 had not ended
+when these notes were brought up to release 1.7, so the worst places are not yet
+reported. Per rail the worst drops of the two levels add
+to 1.20% on VDD and 1.61% on VSS against 3%.
 
 4.3 Power
 ---------
@@ -198,13 +205,16 @@ estimates.
 Figure                                Power (mW) Run
 ===================================== ========== ==============
 One ``fme_refine``                    65.6       R2
-``fme_top``, its own cells and SRAMs  36.0       T2
-Engine, with four partitions at 65.6  298.5      T2
+``fme_top``, its own cells and SRAMs  about 37   S1
+Engine, with four partitions at 65.6  299        S1
 ===================================== ========== ==============
 
-The engine's figure is the total power of the top's sign-off run, which counts each
-partition at the 65.61 mW of its own run, and the top's own share is that total less
-the four partitions.
+The top's power check in run S1 passes, but S1 had not ended when these notes were
+brought up to release 1.7, so its total is not yet reported. The engine's figure is the
+total power that the run's IR analysis loads, 2.99e-01 W on each rail
+(``build/signoff/fme_top/ir/VDD.log``), which counts each partition at the 65.61 mW of
+its own run. The top's own share is that total less the four partitions, so at the
+three digits of that figure it is about 37 mW.
 
 5 Clocks
 ========
@@ -237,8 +247,8 @@ Clock pins                       SS (ps)   TT (ps)   FF (ps)   Run
 ================================ ========= ========= ========= ====
 Partition registers, from the    397.1     286.3     224.6     R2
 partition's own ``clk`` pin
-Top registers, ``clk``           692.3     504.4     400.6     T2
-Top registers, ``clk_axi``       765.2     561.4     448.1     T2
+Top registers, ``clk``           684.3     499.9     397.3     S1
+Top registers, ``clk_axi``       758.6     557.4     445.0     S1
 ================================ ========= ========= ========= ====
 
 The top's figures are the means of the register clock arrivals that the sign-off timing
@@ -262,45 +272,88 @@ TT     236.3          258.6          248.3          246.2
 FF     189.5          210.6          201.4          199.9
 ====== ============== ============== ============== ================
 
-The top balances each partition against these views. After its tree, the clock-tree
-stage puts delay buffers in front of each partition's clock pin, one a round, until the
-partition's port registers stand on the mean arrival of its far and return stations
-(Timing closure, section 1). After global route the balance is checked again on
-global-route parasitics, and one BUFx12 at a time is taken off or added in front of
-the clock pin. The buffers and the arrival at each partition's clock pin are given in
-the following table, at SS on placement parasitics from the clock-tree stage's own
-report (``6_cts_partition_balance.txt``, run T1), and at SS and FF on extracted
-parasitics from the flat skew check (run C1), nominal, in ps.
+The top balances each partition against these views. Its clock-tree stage builds the
+register tree and the gated branches, and then feeds each partition's clock pin from
+the register tree's root chain, the row of buffers between the ``clk`` port and the
+register tree's first buffer (``flow/top/cts.tcl``). The feed leaves the chain at a
+tap and runs through BUFx12 repeaters at most 30 um apart to a last BUFx12 that stands
+1 um outside the partition's edge beside its clock pin. The tap is the latest net of
+the chain from which the feed, counted at 24 ps a repeater, still brings the
+partition's port registers in at least half that step early at SS against the mean
+arrival of its far and return stations. A feed is made of cells and short wires, like
+the registers' own clock path, so its arrival scales from SS to FF as theirs does. The chain up to the tap is common to the top's registers and the
+partition's.
 
-=========== ======= ========== ============== ============== ==============
-Instance    Buffers Change at  SS, placement  SS, extracted  FF, extracted
-            at CTS  global
-                    route
-=========== ======= ========== ============== ============== ==============
-u_refine_0  3       0          366.8          349.1          200.8
-u_refine_1  3       0          367.0          348.0          207.7
-u_refine_2  0       0          358.5          336.0          217.8
-u_refine_3  0       0          349.1          330.1          212.2
-=========== ======= ========== ============== ============== ==============
+A session with the SS and FF corners loaded together (``flow/top/cts_partitions.tcl``)
+then puts delay buffers (BUFx12) in front of each clock pin, in two rounds. It chooses
+the count that brings the partition's port registers closest to the mean arrival of
+its far and return stations at the worse of the two corners, with one buffer counted
+as 24 ps at SS and 14 ps at FF. The repair after the tree runs in a session of its own
+with SS alone (``flow/top/cts_repair.tcl``), because a session with several corners
+mixes them in the latency of ``clk_axi``. After the first global route, the
+global-route stage (``flow/top/grt.tcl``) measures each partition again at SS and
+corrects only the drift from the tree stage's balance, one BUFx12 (about 24 ps at SS)
+for each whole step of drift.
 
-The global-route stage's report (``7_grt_partition_balance.txt``, run T1) puts the
-ports of the four instances 3.3, 6.4, 10.9 and 2.4 ps from their stations' mean after
-its second route.
+The feeds, the delay buffers and the change at global route are given in the following
+table, from the tree stage's reports (``6_cts_partition_feeds.txt`` and
+``6_cts_partition_balance.txt``) and the global-route stage's report
+(``7_grt_partition_balance.txt``) of run T1. The tap's arrival is at SS on placement
+parasitics. The feed's cells count the buffer beside the pin, and its length is the
+Manhattan distance from the tap's driver to that buffer.
+
+=========== =================== ======== ===== ======== ======= ==========
+Instance    Tap                 Tap, SS  Feed  Feed     Delay   Change at
+                                (ps)     cells length   buffers global
+                                               (um)     at CTS  route
+=========== =================== ======== ===== ======== ======= ==========
+u_refine_0  ``delaynet_75_clk`` 170.3    8     213.1    0       0
+u_refine_1  ``clk`` (port net)  84.6     9     249.3    0       0
+u_refine_2  ``delaynet_76_clk`` 196.1    6     176.1    0       0
+u_refine_3  ``delaynet_80_clk`` 299.1    1     18.1     2       0
+=========== =================== ======== ===== ======== ======= ==========
+
+After the two rounds the port registers of instances 0 to 3 stand +4.2, -3.5, -1.1 and
++2.6 ps from their stations' mean at SS and +2.5, +2.5, -0.1 and +1.0 ps at FF, on
+placement parasitics (a positive figure is late). On global-route parasitics the drift
+at SS was -0.9, -0.5, -0.8 and -4.0 ps, less than half a step, so no clock pin changed.
+After the second route the four instances stand +6.3, -0.9, -2.3 and -0.4 ps from their
+stations at SS.
+
+On extracted parasitics the arrival at each partition's clock pin, midway between the
+early and the late arrival, is given in the following table from the final stage's
+clock reports (``9_final_clock_SS.txt`` and ``9_final_clock_FF.txt``, run T3). The
+mean clock latency of each partition's registers, less that of the top's registers,
+comes from flat timing of both levels (run F1). All figures are in ps.
+
+=========== ========= ========= ============= =============
+Instance    Pin, SS   Pin, FF   Registers     Registers
+                                less top, SS  less top, FF
+=========== ========= ========= ============= =============
+u_refine_0  369.1     204.0     +14.7         +7.0
+u_refine_1  356.8     199.2     +2.1          +2.1
+u_refine_2  340.1     185.7     -14.6         -11.5
+u_refine_3  346.1     186.8     -8.3          -10.0
+=========== ========= ========= ============= =============
+
+The top's registers have a mean latency of 684.3 ps at SS and 397.4 ps at FF in run F1,
+so every partition's registers stand within 14.7 ps of the top's at SS and within
+11.5 ps at FF.
 
 The skew across the levels is judged at SS on the worst pair of registers at the two
-ends of a path across a partition's pins, against 60 ps. Run C1 reads 13.0, 13.7, 38.0
-and 38.7 ps for instances 0 to 3, so every instance passes. At SS the mean arrival at
-the registers of instances 0 to 3 stands 12.7, 14.0, 3.7 and 10.8 ps before that at
-the top's registers (687.6, 686.3, 696.6 and 689.5 against 700.3 ps, run C1).
+ends of a path across a partition's pins, against 60 ps. Run C1
+reads 33.1, 22.3, 27.7 and 30.0 ps for instances 0 to 3, so every instance passes. At
+FF, where the check does not judge, it reads 22.9, 20.2, 28.0 and 17.4 ps.
 
 The top's tree gives each SRAM a clock buffer of its own and takes the registers off
 the nets of its upper levels onto leaf buffers. When it splits a long leaf, the split
 buffer hangs beside the leaf buffer and not below it (commit 3dda77d). The start-vector
 buffer in front of ``sv_`` in ``u_cost_rank`` holds its ten entries in plain-enable
 registers without clock gates (commit 780730c).
-In the top's clocks check (run T2) the port registers of ``clk`` stand within 39.5 ps
-of their mean arrival at SS (limit 50 ps), so the port skew item of release 1.5 is
-closed (section 12). The clock slew is 46.0 ps at worst (limit 60 ps).
+In the top's clocks check (run S1) one port register of ``clk``, ``axi_phase_q_reg``,
+stands 52.9 ps after the mean arrival of ``clk`` at SS (737.2 against 684.3 ps), over
+the limit of 50 ps, so the check fails on that item, 1 of 1,239 port registers
+(section 12). Its other 15 items pass. Its worst clock slew is not yet reported.
 
 6 Resets
 ========
@@ -376,11 +429,14 @@ Ports                                                       Clock        Externa
 =========================================================== ============ =========================
 
 In ``shift`` the functional ports keep their ``func`` budgets at the 10 ns clock. In
-release 1.6 (run T2) the top's worst setup path lies inside the block, in
-``u_cost_rank`` (+8.1 ps at SS). Its worst hold path is the ``shift`` hold from
-``s_axi_wdata[6]`` at FF (-2.2 ps), the one item that the top misses besides its size
-(section 12), and the next AXI inputs keep +9.6 ps (``s_axi_araddr[4]``). In ``func``
-the worst hold paths at FF (+8.8 ps) and at SS (+23.2 ps) lie inside the block.
+release 1.7 (run S1) the top's worst setup path runs from the input port ``nbr_valid``
+to ``nbr_vector[40]_reg`` (+2.1 ps at SS), and the worst inside the block lies in
+``u_cost_rank`` (+6.1 ps at SS). Its worst hold paths lie inside the block, +9.0 ps at
+FF in both modes (``u_ctu_buffer.launch_address[0]_reg`` into the odd CTU buffer SRAM)
+and +25.0 ps at SS. The input ports keep at least +21.9 ps of hold at FF
+(``nbr_data[2]``), and in ``shift`` the AXI inputs keep at least +25.8 ps
+(``s_axi_araddr[2]``). These figures come from the sign-off timing of each mode and
+corner (``build/signoff/fme_top/timing/*/*/sta.tsv``).
 
 8.2 Partition ports
 -------------------
@@ -415,7 +471,7 @@ The figures are derived as follows.
 * Output minimum. The return stations need an output held up to 38.5 ps after the
   partition's mean clock at FF without the top's hold cells (release 1.4, flat run,
   ``u_refine_3``), and the budget asks 50 ps, so the partition pads its own outputs.
-  Release 1.6 did not measure the outputs without the top's hold cells.
+  Release 1.7 did not measure the outputs without the top's hold cells.
 * Drive and load. Each input is driven from a BUFx2 or stronger through at most 15 fF
   of the top's wire, and each output drives at most 20 fF. The partition's timing views
   carry both as pin limits: ``max_transition`` on every input, the slew that the
@@ -423,13 +479,23 @@ The figures are derived as follows.
   ``scan_in``), and ``max_capacitance`` of 20 fF on every output. The top's repair
   works to them with its 30% slew margin at SS, and its sign-off checks them as
   Liberty limits at every corner. The top's ECO also resizes the drivers of inputs
-  within 5% of their FF limit (commit 10bb729). In release 1.6 the ECO made 23 such
-  driver changes in four rounds (run T1).
+  within 5% of their FF limit (commit 10bb729). In release 1.7 the ECO of the final
+  top made 22 such driver changes in four rounds (run T3).
 
 The top meets the functional budgets with two bus stations on every write, job and
 reset bus and one on every return bus. Its placement stage reports how much of the
 0.6 ns each placement uses (``build/fme_top/reports/5_place_to_u_refine_N.txt`` and
 ``5_place_from_u_refine_N.txt``).
+
+The top's ECO stage (``flow/top/eco.tcl``) puts hold cells where an endpoint keeps less
+than its margin, at SS and at FF. An endpoint at a partition's input keeps 21 ps, one on
+a path from a top input port 24 ps, one on a path from a partition's output 31 ps at FF
+and 46 ps at SS, and every other endpoint 9 ps. Before it looks for hold, each session
+adds to the ``func`` SDC the ``shift`` reference of the AXI inputs, which count from the
+mean arrival of ``clk`` and land on ``clk_axi`` registers, so that the hold cells cover
+both modes. In run T3 the ECO put in 771 hold cells. One endpoint stayed inside its
+margin, ``nbr_vector[2]_reg/D`` at 21.7 ps, because its setup slack at SS (19.5 ps)
+could not pay a cell.
 
 ``make port-budgets`` compares the budgets with both levels linked flat. The top side
 of an input runs from the launching register to the partition's first cell, and that
@@ -444,33 +510,32 @@ Release 1.4 was built against the first set of budgets (600 ps both ways with a 
 minimum, 600 ps and 5,000 ps on the scan ports, a BUFx2 at the pin and 5 fF) and missed
 it at 54 margins (record "Release 1.4", section 6). The set above restates each class
 of those misses, and every release from 1.5 on is built against it.
-In release 1.6 ``make port-budgets`` ends ``PORT BUDGETS FAIL: 5 margins below zero``
-(``runs/port_budgets_release_1.6.txt``). The worst margin of each class is given in the
+In release 1.7 ``make port-budgets`` ends ``PORT BUDGETS FAIL: 1 margins below zero``
+(``build/flat/port_budgets.txt``). The worst margin of each class is given in the
 following table (run P1). Maximums are judged at SS, minimums at FF and the drive as
 the slew at SS.
 
 ======================== ===== ========= ================================
 Class                    Mode  Margin    Worst place
 ======================== ===== ========= ================================
-Input maximum            both  +281.4 ps ``wr_*`` of ``u_refine_1``
-Output maximum           both  +341.6 ps ``out_*`` of ``u_refine_2``
-Scan input maximum       func  -37.2 ps  ``scan_in`` of ``u_refine_2``
-Scan output maximum      func  +42.9 ps  ``scan_out`` of ``u_refine_2``
-Scan input maximum       shift +214.6 ps ``scan_in`` of ``u_refine_2``
-Scan output maximum      shift +291.1 ps ``scan_out`` of ``u_refine_2``
-Input minimum            both  -0.8 ps   ``job_*`` of ``u_refine_2``
-Output minimum           both  +29.7 ps  ``out_*`` of ``u_refine_0``
-Input drive              both  +59.2 ps  ``wr_data[86]`` of ``u_refine_0``
-Output load              both  +3.17 fF  ``out_data[78]`` of ``u_refine_2``
+Input maximum            both  +287.4 ps ``wr_*`` of ``u_refine_1``
+Output maximum           both  +363.1 ps ``out_*`` of ``u_refine_1``
+Scan input maximum       func  -53.9 ps  ``scan_in`` of ``u_refine_2``
+Scan output maximum      func  +65.9 ps  ``scan_out`` of ``u_refine_2``
+Scan input maximum       shift +193.9 ps ``scan_in`` of ``u_refine_2``
+Scan output maximum      shift +318.1 ps ``scan_out`` of ``u_refine_2``
+Input minimum            func  +18.7 ps  ``scan_in`` of ``u_refine_0``
+Output minimum           both  +36.8 ps  ``out_*`` of ``u_refine_0``
+Input drive              both  +61.7 ps  ``wr_data[121]`` of ``u_refine_2``
+Output load              both  +4.87 fF  ``out_data[70]`` of ``u_refine_2``
 ======================== ===== ========= ================================
 
-One margin below zero comes from the floorplan and four from hold behind the far
-stations. The top's scan ports of ``u_refine_2`` are still on the north edge
-(section 3), and the top side of its ``scan_in`` takes 687.2 ps in ``func`` against
-650 ps, while flat timing of the same path passes. In both modes the ``job_`` inputs of
-``u_refine_2`` and ``u_refine_3`` change 20.8 and 20.1 ps before the partition's mean
-clock at FF, which is 0.8 and 0.1 ps earlier than the -20 ps minimum allows. Flat
-timing misses hold on the same far-station segments (section 12). The item stays in
+The one margin below zero comes from the floorplan. The top's scan ports of
+``u_refine_2`` are still on the north edge (section 3), and the top side of its
+``scan_in`` takes 703.9 ps in ``func`` against 650 ps, while flat timing of the same
+path passes. Every input meets its minimum at FF in both modes: ``scan_in`` of
+``u_refine_0`` keeps 18.7 ps in ``func`` and 20.0 ps in ``shift``, and the functional
+inputs keep at least 21.3 ps (``wr_*`` of ``u_refine_0``). The item stays in
 ``signoff/pending``.
 
 9 SRAM views
@@ -594,7 +659,8 @@ of section 5 in its place, is needed to read them. The hand-off has no LEF abstr
 Liberty model of the whole block. Its outline and pins are those of sections 2 and 3,
 and of the GDS.
 
-The hand-off of release 1.6 (run H1) is not given (section 1).
+The hand-off of release 1.7 (run H1) had not been made when these notes were brought
+up to release 1.7, so its files are not described further (section 1).
 
 12 Open items
 =============
@@ -605,73 +671,70 @@ off::
     SIGNOFF OPEN fme_refine (not signed off): 27 passed; open: size; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Every check but ``size`` passed, among them ``electrical``, ``clocks``, ``ir`` and
-``gatesim``, with setup +22.1 ps at SS and hold +6.1 ps at FF. The run had a copy of
-the locked limits beside the clone, so ``lock`` is checked and passes. ``size`` counts
-62,621 cells with buffers and ties aside, against the specification's 26,000 and the
-check's bar of 39,000.
+``gatesim``, with setup +22.1 ps at SS and hold +6.1 ps at FF. ``lock`` is checked
+against the locked limits and passes. ``size`` counts 62,621 cells with buffers and
+ties aside, against the specification's 26,000 and the check's bar of 39,000.
 
-The top's sign-off run (T2) ended as follows, so ``fme_top`` is not signed off::
-
-    SIGNOFF FAIL fme_top (not signed off): 24 passed; failed: slack, clocks, electrical; open: size, levels; not applicable: frozen, antenna, rebuilt, faults, record
-
-The checks that did not pass are given in the following table. ``levels`` is open
-because the partition's own run is open on ``size``.
+The top's sign-off run (S1) had not ended when these notes were brought up to release
+1.7. Its ``drc`` check, over 395 windows, was still running, and its ``routing``,
+``levels``, ``goals``, ``faults`` and ``record`` checks had not reported, so the run's verdict is not given. The checks that had ended and did not pass are given in the following table,
+from the run's log (``build/signoff_steps/top.log``).
 
 ============== ====== ===================================================================
 Check          Result Figure
 ============== ====== ===================================================================
 ``size``       OPEN   31,040 cells of the top's own logic with buffers and ties aside,
                       against the check's bar of 22,500
-``slack``      FAIL   hold in ``shift`` at FF, -2.2 ps, from ``s_axi_wdata[6]`` to
-                      ``u_registers.write_data[6]_reg/D``, 1 of 21,835 endpoints
-``electrical`` FAIL   nothing fails under the rows ``fme_top:electrical:slew/func/FF``
-                      and ``fme_top:electrical:slew/shift/FF``
-``clocks``     FAIL   nothing fails under the row ``fme_top:clocks:port_skew/func/SS/clk``
+``slack``      FAIL   nothing fails under the row ``fme_top:slack:hold/shift/FF`` of
+                      ``signoff/pending``, and the run asks for the row to be removed
+``clocks``     FAIL   ``port_skew/func/SS/clk``, 52.9 ps against 50 ps:
+                      ``axi_phase_q_reg`` at 737.2 ps against the mean of 684.3 ps, 1 of
+                      1,239 port registers
 ============== ====== ===================================================================
 
-No partition input pin exceeds its FF slew limit in release 1.6, and the port
-registers of ``clk`` stand within 39.5 ps of their mean at SS. The ``electrical`` and
-``clocks`` checks reported FAIL only because the run found their rows of release 1.5
-still standing in ``signoff/pending``, with nothing failing under them. Those rows are
-now removed. Every other check
-that applies passed, among them ``ir``, ``power``, ``gatesim``, ``drc``, ``lvs`` and
-``equiv``. The run reads setup +8.1 ps at SS (inside ``u_cost_rank``), hold +8.8 ps at
-FF and +23.2 ps at SS in ``func`` and -2.2 ps at FF in ``shift``, a static drop of
-1.10% (section 4.2), a clock slew of 46.0 ps and 298.5 mW (section 4.3).
+Every other check that had ended passed: ``lock``, ``design``, ``structure``,
+``bench``, ``crossings``, ``equiv``, ``coverage``, ``placement``, ``gatesim``, ``grid``,
+``parasitics``, ``electrical``, ``corners``, ``rtl``, ``macros``, ``power``,
+``mutants``, ``lvs``, ``exceptions``, ``constrained``, ``sdc`` and ``ir``. No partition input
+pin exceeds its FF slew limit. The run's timing reads setup +2.1 ps at SS (from the
+input port ``nbr_valid``), hold +9.0 ps at FF in both modes and +25.0 ps at SS
+(section 8.1), and its IR analysis a static drop of 1.10% at worst (section 4.2). The
+port register over the skew limit, ``axi_phase_q_reg``, captures the ``axi_phase``
+input. Its lateness has not been traced in release 1.7.
 
-Flat timing across both levels (run F1) ends with ``FLAT TIMING FAIL``. Setup is met in
-every context, and hold misses at FF in both modes. The worst slack of each context is
-given in the following table (ps).
+Flat timing across both levels (run F1) ends with ``FLAT TIMING PASS: no negative slack
+and no unconstrained endpoint in any context``. The worst slack of each context is given
+in the following table (ps).
 
 ========================= ========= ======== ========= ========
 Context                   ``func``  ``func`` ``shift`` ``shift``
                           setup, SS hold, FF setup, SS hold, FF
 ========================= ========= ======== ========= ========
-``u_refine_0`` inputs     +249.4    +13.9    +4,651.2  +13.9
-``u_refine_0`` outputs    +327.6    +13.4    +4,725.8  +13.4
+``u_refine_0`` inputs     +269.8    +14.9    +4,667.6  +16.2
+``u_refine_0`` outputs    +304.8    +15.4    +4,707.0  +15.4
 inside ``u_refine_0``     +32.2     +6.2     +9,032.2  +6.2
-``u_refine_1`` inputs     +198.8    +7.7     +4,600.6  +7.7
-``u_refine_1`` outputs    +283.4    +24.7    +4,681.6  +24.7
+``u_refine_1`` inputs     +204.9    +17.0    +4,602.7  +17.0
+``u_refine_1`` outputs    +271.2    +25.6    +4,673.4  +25.6
 inside ``u_refine_1``     +32.2     +6.2     +9,032.2  +6.2
-``u_refine_2`` inputs     +122.5    -4.3     +4,524.2  -4.3
-``u_refine_2`` outputs    +155.8    +46.2    +4,554.0  +46.2
-inside ``u_refine_2``     +32.2     -1.0     +9,032.2  -1.0
-``u_refine_3`` inputs     +214.7    -8.6     +4,616.5  -8.6
-``u_refine_3`` outputs    +311.7    +43.0    +4,709.9  +43.0
-inside ``u_refine_3``     +32.2     +0.2     +9,032.2  +0.2
-the top's own logic       +8.1      +8.1     +445.0    -0.2
+``u_refine_2`` inputs     +106.2    +46.6    +4,504.0  +46.6
+``u_refine_2`` outputs    +180.0    +22.2    +4,582.2  +22.2
+inside ``u_refine_2``     +32.2     +6.2     +9,032.2  +6.2
+``u_refine_3`` inputs     +269.8    +28.2    +4,667.6  +29.5
+``u_refine_3`` outputs    +303.7    +25.7    +4,705.9  +25.7
+inside ``u_refine_3``     +32.2     +6.2     +9,032.2  +6.2
+the top's own logic       +4.0      +9.0     +445.9    +9.0
 ========================= ========= ======== ========= ========
 
-Hold at SS keeps at least 15.2 ps and setup at FF at least 186.9 ps. The worst miss is
-on the far-station segment of ``u_refine_3``, from
-``u_pixel_hub.g_leg[3].u_station_2`` to ``u_refine_3/job_beat[9]`` (-8.6 ps, 52
-endpoints below zero). That of ``u_refine_2`` runs from its far station to
-``u_refine_2/reset_n_reg`` (-4.3 ps, 7 endpoints), and inside ``u_refine_2`` four
-endpoints miss by up to 1.0 ps. The top's one miss is the ``s_axi_wdata[6]`` path that
-run T2 also reports. The worst paths of every context are kept in
+Hold at SS keeps at least 20.7 ps and setup at FF at least 193.7 ps. The worst hold at
+FF is +6.2 ps inside every partition in both modes, the figure of the partition's own
+sign-off run (R2). The partitions' inputs keep at least 14.9 ps of hold at FF
+(``scan_in[0]`` into ``u_refine_0``), and their outputs at least 15.4 ps
+(``u_refine_0/out_data[76]_reg`` into its return station). The worst setup path is in
+the top's own logic, +4.0 ps at SS from the input port ``nbr_valid`` to
+``nbr_vector[40]_reg``. The worst paths of every context are kept in
 ``runs/flat_worst_paths.txt``.
 
-Six items stay open in ``signoff/pending``. They are given with release 1.6's figures in
+Five items stand in ``signoff/pending``. They are given with release 1.7's figures in
 the following table.
 
 ============================================ ================================================================ ====
@@ -679,62 +742,60 @@ Item                                         Figure                             
 ============================================ ================================================================ ====
 ``fme_refine:size``                          62,621 cells with buffers and ties aside (65,691 synthesized),   R2
                                              against the specification's 26,000 and the check's bar of 39,000
-``fme_top:size``                             31,040 cells of the top's own logic with buffers and ties aside  T2
+``fme_top:size``                             31,040 cells of the top's own logic with buffers and ties aside  S1
                                              (33,209 synthesized), against the specification's 15,000 and
                                              the check's bar of 22,500
-``port_budgets``                             ``PORT BUDGETS FAIL: 5 margins below zero``, worst the ``func``  P1
-                                             maximum of ``scan_in`` of ``u_refine_2`` at SS, -37.2 ps
+``port_budgets``                             ``PORT BUDGETS FAIL: 1 margins below zero``, the ``func``        P1
+                                             maximum of ``scan_in`` of ``u_refine_2`` at SS, -53.9 ps
                                              (section 8.3)
-``fme_top:electrical:slew/func/FF``          closed, no partition input pin over its FF slew limit            T2
-``fme_top:electrical:slew/shift/FF``         closed, as ``slew/func/FF``                                      T2
-``fme_top:clocks:port_skew/func/SS/clk``     closed, port register skew within 50 ps                          T2
+``fme_top:slack:hold/shift/FF``              closed, hold in ``shift`` at FF +9.0 ps, the AXI inputs          S1
+                                             +25.8 ps
+``flat_timing``                              closed, ``FLAT TIMING PASS``                                     F1
 ============================================ ================================================================ ====
 
-The three closed rows must be taken out of ``signoff/pending``. The misses that release
-1.6 adds are not yet in it: hold in ``shift`` at FF at the top (-2.2 ps, run T2) and flat
-hold at FF in the contexts of ``u_refine_2`` and ``u_refine_3`` (worst -8.6 ps, run
-F1). Most of the partition's cells lie in its datapath, 16 pixels a cycle wide, which
-both throughput targets need, and 10,308 of the top's are flip-flops that the
-architecture sets. The ``size`` check is open at both levels, and neither level can be
-signed off while these rows stand. The ECO's FF session of release 1.6 made 23 driver
-changes for partition input pins within 5% of their FF limits (section 8.2), and the
-start-vector buffer of ``u_cost_rank`` now holds its entries in plain-enable registers
-without clock gates (section 5).
+The two closed rows must be taken out of ``signoff/pending``. The miss that release 1.7
+adds is not yet in it: the port register skew of ``clk`` at SS in the top's clocks check
+(52.9 ps against 50 ps at ``axi_phase_q_reg``, run S1). Most of the partition's cells
+lie in its datapath, 16 pixels a cycle wide, which both throughput targets need, and
+10,308 of the top's are flip-flops that the architecture sets. The ``size`` check is
+open at both levels, and neither level can be signed off while these rows stand.
 
 Noticed and left as they are:
 
 * The top's tree parts the register tree and the gated branches at the clock port, so
   no clock reconvergence credit applies between them and the 5% derates act on the
   whole insertion of about 700 ps at SS. The ECO mends the paths in ``u_cost_rank``
-  that this costs (record "Top ECO", section 1), and the top's worst setup path still
-  lies there (+8.1 ps at SS). A tree with a shared trunk would give that margin back,
-  and has not been built.
+  that this costs (record "Top ECO", section 1). The top's worst setup path inside the block still
+  lies there (+6.1 ps at SS, run S1). A tree with a shared trunk
+  would give that margin back, and has not been built.
 * The top's mirroring runs in a session of its own, so its placement repeats between
   runs at a fixed thread count (record "Top placement: repeats at 8 threads"). Release
-  1.6 builds its top once, so its views do not show the repeat.
+  1.7 keeps the top's placement of release 1.6 through content stamps, so its views do
+  not show the repeat.
 * When the ECO's detailed route settles on violations, ``flow/top/eco_reroute.tcl``
-  routes them again in a process of its own. The ECO's route of run T1 ended with no
+  routes them again in a process of its own. The ECO's route of run T3 ended with no
   violation, so that script has not yet run on a real case.
 * The partition's timing model is written from an SDC without driving cells and loads,
   so its outputs' clock-to-output agrees with its own netlist (record "Port budgets
   restated", section 3). A view has one table for each output, so its early arrival
   equals its late one, and hold at the partition's outputs is judged by flat timing.
   The ECO's hold margin covers it at the top, where the return buses of instances 0 to
-  3 carry 508, 642, 379 and 672 hold buffers (run B1).
+  3 carry 371, 612, 380 and 654 hold buffers (run B1).
 
 13 Runs
 =======
 
-The figures of this document come from the runs of release 1.6 in the following table.
-They were made in a clone of commit d869b8f by ``make -k -j5 THREADS=8 signoff``, then
-``make -k THREADS=4 bus-plan port-budgets glsim-workload`` and ``make -k THREADS=8
-handoff``, and are described in the record "Release 1.6". The partition's inputs are
-those of release 1.5, so its layout was built at commit 259d121 in another clone and
-taken over by the release's build through content stamps, and its netlist equals that
-of release 1.5. The top's synthesis gave the netlist of an earlier build, whose
-floorplan, grid and placement were taken over likewise, so the top was built from its
-tree stage on. The figures of earlier releases and runs are kept in their records and
-in the run table.
+The figures of this document come from the runs of release 1.7 in the following table.
+They were made in one build directory that held release 1.6's build, so content stamps
+kept every stage whose inputs had not changed. They are described in the record
+"Release 1.7", which names the top's runs alike. The partition's inputs are those of
+release 1.5, so its layout is the one built at commit 259d121 in another clone, and its
+netlist equals that of release 1.5. The top's synthesis gave the netlist of release 1.6
+(sha256 76699fd6553a), whose floorplan, grid and placement kept their stamps, so run
+T1 built the top from its tree stage on. Run T3 made the top's ECO stage again on T1's
+route and gives the release's final top. The record's run T2, an ECO of commit 86a7bcd
+that was stopped in its final stage, gives no figure here. The figures of earlier
+releases and runs are kept in their records and in the run table.
 
 ==== ====================================================== =========== ================================================
 Run  Command                                                Commit      Results
@@ -742,29 +803,34 @@ Run  Command                                                Commit      Results
 R1   partition flow from synthesis to GDS and views, built  259d121     ``build/fme_refine/9_final.*``,
      in another clone and taken over by content stamps                  ``build/fme_refine/views/``,
                                                                         ``build/fme_refine/reports/scan_chains.txt``
-R2   ``signoff run --record -j 4 signoff/fme_refine.toml``  d869b8f     ``build/signoff/fme_refine/report.json``,
-     on R1, SIGNOFF OPEN (section 12)                                   ``build/signoff_steps/refine.log``
-T1   top flow from synthesis to GDS on 8 threads, with its  d869b8f     ``build/fme_top/9_final.*``,
-     ECO stage, part of ``make signoff``                                ``build/fme_top/reports/floorplan.json``,
-                                                                        ``power_sources.txt``, ``scan_chains.txt``,
+R2   ``signoff run --record -j 4 signoff/fme_refine.toml``  0f3f7ab     ``build/signoff/fme_refine/report.json``,
+     on R1, part of ``make -k -j5 THREADS=8 signoff``,                  ``build/signoff_steps/refine.log``
+     SIGNOFF OPEN (section 12)
+T1   top flow from its tree stage to GDS on 8 threads,      0f3f7ab     ``build/fme_top/reports/floorplan.json``,
+     with its ECO stage, part of the same ``make signoff``              ``power_sources.txt``, ``scan_chains.txt``,
+                                                                        ``6_cts_partition_feeds.txt``,
                                                                         ``6_cts_partition_balance.txt``,
                                                                         ``7_grt_partition_balance.txt``
-T2   ``signoff run --record -j 12 signoff/fme_top.toml``    d869b8f     ``build/signoff/fme_top/report.json``,
-     on T1 and R2, SIGNOFF FAIL (section 12)                            ``build/signoff_steps/top.log``,
-                                                                        ``build/signoff/fme_top/ir/``,
-                                                                        ``build/signoff/fme_top/timing/``
-F1   ``make flat-timing`` on the final netlists and SPEF    d869b8f     ``build/flat/summary.txt``,
-     of R1 and T1                                                       ``runs/flat_worst_paths.txt``
-B1   ``make bus-plan`` on R1 and T1                         d869b8f     ``runs/bus_plan_release_1.6.txt``
-P1   ``make port-budgets`` on F1                            d869b8f     ``runs/port_budgets_release_1.6.txt``
-C1   ``make checks checks-bad`` and the scan shift          d869b8f     ``build/checks/``, ``build/scan/``,
-     simulations of both levels on R1 and T1                            ``build/signoff_steps/checks.log``,
-                                                                        ``scan.log``
-H1   ``make handoff`` on R1, R2, T1 and T2                  d869b8f     ``build/handoff/``
+T3   ``make top-gds``: the top's ECO stage again on the     201394b     ``build/fme_top/9_final.*``,
+     route of T1, then its final and GDS stages                         ``build/fme_top/reports/9_final_*``,
+                                                                        ``8_eco_drc.rpt``
+S1   ``signoff run --record -j 10 signoff/fme_top.toml``    201394b     ``build/signoff_steps/top.log``,
+     on T3 and R2, not ended (section 12)                               ``build/signoff/fme_top/timing/``,
+                                                                        ``build/signoff/fme_top/ir/``
+F1   ``make flat-timing`` on the final netlists and SPEF    493bca9     ``build/flat/summary.txt``,
+     of R1 and T3, FLAT TIMING PASS                                     ``runs/flat_worst_paths.txt``
+B1   ``make bus-plan`` on R1 and T3                         493bca9     ``build/flat/bus_plan.txt``
+P1   ``make port-budgets`` on F1, PORT BUDGETS FAIL         493bca9     ``build/flat/port_budgets.txt``
+C1   ``make -k checks checks-bad`` and ``make -k            201394b     ``build/checks/``, ``build/scan/``,
+     scan-sim-refine scan-sim-refine-bad scan-sim-top``                 ``build/signoff_steps/checks.log``,
+     on R1 and T3                                                       ``scan.log``
+H1   ``make handoff`` on R1, R2, T3 and S1                  -           not yet run
 ==== ====================================================== =========== ================================================
 
-Run H1 had not ended when these notes were brought up to release 1.6, so its figures
-are not given.
+S1, F1 and C1 were started once T3 had written its final top, and B1 and P1 once F1
+had ended. The reports of F1, B1 and P1 name commit 493bca9, which followed 201394b
+while these runs were under way. S1 had not ended and H1 had not been run when these
+notes were brought up to release 1.7. Section 12 gives the checks of S1 that had ended.
 
 The partition's sign-off run is the one recorded in ``runs/signoff.csv``. The partition
-netlist of R1 has sha256 824581ff3c7c, and the top netlist of T1 2fe21c16f1c7.
+netlist of R1 has sha256 824581ff3c7c, and the top netlist of T3 a4e6952c74c7.

@@ -35,8 +35,7 @@ the SRAMs' typical-only views, so it is an estimate.
      - top sign-off, bench
    * - Same five figures on the gate-level netlists
      - equal to RTL
-     - not measured in release 1.6 (the run had not finished); the sign-off runs'
-       ``gatesim`` passed every run on both netlists
+     - equal: 1,222, 10,076, 5, 0 and 5 (GLSIM PASS)
      - ``make glsim-workload`` on the final netlists of both levels
    * - ``fme_refine`` cells
      - 26,000
@@ -100,15 +99,15 @@ the SRAMs' typical-only views, so it is an estimate.
      - top sign-off, clocks
    * - Flat setup and hold, all contexts, both modes
      - 0 ps or more
-     - FLAT TIMING FAIL, setup +8.1 ps (SS), hold -8.6 ps (FF, open item)
+     - FLAT TIMING PASS, setup +4.0 ps (SS), hold +6.2 ps (FF)
      - ``make flat-timing``, by context in the table below
    * - Clock skew across levels, boundary registers
      - at most 60 ps
-     - 13.0 to 38.7 ps
+     - 22.3 to 33.1 ps
      - ``make check-clock-skew``, SS
    * - Partition port budgets
      - no margin below zero
-     - PORT BUDGETS FAIL, 5 margins below zero, worst -37.2 ps (open item)
+     - PORT BUDGETS FAIL, 1 margin below zero, -53.9 ps (``scan_in`` of ``u_refine_2``, open item)
      - ``make port-budgets``
    * - ``fme_refine`` utilization
      - 52% at floorplan
@@ -139,12 +138,12 @@ the SRAMs' typical-only views, so it is an estimate.
      - 100%, 99.2%
      - partition sign-off, coverage
 
-The worst flat setup and hold slack of each instance in release 1.6 is given in the
-following table, in ps, as setup / hold. An instance's figure is the worst of its three
-contexts: the paths into its pins, the paths out of its pins and the paths inside it.
-The last row is the top's own context, whose paths start and end in the top. The clock
-period is 1 ns in ``func`` and 10 ns in ``shift``. The worst paths of every context are
-listed in ``runs/flat_worst_paths.txt``.
+The worst flat setup and hold slack of each instance in release 1.7 (run T3) is given in
+the following table, in ps, as setup / hold. An instance's figure is the worst of its
+three contexts: the paths into its pins, the paths out of its pins and the paths inside
+it. The last row is the top's own context, whose paths start and end in the top. The
+clock period is 1 ns in ``func`` and 10 ns in ``shift``. The worst paths of every
+context are listed in ``runs/flat_worst_paths.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -155,33 +154,32 @@ listed in ``runs/flat_worst_paths.txt``.
      - ``shift``, SS
      - ``shift``, FF
    * - ``u_refine_0``
-     - +32.2 / +23.7
-     - +384.1 / +6.2
-     - +4,651.2 / +23.7
-     - +4,794.7 / +6.2
+     - +32.2 / +20.7
+     - +404.5 / +6.2
+     - +4,667.6 / +21.0
+     - +4,805.4 / +6.2
    * - ``u_refine_1``
      - +32.2 / +23.7
-     - +343.6 / +6.2
-     - +4,600.6 / +23.7
-     - +4,754.2 / +6.2
+     - +350.4 / +6.2
+     - +4,602.7 / +23.7
+     - +4,751.3 / +6.2
    * - ``u_refine_2``
-     - +32.2 / +21.0
-     - +322.0 / -4.3
-     - +4,524.2 / +21.0
-     - +4,722.2 / -4.3
+     - +32.2 / +23.7
+     - +299.7 / +6.2
+     - +4,504.0 / +23.7
+     - +4,700.6 / +6.2
    * - ``u_refine_3``
-     - +32.2 / +22.0
-     - +382.0 / -8.6
-     - +4,616.5 / +22.0
-     - +4,792.6 / -8.6
+     - +32.2 / +23.7
+     - +381.3 / +6.2
+     - +4,667.6 / +23.7
+     - +4,782.2 / +6.2
    * - top's own logic
-     - +8.1 / +23.2
-     - +186.9 / +8.1
-     - +445.0 / +15.2
-     - +474.6 / -0.2
+     - +4.0 / +25.0
+     - +193.7 / +9.0
+     - +445.9 / +25.0
+     - +475.1 / +9.0
 
 The least setup slack of every partition lies inside it (+32.2 ps at SS), and the worst
-setup of the whole block is the top's own (+8.1 ps at SS). Hold at FF fails on the
-station-to-partition paths of ``u_refine_3`` (-8.6 ps, 52 endpoints) and ``u_refine_2``
-(-4.3 ps, 7 endpoints), inside ``u_refine_2`` (-1.0 ps, 4 endpoints) and at one
-endpoint of the top's own logic in ``shift`` (-0.2 ps).
+setup of the whole block is the top's own (+4.0 ps at SS). The least hold at FF lies
+inside every partition (+6.2 ps, as in the partition's own sign-off run); the paths
+into the partitions keep 14.9 ps or more at FF.
