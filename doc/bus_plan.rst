@@ -579,8 +579,9 @@ and M7. In run R1 no bus wire lies over another partition. Inside its own
 partition's outline every last forward segment has 2.4 um of wire and every first
 return segment 1.2 um, at the pins. The top's detailed route in run T1 and its ECO route
 in run T3 ended with no violation (``build/fme_top/reports/8_route_drc.rpt`` and
-``8_eco_drc.rpt`` are empty). The drc check of the top's sign-off run had not ended when this plan was brought
-up to release 1.7, so its result is not given.
+``8_eco_drc.rpt`` are empty). The drc check of the top's sign-off run (run S1 of the
+integration notes, section 13) passes 3 of 3 items in 4,471 s
+(``build/signoff_steps/top.log``).
 
 5 Partition port budgets
 ========================

@@ -21,13 +21,13 @@ it (section 13). The partition is that of releases 1.3 to 1.6 (netlist sha256
 build through content stamps. Release 1.7 builds the top again from its clock-tree
 stage on, with each partition's clock pin fed from the register tree's root and
 balanced at SS and FF together (section 5). Flat timing across both levels passes in
-every context (run F1). Besides ``size``, the top's sign-off run (S1) fails its clocks
-check on one port register of ``clk`` that stands 52.9 ps after the mean at SS, against
-50 ps, and its slack check only on a row of ``signoff/pending`` under which nothing
-fails. S1 had not ended when these notes were brought up to release 1.7, so its verdict
-and the figures of its later checks are not given. The hand-off (run H1) had not been
-run, so its figures are not given either. A figure that release 1.7 did not measure
-says so.
+every context (run F1). The top's sign-off run (S1) ends with ``SIGNOFF FAIL``. Besides
+``size``, it fails its clocks check on one port register of ``clk`` that stands 52.9 ps
+after the mean at SS, against 50 ps. It fails its slack check only on a row of
+``signoff/pending`` under which nothing fails. That row has been removed, and the slack
+check run again without it (run S2) passes. The partition's open verdict leaves the
+top's ``levels`` check open. The hand-off (run H1) ends with exit 0 and collects 13
+files (section 11). A figure that release 1.7 did not measure says so.
 
 ``make handoff`` builds every view that chip integration takes and collects them with
 a manifest in ``build/handoff/`` (section 11).
@@ -181,17 +181,17 @@ Level        Share Rail  Drop             Worst place                           
 ============ ===== ===== ================ ============================================== ====
 fme_refine   0.75% VDD   0.206% (1.44 mV) ``g_window[3].u_bank.u_macro``                 R2
 fme_refine   0.75% VSS   0.506% (3.54 mV) ``clkbuf_macro_2``                             R2
-fme_top      2.25% VDD   0.99% (6.91 mV)  not yet reported                               S1
-fme_top      2.25% VSS   1.10% (7.73 mV)  not yet reported                               S1
+fme_top      2.25% VDD   0.99% (6.91 mV)  ``u_refine_2``, at (75.948, 390.96) um          S1
+fme_top      2.25% VSS   1.10% (7.73 mV)  ``u_refine_1``, at (335.724, 75.6) um           S1
 ============ ===== ===== ================ ============================================== ====
 
 The partition's run feeds its 48 M5 pin shapes per rail ideally and passes. The top's
 run feeds the 564 VDD and 539 VSS points of section 4.1 and counts each partition with
 the 65.61 mW of its own run. Its analysis reads the drops of the table on the two rails
 (``build/signoff/fme_top/ir/VDD.log`` and ``VSS.log``), within the top's 2.25%, and
-its ir check passes on both rails (``build/signoff_steps/top.log``). S1 had not ended
-when these notes were brought up to release 1.7, so the worst places are not yet
-reported. Per rail the worst drops of the two levels add
+its ir check passes on both rails (``build/signoff_steps/top.log``). The check gives
+each rail's worst place as an instance and a point in um
+(``build/signoff/fme_top/report.json``). Per rail the worst drops of the two levels add
 to 1.20% on VDD and 1.61% on VSS against 3%.
 
 4.3 Power
@@ -205,16 +205,14 @@ estimates.
 Figure                                Power (mW) Run
 ===================================== ========== ==============
 One ``fme_refine``                    65.6       R2
-``fme_top``, its own cells and SRAMs  about 37   S1
-Engine, with four partitions at 65.6  299        S1
+``fme_top``, its own cells and SRAMs  36.2       S1
+Engine, with four partitions at 65.6  298.65     S1
 ===================================== ========== ==============
 
-The top's power check in run S1 passes, but S1 had not ended when these notes were
-brought up to release 1.7, so its total is not yet reported. The engine's figure is the
-total power that the run's IR analysis loads, 2.99e-01 W on each rail
-(``build/signoff/fme_top/ir/VDD.log``), which counts each partition at the 65.61 mW of
-its own run. The top's own share is that total less the four partitions, so at the
-three digits of that figure it is about 37 mW.
+The top's power check in run S1 passes. The engine's figure is the run's total power,
+298.65 mW (``build/signoff/fme_top/report.json``). It counts each partition at the
+65.61 mW of its own run (R2). The top's own share is that total less the four
+partitions: 298.65 - 4 x 65.61 = 36.2 mW.
 
 5 Clocks
 ========
@@ -353,7 +351,8 @@ registers without clock gates (commit 780730c).
 In the top's clocks check (run S1) one port register of ``clk``, ``axi_phase_q_reg``,
 stands 52.9 ps after the mean arrival of ``clk`` at SS (737.2 against 684.3 ps), over
 the limit of 50 ps, so the check fails on that item, 1 of 1,239 port registers
-(section 12). Its other 15 items pass. Its worst clock slew is not yet reported.
+(section 12). Its other 15 items pass. Its worst clock slew is 44.7 ps at TT, against
+60 ps.
 
 6 Resets
 ========
@@ -659,8 +658,13 @@ of section 5 in its place, is needed to read them. The hand-off has no LEF abstr
 Liberty model of the whole block. Its outline and pins are those of sections 2 and 3,
 and of the GDS.
 
-The hand-off of release 1.7 (run H1) had not been made when these notes were brought
-up to release 1.7, so its files are not described further (section 1).
+The hand-off of release 1.7 (run H1) ends with exit 0. Its manifest records the 13
+files of the table above, 445,866,642 bytes in all, and the kit's 6 SRAM files, and
+``sha256sum --check`` passes on ``SHA256SUMS``. The manifest names commit 0b21c55, and
+its ``tree_clean`` is false: the checkout then held uncommitted text changes only. The
+top netlist has sha256 a4e6952c74c7 and the top SPEF b47d07531b04. The partition
+netlist has sha256 824581ff3c7c and the partition SPEF 87431f2eca10. The manifest gives
+the top's sign-off verdict as FAIL and the partition's as OPEN.
 
 12 Open items
 =============
@@ -675,16 +679,19 @@ Every check but ``size`` passed, among them ``electrical``, ``clocks``, ``ir`` a
 against the locked limits and passes. ``size`` counts 62,621 cells with buffers and
 ties aside, against the specification's 26,000 and the check's bar of 39,000.
 
-The top's sign-off run (S1) had not ended when these notes were brought up to release
-1.7. Its ``drc`` check, over 395 windows, was still running, and its ``routing``,
-``levels``, ``goals``, ``faults`` and ``record`` checks had not reported, so the run's verdict is not given. The checks that had ended and did not pass are given in the following table,
-from the run's log (``build/signoff_steps/top.log``).
+The top's sign-off run (S1) ended as follows, so ``fme_top`` is not signed off::
+
+    SIGNOFF FAIL fme_top (not signed off): 25 passed; failed: slack, clocks; open: size, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The checks that did not pass are given in the following table, from the run's log
+(``build/signoff_steps/top.log``).
 
 ============== ====== ===================================================================
 Check          Result Figure
 ============== ====== ===================================================================
 ``size``       OPEN   31,040 cells of the top's own logic with buffers and ties aside,
                       against the check's bar of 22,500
+``levels``     OPEN   the partition's sign-off run (R2) reports OPEN
 ``slack``      FAIL   nothing fails under the row ``fme_top:slack:hold/shift/FF`` of
                       ``signoff/pending``, and the run asks for the row to be removed
 ``clocks``     FAIL   ``port_skew/func/SS/clk``, 52.9 ps against 50 ps:
@@ -692,10 +699,17 @@ Check          Result Figure
                       1,239 port registers
 ============== ====== ===================================================================
 
-Every other check that had ended passed: ``lock``, ``design``, ``structure``,
+Every other check that ran passed: ``lock``, ``design``, ``structure``,
 ``bench``, ``crossings``, ``equiv``, ``coverage``, ``placement``, ``gatesim``, ``grid``,
 ``parasitics``, ``electrical``, ``corners``, ``rtl``, ``macros``, ``power``,
-``mutants``, ``lvs``, ``exceptions``, ``constrained``, ``sdc`` and ``ir``. No partition input
+``mutants``, ``lvs``, ``exceptions``, ``constrained``, ``sdc``, ``ir``, ``routing``,
+``drc`` and ``goals``. ``drc`` passes 3 of 3 items in 4,471 s, with its deck run on 395
+of the die's 1,974 windows. ``mutants`` catches 28 of 30 mutants in its set ``all``
+(one set aside) and 17 of 20 in its set ``control``. ``coverage`` reads 99.5% of lines
+and 98.8% of branches. ``gatesim`` passes 22 of 22 items. The row
+``fme_top:slack:hold/shift/FF`` has since been removed from ``signoff/pending``. The
+slack check run alone without it (run S2) ends with ``PASS slack 36 of 36 items
+passed``, with the same slacks as S1. No partition input
 pin exceeds its FF slew limit. The run's timing reads setup +2.1 ps at SS (from the
 input port ``nbr_valid``), hold +9.0 ps at FF in both modes and +25.0 ps at SS
 (section 8.1), and its IR analysis a static drop of 1.10% at worst (section 4.2). The
@@ -734,7 +748,7 @@ the top's own logic, +4.0 ps at SS from the input port ``nbr_valid`` to
 ``nbr_vector[40]_reg``. The worst paths of every context are kept in
 ``runs/flat_worst_paths.txt``.
 
-Five items stand in ``signoff/pending``. They are given with release 1.7's figures in
+Four items stand in ``signoff/pending``. They are given with release 1.7's figures in
 the following table.
 
 ============================================ ================================================================ ====
@@ -748,14 +762,15 @@ Item                                         Figure                             
 ``port_budgets``                             ``PORT BUDGETS FAIL: 1 margins below zero``, the ``func``        P1
                                              maximum of ``scan_in`` of ``u_refine_2`` at SS, -53.9 ps
                                              (section 8.3)
-``fme_top:slack:hold/shift/FF``              closed, hold in ``shift`` at FF +9.0 ps, the AXI inputs          S1
-                                             +25.8 ps
-``flat_timing``                              closed, ``FLAT TIMING PASS``                                     F1
+``fme_top:clocks:port_skew/func/SS/clk``     52.9 ps against 50 ps, ``axi_phase_q_reg`` at 737.2 ps against    S1
+                                             the mean of 684.3 ps, 1 of 1,239 port registers over
 ============================================ ================================================================ ====
 
-The two closed rows must be taken out of ``signoff/pending``. The miss that release 1.7
-adds is not yet in it: the port register skew of ``clk`` at SS in the top's clocks check
-(52.9 ps against 50 ps at ``axi_phase_q_reg``, run S1). Most of the partition's cells
+The rows ``fme_top:slack:hold/shift/FF`` and ``flat_timing`` are no longer in
+``signoff/pending``. Hold in ``shift`` at FF is +9.0 ps (run S2), and flat timing passes
+(run F1). The miss that release 1.7 adds, the port register skew of ``clk`` at SS in
+the top's clocks check, stands in ``signoff/pending`` as
+``fme_top:clocks:port_skew/func/SS/clk``. Most of the partition's cells
 lie in its datapath, 16 pixels a cycle wide, which both throughput targets need, and
 10,308 of the top's are flip-flops that the architecture sets. The ``size`` check is
 open at both levels, and neither level can be signed off while these rows stand.
@@ -815,8 +830,13 @@ T3   ``make top-gds``: the top's ECO stage again on the     201394b     ``build/
      route of T1, then its final and GDS stages                         ``build/fme_top/reports/9_final_*``,
                                                                         ``8_eco_drc.rpt``
 S1   ``signoff run --record -j 10 signoff/fme_top.toml``    201394b     ``build/signoff_steps/top.log``,
-     on T3 and R2, not ended (section 12)                               ``build/signoff/fme_top/timing/``,
+     on T3 and R2, 04:00 to 05:15 UTC, SIGNOFF FAIL                     ``build/signoff/fme_top/report.json``,
+     (section 12)                                                       ``build/signoff/fme_top/timing/``,
                                                                         ``build/signoff/fme_top/ir/``
+S2   ``signoff run --only slack -j 4 --out                  -           ``build/signoff_slack/report.json``
+     build/signoff_slack signoff/fme_top.toml`` on T3,
+     without the row ``fme_top:slack:hold/shift/FF``,
+     PASS slack
 F1   ``make flat-timing`` on the final netlists and SPEF    493bca9     ``build/flat/summary.txt``,
      of R1 and T3, FLAT TIMING PASS                                     ``runs/flat_worst_paths.txt``
 B1   ``make bus-plan`` on R1 and T3                         493bca9     ``build/flat/bus_plan.txt``
@@ -824,13 +844,16 @@ P1   ``make port-budgets`` on F1, PORT BUDGETS FAIL         493bca9     ``build/
 C1   ``make -k checks checks-bad`` and ``make -k            201394b     ``build/checks/``, ``build/scan/``,
      scan-sim-refine scan-sim-refine-bad scan-sim-top``                 ``build/signoff_steps/checks.log``,
      on R1 and T3                                                       ``scan.log``
-H1   ``make handoff`` on R1, R2, T3 and S1                  -           not yet run
+H1   ``make handoff`` on R1, R2, T3 and S1, ended 05:15     0b21c55     ``build/handoff/manifest.json``,
+     UTC with exit 0                                                    ``build/handoff/SHA256SUMS``
 ==== ====================================================== =========== ================================================
 
 S1, F1 and C1 were started once T3 had written its final top, and B1 and P1 once F1
 had ended. The reports of F1, B1 and P1 name commit 493bca9, which followed 201394b
-while these runs were under way. S1 had not ended and H1 had not been run when these
-notes were brought up to release 1.7. Section 12 gives the checks of S1 that had ended.
+while these runs were under way. S2 read the same top database, partition timing
+models and constraints as S1, by their checksums, and its report names no commit. H1
+ended at 05:15 UTC. Its manifest names commit 0b21c55, with uncommitted text changes
+only in the checkout. Section 12 gives the checks of S1.
 
 The partition's sign-off run is the one recorded in ``runs/signoff.csv``. The partition
 netlist of R1 has sha256 824581ff3c7c, and the top netlist of T3 a4e6952c74c7.

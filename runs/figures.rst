@@ -1,10 +1,11 @@
-The targets of the specification and the figures of release 1.6 are given in the
-following table. Release 1.6 is ``make -k -j5 THREADS=8 signoff`` in a clone of commit
-d869b8f, followed in the same clone by ``make bus-plan port-budgets glsim-workload``
-and ``make handoff`` (record "Release 1.6", ``runs/release_1.6.rst``). Its sign-off runs
-of both levels are the ones recorded in ``runs/signoff.csv``. The Run column names the
-step of release 1.6 that gave each figure. Every timing, power and IR figure rests on
-the SRAMs' typical-only views, so it is an estimate.
+The targets of the specification and the figures of release 1.7 are given in the
+following table (record "Release 1.7", ``runs/release_1.7.rst``). The partition's
+figures come from its sign-off run in run T1 (commit 0f3f7ab), and the top's from run
+T3 (commit 201394b): its sign-off run, ``make flat-timing``, the own checks, ``make
+port-budgets`` and ``make glsim-workload``. Both sign-off runs are the ones recorded in
+``runs/signoff.csv``. The Run column names the step that gave each figure. Every
+timing, power and IR figure rests on the SRAMs' typical-only views, so it is an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +72,7 @@ the SRAMs' typical-only views, so it is an estimate.
      - partition sign-off, goals
    * - ``fme_top`` sign-off
      - SIGNOFF PASS
-     - SIGNOFF FAIL, 24 checks passed, failed ``slack``, ``clocks`` and ``electrical``, open ``size`` and ``levels``
+     - SIGNOFF FAIL, 25 checks passed, failed ``slack`` (a pending row under which nothing fails; passes with it removed) and ``clocks`` (port skew), open ``size`` and ``levels``
      - top sign-off
    * - ``fme_top`` maximum slew, routed
      - at most 320 ps
@@ -79,23 +80,23 @@ the SRAMs' typical-only views, so it is an estimate.
      - top sign-off, electrical, all corners
    * - ``fme_top`` setup slack, routed
      - 0 ps or more
-     - +8.1 ps
+     - +2.1 ps
      - top sign-off, slack, ``func`` at SS
    * - ``fme_top`` hold slack, routed
      - 0 ps or more
-     - +8.8 ps (``func``), -2.2 ps (``shift``, open item)
+     - +9.0 ps (both modes)
      - top sign-off, slack, FF
    * - ``fme_top`` static IR drop
      - at most 2.25%
-     - 1.10% at 298.5 mW
+     - 1.10% at 298.65 mW
      - top sign-off, ir, with the partitions' power
    * - ``fme_top`` clock slew at TT
      - at most 60 ps
-     - 46.0 ps
+     - 44.7 ps
      - top sign-off, clocks
    * - ``fme_top`` port registers from their mean clock arrival
      - at most 50 ps
-     - 39.5 ps at SS
+     - 52.9 ps at SS (``axi_phase_q_reg``, open item)
      - top sign-off, clocks
    * - Flat setup and hold, all contexts, both modes
      - 0 ps or more

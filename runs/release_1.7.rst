@@ -58,10 +58,10 @@ stage adds for its shift repair, was missing there.
   repair after the tree moved unchanged into ``cts_repair.tcl`` with SS alone.
 * Global-route stage (0f3f7ab). It corrects only the drift at SS from the tree stage's
   balance, one BUFx12 for each whole step.
-* ECO (0f3f7ab). Endpoints at partition inputs keep 21 ps of hold (the margin of 9 ps
-  and the 10.8 ps by which the views read sharp-edged partitions better than flat, in
-  whole ps), and both ECO sessions add the AXI inputs' shift reference before they
-  look for hold.
+* ECO (0f3f7ab). Endpoints at partition inputs keep 21 ps of hold: the margin of 9 ps
+  and 12 ps more, above the 10.8 ps by which the views read a sharp-edged partition's
+  inputs better than flat timing in release 1.6. Both ECO sessions add the AXI inputs'
+  shift reference before they look for hold.
 * ECO (86a7bcd, 201394b). Paths from top input ports keep 24 ps of hold (section 4).
   86a7bcd's test for a port startpoint never held; 201394b reads the startpoint's
   ``is_port`` property first.
@@ -79,9 +79,9 @@ Run       Commit    What
 ========= ========= ================================================================
 T1        0f3f7ab   ``make -k -j5 THREADS=8 signoff``: the partition's sign-off run
                     and the top from its tree stage to GDS; flat timing of that top.
-                    The top's sign-off run, the checks and the scan simulations were
-                    stopped once the top's final report showed the input-port hold
-                    miss of section 4.
+                    The top's sign-off run and the scan simulations were stopped
+                    once the top's final report showed the input-port hold miss of
+                    section 4; flat timing and the checks ran to their end.
 T2        86a7bcd   ``make top-gds``: the ECO again on T1's route. It gave the same
                     hold cells as T1 and was stopped in its final stage.
 T3        201394b   ``make top-gds``: the ECO again on T1's route, then the top's
@@ -129,7 +129,7 @@ Top                             Release 1.6   T1            T3
 Global route, setup at SS       -27.6 ps      -25.5 ps      (T1's)
 Global route, hold at FF        -24.7 ps      -35.8 ps      (T1's)
 ECO, setup at SS after swaps    +8.6 ps       +5.4 ps       +5.4 ps
-ECO, hold at FF before its route                9.0 ps        9.0 ps
+ECO, hold at FF, before route   not given     +9.0 ps       +9.0 ps
 ECO hold cells                  429           651           771
 Final, setup at SS              +8.1 ps       +6.0 ps       +6.1 ps
 Final, hold at FF               +0.4 ps       -2.0 ps       +8.6 ps
@@ -203,9 +203,83 @@ run's 6.1 ps, so the clock edge at each pin no longer moves the paths inside.
 6 Sign-off, budgets and gate level
 ==================================
 
-SIGNOFF_SECTION
+The partition's sign-off run of T1 (``signoff run --record -j 4
+signoff/fme_refine.toml``, 23:53 to 00:53 UTC) gave the figures of release 1.6: setup
++22.1 ps at SS, hold +6.1 ps at FF, ``gatesim`` 20 of 20, and::
+
+    SIGNOFF OPEN fme_refine (not signed off): 27 passed; open: size; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's sign-off run of T3 (``signoff run --record -j 10 signoff/fme_top.toml``,
+from 04:00 UTC, with ``signoff/pending`` as it stood before this release's changes to
+it) gave::
+
+    OPEN  size         1 of 2 items passed, 52 s
+            fail cells: 31040 cells (at most 22500), buffers and ties aside; 15000 planned [open: 31,040 cells of the top's own logic, buffers and ties aside ...
+    FAIL  slack        36 of 37 items passed, 1093 s
+            fail pending/hold/shift/FF: nothing fails under the pending row fme_top:slack:hold/shift/FF: remove the row
+    FAIL  clocks       15 of 16 items passed, 1992 s
+            fail port_skew/func/SS/clk: 0.052875 ns (at most 0.05), axi_phase_q_reg/CLK at 0.7372, mean 0.6843; 1 of 1239 port registers over
+    PASS  drc          3 of 3 items passed, 4471 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail fme_refine: build/signoff/fme_refine/report.json says OPEN [open: listed at the block's level]
+    SIGNOFF FAIL fme_top (not signed off): 25 passed; failed: slack, clocks; open: size, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The other checks passed. Its figures are setup +2.1 ps (``func``, SS), hold +9.0 ps at FF, clock
+slew 44.7 ps at TT, static drop 1.10% on VSS (7.73 mV, at ``u_refine_1``) and 0.99% on
+VDD (6.91 mV), 298.65 mW with the partitions' power, ``gatesim`` 22 of 22, the
+mutants check 28 of 30 and 17 of 20, and coverage 99.5% of lines and 98.8% of branches.
+
+Its slack check failed only because nothing failed under the pending row
+``fme_top:slack:hold/shift/FF`` any more, so the row is removed. ``signoff run --only
+slack -j 4 --out build/signoff_slack signoff/fme_top.toml`` with the row removed then
+gave ``PASS slack 36 of 36 items passed``, with setup +2.1 ps at SS and hold +9.0 ps at
+FF. The clocks check fails on one port register, ``axi_phase_q_reg``, 52.9 ps after
+the mean of the top's registers at SS against 50 ps (release 1.6: 39.5 ps at most).
+This miss is new in this layout and stands in ``signoff/pending``. Its likely cause,
+not traced further: the tree stage takes the partitions off the macro tree after it has
+balanced the gated branches on that tree, so the clock gates lose the partitions' load
+and long wires after their balance. The earliest of the top's registers at SS moved
+from 652.9 to 620.2 ps and their mean from 692.3 to 684.3 ps (``9_final_clock_SS.txt``),
+while ``axi_phase_q_reg``, on the ungated tree, moved from at most 731.8 to 737.2 ps.
+
+``make port-budgets`` (``runs/port_budgets_release_1.7.txt``) ended ``PORT BUDGETS
+FAIL: 1 margins below zero``: ``scan_in`` of ``u_refine_2`` in ``func`` at SS,
+-53.9 ps (release 1.6: -37.2 ps). Every job input keeps its margin at FF now (22.0 ps
+at ``u_refine_0`` the least, against -0.8 and -0.1 ps at ``u_refine_2`` and
+``u_refine_3`` in release 1.6). ``make bus-plan`` wrote ``runs/bus_plan_release_1.7.txt``.
+The own checks passed and rejected every bad input; the clock skew between the levels
+at SS is 22.3 to 33.1 ps at the boundaries, against 60 ps. The scan simulations passed
+on both levels.
+
+``make glsim-workload`` on T3's netlists (top sha256 a4e6952c74c7) gave GLSIM PASS,
+with 1,222, 10,076, 5, 0 and 5 cycles on both the netlists and the RTL (record
+"Gate-level testbench workload", section 5). The same target on release 1.6's netlists,
+run after that release's record was written, also gave GLSIM PASS with the same
+figures. ``make handoff`` ended at 05:15 UTC with the manifest of 13 files checked
+(``build/handoff/manifest.json``).
+
+CI (``bash .ci/run`` on a fresh clone with an empty ``HOME``) ended ``13 passed, 0
+failed`` in 1,954 s on 0f3f7ab, beside T1's route. On 0b21c55, the first
+commit of this record, it ended ``13 passed, 0 failed`` in 1,712 s, beside the top's
+sign-off run. Later commits change only text.
 
 7 Not run or open
 =================
 
-OPEN_SECTION
+* ``size`` at both levels: 62,621 and 31,040 cells, buffers and ties aside, against
+  the specification's 26,000 and 15,000 (bars 39,000 and 22,500).
+* The top's port skew at SS, 52.9 ps at ``axi_phase_q_reg`` against 50 ps (section 6).
+  Mending it needs the top again from its tree stage, with the feeds built before the
+  gated branches are balanced.
+* ``make port-budgets``: ``scan_in`` of ``u_refine_2`` in ``func`` at SS, -53.9 ps. Its
+  scan ports stand on the north edge and its scan pins at the south end of its east
+  edge; moving the ports is outside this release.
+* The top's setup slack at SS is +2.1 ps at sign-off, against +8.1 ps in release 1.6;
+  the flow's final report reads +6.1 ps and flat timing +4.0 ps.
+* One top input, ``nbr_vector[2]_reg/D``, keeps 21.7 ps of hold in the ECO's session
+  against the 24 ps margin of input ports, since its setup slack could not pay a cell.
+* The partition's outputs were not measured without the top's hold cells.
+* No second top run was made, so this layout's repeat is not shown. T1's top sign-off
+  run was stopped, so T1 has flat timing but no sign-off figures.
+* The mutants check passed with survivors named in its notes (as in release 1.6); they
+  were not looked at in this release.
