@@ -21,8 +21,8 @@ set_wire_rc -clock -layers {M4 M5 M6 M7}
 
 # The tree builder puts every block on one macro tree, clocked well ahead of
 # the flops. The SRAMs are taken off before the tree is built and hung on its
-# leaves afterwards. The partitions stay on the macro tree, since their clock
-# pins carry the insertion delay of their own trees.
+# leaves afterwards. The partitions stay on the macro tree while it is built
+# and get feeds of their own below.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![string match fakeram_* [[$inst getMaster] getName]]} continue
@@ -211,178 +211,6 @@ foreach net [$block getNets] {
 puts "cts: $split long leaves split"
 
 # -----------------------------------------------------------------------------
-# Gated branches
-# -----------------------------------------------------------------------------
-
-# The tree builder's latency balancing leaves the gated branches up to 100 ps
-# apart at SS. Each branch that is early against the mean of all flops gets
-# buffers in front of its gate until its flops line up. Late branches stay:
-# delaying the ungated tree to the latest branch took 75 ps more from every
-# clock-gate enable launched there (setup -176 ps at SS after repair).
-set_propagated_clock [all_clocks]
-set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-
-proc gate_of {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
-    set input [driver_input $inst]
-    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-  }
-  return free
-}
-
-# Mean SS arrival of each gate's flops, of the ungated ones under "free" and
-# of all under "all"
-proc branch_means {} {
-  estimate_parasitics -placement
-  sta::worst_slack -max
-  set sums {}
-  set all {}
-  set flops [get_cells -filter "ref_name != fme_refine && ref_name !~ fakeram_*" \
-    [all_registers -edge_triggered -cells]]
-  foreach pin [get_pins -of_objects $flops -filter "is_clock"] {
-    set arrival [clock_arrival $pin SS max]
-    if {$arrival eq ""} continue
-    dict lappend sums [gate_of [sta::sta_to_db_pin $pin]] $arrival
-    lappend all $arrival
-  }
-  set means [dict map {key values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
-  dict set means all [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  return $means
-}
-
-set delay_index 0
-proc delay_input {inst pin count} {
-  global block delay_cell delay_index
-  set input [$inst findITerm $pin]
-  lassign [$inst getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set net [$input getNet]
-    set name gatedelay_[incr delay_index]
-    set buffer [odb::dbInst_create $block $delay_cell ${name}_buf]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    $input disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $input connect $output
-  }
-}
-
-# One buffer a branch first gives each branch's step, then the rest follow.
-set means [branch_means]
-set target [dict get $means all]
-set first {}
-dict for {branch mean} $means {
-  if {$branch in {all free} || $target - $mean < 15.0} continue
-  delay_input $branch CLK 1
-  dict set first $branch $mean
-}
-
-set means [branch_means]
-set target [dict get $means all]
-set delays [open $top_dir/reports/6_cts_gate_delays.txt w]
-puts $delays [format "target %.1f ps at SS, the mean of all flops" $target]
-puts $delays [format "%-56s %8s %8s %6s" branch "mean ps" "step ps" added]
-dict for {branch before} $first {
-  set step [expr {max(5.0, [dict get $means $branch] - $before)}]
-  set count [expr {max(0, int(round(($target - [dict get $means $branch]) / $step)))}]
-  delay_input $branch CLK $count
-  puts $delays [format "%-56s %8.1f %8.1f %6d" [$branch getName] $before $step [expr {$count + 1}]]
-}
-close $delays
-
-# -----------------------------------------------------------------------------
-# SRAMs onto the leaves
-# -----------------------------------------------------------------------------
-
-proc leaf_nets {net} {
-  set leaves {}
-  set buffers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {^(clkbuf|delaybuf|gatedelay)_} [$inst getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} continue
-    incr buffers
-    lappend leaves {*}[leaf_nets $output]
-  }
-  if {!$buffers} { return [list $net] }
-  return $leaves
-}
-
-# Partitions and clock gates hang on branches that are clocked early, so only
-# a leaf that drives nothing but flops is taken.
-proc register_leaf {net} {
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
-    incr flops
-  }
-  return [expr {$flops > 0}]
-}
-
-set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set sram_buffers 0
-foreach {iterm net} $sram_clocks {
-  set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
-  set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
-  set best $net
-  set best_distance -1
-  foreach leaf [leaf_nets $net] {
-    if {![register_leaf $leaf]} continue
-    foreach driver [$leaf getITerms] {
-      if {![$driver isOutputSignal]} continue
-      lassign [[$driver getInst] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-  }
-  if {$best_distance < 0} {
-    error "no register leaf of the tree found for [[$iterm getInst] getName]"
-  }
-  # An SRAM's clock pin loads 25 fF, more than a whole leaf of flops, and on a
-  # register leaf it slowed that leaf's edge to 44 ps at TT on placement
-  # parasitics, against about 15 ps on the other leaves. Each SRAM gets a
-  # buffer of its own beside its pin, driven from the leaf buffer's input, at
-  # the leaf's depth.
-  set leaf_driver [$best getFirstOutput]
-  set parent [[[$leaf_driver getInst] findITerm A] getNet]
-  set name clkbuf_sram_[incr sram_buffers]
-  # The buffer stands 1 um outside the macro's edge nearest the pin.
-  set macro [[$iterm getInst] getBBox]
-  set edges [list \
-    [expr {$pin_x - [$macro xMin]}] [list [expr {[$macro xMin] - 1 * $dbu - [$sram_buffer getWidth]}] $pin_y] \
-    [expr {[$macro xMax] - $pin_x}] [list [expr {[$macro xMax] + 1 * $dbu}] $pin_y] \
-    [expr {$pin_y - [$macro yMin]}] [list $pin_x [expr {[$macro yMin] - 1 * $dbu - [$sram_buffer getHeight]}]] \
-    [expr {[$macro yMax] - $pin_y}] [list $pin_x [expr {[$macro yMax] + 1 * $dbu}]]]
-  set nearest [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
-  set buffer [odb::dbInst_create $block $sram_buffer $name]
-  $buffer setLocation {*}$nearest
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block clknet_sram_$sram_buffers]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $output
-  $iterm connect $output
-  puts [format "cts: %s/clk on %s beside %s, whose buffer stands %.1f um away" [[$iterm getInst] getName] \
-    $name [$best getName] [expr {$best_distance / double($dbu)}]]
-}
-
-# -----------------------------------------------------------------------------
 # Partition feeds
 # -----------------------------------------------------------------------------
 
@@ -398,6 +226,12 @@ foreach {iterm net} $sram_clocks {
 # both ends of every bus segment. The tap is the latest net of the chain that
 # still leaves the partition early at SS; delay buffers at the pin then
 # balance it in cts_partitions.tcl, at SS and FF together.
+# The feeds are built before the gated branches are balanced, since the
+# partitions' pins and long wires load the macro tree that also clocks the
+# gates. Built after the balance (release 1.7), the earliest of the top's
+# registers at SS came at 620.2 ps against 652.9 ps in release 1.6, their mean
+# at 684.3 against 692.3 ps, and sign-off's port skew read 52.9 ps at
+# axi_phase_q_reg.
 set feed_cell    [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set feed_spacing [expr {30 * $dbu}]
 set feed_step_ss [dict get $partition_step SS]
@@ -588,6 +422,258 @@ foreach leg {0 1 2 3} {
     [expr {double(abs($near_x - $x) + abs($near_y - $y)) / $dbu}] $target]
 }
 close $feeds
+
+# -----------------------------------------------------------------------------
+# Gated branches
+# -----------------------------------------------------------------------------
+
+# The tree builder's latency balancing leaves the gated branches up to 100 ps
+# apart at SS. Each branch that is early against the mean of all flops gets
+# buffers in front of its gate until its flops line up. Late branches stay:
+# delaying the ungated tree to the latest branch took 75 ps more from every
+# clock-gate enable launched there (setup -176 ps at SS after repair).
+set_propagated_clock [all_clocks]
+set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+    set input [driver_input $inst]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  return free
+}
+
+# Mean SS arrival of each gate's flops, of the ungated ones under "free" and
+# of all under "all"
+proc branch_means {} {
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set sums {}
+  set all {}
+  set flops [get_cells -filter "ref_name != fme_refine && ref_name !~ fakeram_*" \
+    [all_registers -edge_triggered -cells]]
+  foreach pin [get_pins -of_objects $flops -filter "is_clock"] {
+    set arrival [clock_arrival $pin SS max]
+    if {$arrival eq ""} continue
+    dict lappend sums [gate_of [sta::sta_to_db_pin $pin]] $arrival
+    lappend all $arrival
+  }
+  set means [dict map {key values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+  dict set means all [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  return $means
+}
+
+set delay_index 0
+proc delay_input {inst pin count} {
+  global block delay_cell delay_index
+  set input [$inst findITerm $pin]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$input getNet]
+    set name gatedelay_[incr delay_index]
+    set buffer [odb::dbInst_create $block $delay_cell ${name}_buf]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $input connect $output
+  }
+}
+
+# One buffer a branch first gives each branch's step, then the rest follow.
+set means [branch_means]
+set target [dict get $means all]
+set first {}
+dict for {branch mean} $means {
+  if {$branch in {all free} || $target - $mean < 15.0} continue
+  delay_input $branch CLK 1
+  dict set first $branch $mean
+}
+
+set means [branch_means]
+set target [dict get $means all]
+set delays [open $top_dir/reports/6_cts_gate_delays.txt w]
+puts $delays [format "target %.1f ps at SS, the mean of all flops" $target]
+puts $delays [format "%-56s %8s %8s %6s" branch "mean ps" "step ps" added]
+dict for {branch before} $first {
+  set step [expr {max(5.0, [dict get $means $branch] - $before)}]
+  set count [expr {max(0, int(round(($target - [dict get $means $branch]) / $step)))}]
+  delay_input $branch CLK $count
+  puts $delays [format "%-56s %8.1f %8.1f %6d" [$branch getName] $before $step [expr {$count + 1}]]
+}
+close $delays
+
+# -----------------------------------------------------------------------------
+# Far register leaves
+# -----------------------------------------------------------------------------
+
+# The tree builder gave the three registers beside the axi_phase port, in the
+# channel between two partitions at the west edge, a leaf buffer driven over
+# 179 um of wire from the hub strip. Their leaf stood 66 ps after the port
+# registers' mean at SS on placement parasitics, and sign-off's port skew
+# read 52.9 ps at axi_phase_q_reg against the 50 ps limit (release 1.7). A
+# register leaf whose input wire is longer than 100 um is driven one level
+# higher up its branch while its flops stand more than 20 ps after their
+# branch's mean at SS, at most three levels, and only while each level
+# brings them nearer that mean.
+proc leaf_arrival {leaf} {
+  set arrivals {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set arrival [clock_arrival [get_pins [[$iterm getInst] getName]/CLK] SS max]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  if {![llength $arrivals]} { return "" }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set far_wire [expr {100 * $dbu}]
+set far_leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set flops 0
+  set others 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { incr flops } else { incr others }
+  }
+  if {!$flops || $others} continue
+  lassign [[$driver getInst] getLocation] dx dy
+  lassign [$inst getLocation] x y
+  if {abs($x - $dx) + abs($y - $dy) > $far_wire} { lappend far_leaves $inst }
+}
+
+set far_report [open $top_dir/reports/6_cts_far_leaves.txt w]
+puts $far_report [format "%-34s %-28s %10s %10s %6s" leaf branch "before ps" "after ps" levels]
+foreach leaf $far_leaves {
+  set branch [gate_of [$leaf findITerm A]]
+  set branch_name [expr {$branch eq "free" ? "free" : [$branch getName]}]
+  set means [branch_means]
+  set excess [expr {[leaf_arrival $leaf] - [dict get $means $branch]}]
+  set before $excess
+  set levels 0
+  while {$excess > 20.0 && $levels < 3} {
+    set input [$leaf findITerm A]
+    set lower [$input getNet]
+    set driver [$lower getFirstOutput]
+    set upper [driver_input [$driver getInst]]
+    if {$upper eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    $input disconnect
+    $input connect [$upper getNet]
+    set means [branch_means]
+    set moved [expr {[leaf_arrival $leaf] - [dict get $means $branch]}]
+    # A level that leaves the flops further from their branch is undone.
+    if {abs($moved) >= abs($excess)} {
+      $input disconnect
+      $input connect $lower
+      break
+    }
+    set excess $moved
+    incr levels
+  }
+  puts $far_report [format "%-34s %-28s %+10.1f %+10.1f %6d" [$leaf getName] $branch_name $before $excess $levels]
+}
+close $far_report
+puts "cts: [llength $far_leaves] far register leaves"
+
+# -----------------------------------------------------------------------------
+# SRAMs onto the leaves
+# -----------------------------------------------------------------------------
+
+proc leaf_nets {net} {
+  set leaves {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(clkbuf|delaybuf|gatedelay)_} [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    incr buffers
+    lappend leaves {*}[leaf_nets $output]
+  }
+  if {!$buffers} { return [list $net] }
+  return $leaves
+}
+
+# Clock gates hang on branches that are clocked early, so only a leaf that
+# drives nothing but flops is taken.
+proc register_leaf {net} {
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+    incr flops
+  }
+  return [expr {$flops > 0}]
+}
+
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_buffers 0
+foreach {iterm net} $sram_clocks {
+  set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+  set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+  set best $net
+  set best_distance -1
+  foreach leaf [leaf_nets $net] {
+    if {![register_leaf $leaf]} continue
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best_distance < 0} {
+    error "no register leaf of the tree found for [[$iterm getInst] getName]"
+  }
+  # An SRAM's clock pin loads 25 fF, more than a whole leaf of flops, and on a
+  # register leaf it slowed that leaf's edge to 44 ps at TT on placement
+  # parasitics, against about 15 ps on the other leaves. Each SRAM gets a
+  # buffer of its own beside its pin, driven from the leaf buffer's input, at
+  # the leaf's depth.
+  set leaf_driver [$best getFirstOutput]
+  set parent [[[$leaf_driver getInst] findITerm A] getNet]
+  set name clkbuf_sram_[incr sram_buffers]
+  # The buffer stands 1 um outside the macro's edge nearest the pin.
+  set macro [[$iterm getInst] getBBox]
+  set edges [list \
+    [expr {$pin_x - [$macro xMin]}] [list [expr {[$macro xMin] - 1 * $dbu - [$sram_buffer getWidth]}] $pin_y] \
+    [expr {[$macro xMax] - $pin_x}] [list [expr {[$macro xMax] + 1 * $dbu}] $pin_y] \
+    [expr {$pin_y - [$macro yMin]}] [list $pin_x [expr {[$macro yMin] - 1 * $dbu - [$sram_buffer getHeight]}]] \
+    [expr {[$macro yMax] - $pin_y}] [list $pin_x [expr {[$macro yMax] + 1 * $dbu}]]]
+  set nearest [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  $buffer setLocation {*}$nearest
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clknet_sram_$sram_buffers]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  puts [format "cts: %s/clk on %s beside %s, whose buffer stands %.1f um away" [[$iterm getInst] getName] \
+    $name [$best getName] [expr {$best_distance / double($dbu)}]]
+}
 
 # Delay buffers at the pins and the repair after the tree follow in
 # cts_partitions.tcl, which holds SS and FF together.
