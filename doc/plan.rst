@@ -176,7 +176,10 @@ tree to the partitions' clock pins using the insertion delay of their timing vie
 Each partition's clock pin is fed from the root chain of the top's register tree
 through repeaters at most 30 um apart and a buffer beside the pin, so that its arrival
 scales from corner to corner like that of the top's registers, and the delay in front of
-the pin is set at SS and FF together. SRAM clock pins join the register tree.
+the pin is set at SS and FF together. The gated branches are balanced after the feeds
+are built. A register leaf at the end of a wire longer than 100 um is driven from
+higher up its branch, so that its flops stand near their branch's mean. SRAM clock pins
+join the register tree.
 
 Inside the partition the clock runs on M4 and M5, the widest layers it has, and the
 tree is built of LVT BUFx4 to BUFx12 with the clock gates as branch points. The

@@ -355,6 +355,16 @@ routing overflow, DRC count, and area (cell area, and core area).
      - 
      - 0
      - 8,331 / 188,305
+   * - release 1.8 (U1)
+     - cd2cc33
+     - fme_top
+     - sign-off
+     - +7.5
+     - 0
+     - +2.2
+     - 
+     - 0
+     - 8,328 / 188,305
 
 Overflow and DRC are empty until the first routing. Hold of the top is not reported
 before its clock tree. The partition's final row is OpenROAD's, with SS and FF in one
@@ -380,7 +390,9 @@ signoff`` in a fresh clone of 9ff5700 on the restated budgets, with the partitio
 off, the top not, and two equal top runs), and ``release_1.6.rst`` (the top with the
 ten-entry start-vector buffer, under the specification's cell limits), and
 ``release_1.7.rst`` (the partitions' clock fed from the register tree's root chain and
-balanced at SS and FF, which mends release 1.6's hold misses). The closure rows give the top's hold at the worse of SS and FF.
+balanced at SS and FF, which mends release 1.6's hold misses), and ``release_1.8.rst``
+(the partition feeds built before the gated-branch balance and a far register leaf
+driven higher up its branch, which mends release 1.7's port skew). The closure rows give the top's hold at the worse of SS and FF.
 The top ECO rows are the flow's own final reports, whose hold at FF counts the input
 budgets from a mean clock arrival taken before the parasitics are read: sign-off
 found no hold miss on E1 (+2.0 ps at FF) and E2.
@@ -488,6 +500,17 @@ and hold worst slack in ps.
        ``size`` and ``levels`` open; setup +2.1 ps, hold +9.0 ps, IR drop 1.10%
      - PASS, setup +4.0 ps, hold +6.2 ps (FF)
      - ``release_1.7.rst``
+   * - 1.8
+     - cd2cc33
+     - working checkout's build; the top from its tree stage (U1), then the top's
+       sign-off run (bce889c), flat timing, checks, scan, budgets, gate-level workload
+       and hand-off
+     - SIGNOFF OPEN, 27 passed, ``size`` open (release 1.7's run, the partition
+       unchanged)
+     - SIGNOFF OPEN, 27 passed: ``size`` and ``levels`` open; setup +7.5 ps, hold
+       +2.2 ps, port skew 49.0 ps, IR drop 1.10%
+     - PASS, setup +7.5 ps, hold +2.2 ps (FF)
+     - ``release_1.8.rst``
 
 Release 1.3 was the first run of the whole chain from an empty ``build/`` to give
 SIGNOFF PASS at the top, and release 1.4 the first in which one ``make signoff`` from a
@@ -497,7 +520,7 @@ port budgets, signs off the partition but not the top. From release 1.6 on, the 
 limits carry the specification's cell counts, which both levels miss, so neither level
 can be signed off. The port budgets missed at 56
 margins in release 1.0, at 54 on the top ECO's result and in releases 1.3 and 1.4, and
-at 1 in release 1.5, at 5 in release 1.6 and at 1 in release 1.7, and they stand in ``signoff/pending``. Three attempts to close them are recorded in
+at 1 in release 1.5, at 5 in release 1.6 and at 1 in releases 1.7 and 1.8, and they stand in ``signoff/pending``. Three attempts to close them are recorded in
 ``port_budgets_attempts.rst``.
 
 Figures of earlier runs

@@ -1,8 +1,9 @@
-The targets of the specification and the figures of release 1.7 are given in the
-following table (record "Release 1.7", ``runs/release_1.7.rst``). The partition's
-figures come from its sign-off run in run T1 (commit 0f3f7ab), and the top's from run
-T3 (commit 201394b): its sign-off run, ``make flat-timing``, the own checks, ``make
-port-budgets`` and ``make glsim-workload``. Both sign-off runs are the ones recorded in
+The targets of the specification and the figures of release 1.8 are given in the
+following table (record "Release 1.8", ``runs/release_1.8.rst``). The partition's
+figures come from its sign-off run of release 1.7 (commit 0f3f7ab), since the partition
+did not change. The top's come from run U1 (commit cd2cc33) and its sign-off run at
+commit bce889c, with ``make flat-timing``, the own checks, ``make port-budgets`` and
+``make glsim-workload``. Both sign-off runs are the ones recorded in
 ``runs/signoff.csv``. The Run column names the step that gave each figure. Every
 timing, power and IR figure rests on the SRAMs' typical-only views, so it is an
 estimate.
@@ -72,7 +73,7 @@ estimate.
      - partition sign-off, goals
    * - ``fme_top`` sign-off
      - SIGNOFF PASS
-     - SIGNOFF FAIL, 25 checks passed, failed ``slack`` (a pending row under which nothing fails; passes with it removed) and ``clocks`` (port skew), open ``size`` and ``levels``
+     - SIGNOFF OPEN, 27 checks passed, open ``size`` and ``levels``
      - top sign-off
    * - ``fme_top`` maximum slew, routed
      - at most 320 ps
@@ -80,35 +81,35 @@ estimate.
      - top sign-off, electrical, all corners
    * - ``fme_top`` setup slack, routed
      - 0 ps or more
-     - +2.1 ps
+     - +7.5 ps
      - top sign-off, slack, ``func`` at SS
    * - ``fme_top`` hold slack, routed
      - 0 ps or more
-     - +9.0 ps (both modes)
+     - +2.2 ps (both modes)
      - top sign-off, slack, FF
    * - ``fme_top`` static IR drop
      - at most 2.25%
-     - 1.10% at 298.65 mW
+     - 1.10% at 298.67 mW
      - top sign-off, ir, with the partitions' power
    * - ``fme_top`` clock slew at TT
      - at most 60 ps
-     - 44.7 ps
+     - 40.5 ps
      - top sign-off, clocks
    * - ``fme_top`` port registers from their mean clock arrival
      - at most 50 ps
-     - 52.9 ps at SS (``axi_phase_q_reg``, open item)
+     - 49.0 ps at SS (``res_data[120]_reg``)
      - top sign-off, clocks
    * - Flat setup and hold, all contexts, both modes
      - 0 ps or more
-     - FLAT TIMING PASS, setup +4.0 ps (SS), hold +6.2 ps (FF)
+     - FLAT TIMING PASS, setup +7.5 ps (SS), hold +2.2 ps (FF)
      - ``make flat-timing``, by context in the table below
    * - Clock skew across levels, boundary registers
      - at most 60 ps
-     - 22.3 to 33.1 ps
+     - 21.7 to 47.2 ps
      - ``make check-clock-skew``, SS
    * - Partition port budgets
      - no margin below zero
-     - PORT BUDGETS FAIL, 1 margin below zero, -53.9 ps (``scan_in`` of ``u_refine_2``, open item)
+     - PORT BUDGETS FAIL, 1 margin below zero, -54.7 ps (``scan_in`` of ``u_refine_2``, open item)
      - ``make port-budgets``
    * - ``fme_refine`` utilization
      - 52% at floorplan
@@ -139,7 +140,7 @@ estimate.
      - 100%, 99.2%
      - partition sign-off, coverage
 
-The worst flat setup and hold slack of each instance in release 1.7 (run T3) is given in
+The worst flat setup and hold slack of each instance in release 1.8 (run F1) is given in
 the following table, in ps, as setup / hold. An instance's figure is the worst of its
 three contexts: the paths into its pins, the paths out of its pins and the paths inside
 it. The last row is the top's own context, whose paths start and end in the top. The
@@ -155,32 +156,33 @@ context are listed in ``runs/flat_worst_paths.txt``.
      - ``shift``, SS
      - ``shift``, FF
    * - ``u_refine_0``
-     - +32.2 / +20.7
-     - +404.5 / +6.2
-     - +4,667.6 / +21.0
-     - +4,805.4 / +6.2
+     - +32.2 / +21.1
+     - +403.8 / +6.2
+     - +4,667.8 / +22.1
+     - +4,804.9 / +6.2
    * - ``u_refine_1``
      - +32.2 / +23.7
-     - +350.4 / +6.2
-     - +4,602.7 / +23.7
-     - +4,751.3 / +6.2
+     - +353.2 / +6.2
+     - +4,607.4 / +23.7
+     - +4,754.3 / +6.2
    * - ``u_refine_2``
      - +32.2 / +23.7
-     - +299.7 / +6.2
-     - +4,504.0 / +23.7
-     - +4,700.6 / +6.2
+     - +299.1 / +6.2
+     - +4,505.1 / +23.7
+     - +4,700.3 / +6.2
    * - ``u_refine_3``
      - +32.2 / +23.7
-     - +381.3 / +6.2
-     - +4,667.6 / +23.7
-     - +4,782.2 / +6.2
+     - +376.6 / +6.2
+     - +4,663.9 / +23.7
+     - +4,777.7 / +6.2
    * - top's own logic
-     - +4.0 / +25.0
-     - +193.7 / +9.0
-     - +445.9 / +25.0
-     - +475.1 / +9.0
+     - +7.5 / +14.7
+     - +194.9 / +2.2
+     - +446.1 / +14.7
+     - +475.1 / +2.2
 
 The least setup slack of every partition lies inside it (+32.2 ps at SS), and the worst
-setup of the whole block is the top's own (+4.0 ps at SS). The least hold at FF lies
-inside every partition (+6.2 ps, as in the partition's own sign-off run); the paths
-into the partitions keep 14.9 ps or more at FF.
+setup of the whole block is the top's own (+7.5 ps at SS). Inside every partition the
+least hold at FF is +6.2 ps, as in the partition's own sign-off run, and the paths into
+the partitions keep 15.0 ps or more at FF. The least hold of the whole block is the
+top's own, +2.2 ps at FF.

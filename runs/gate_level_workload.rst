@@ -130,22 +130,24 @@ partition after its ECO), with the RTL bench of the same checkout beside it::
 
 Both gave 1,222, 10,076, 5, 0 and 5 cycles, and the gate run took 46.8 s.
 
-5 Releases 1.6 and 1.7
-======================
+5 Releases 1.6 to 1.8
+=====================
 
 ``make glsim-workload`` was run on the final netlists of release 1.6 (in that
-release's clone, after its record was written, 6 threads) and of release 1.7 (run T3
-of record "Release 1.7", 4 threads, beside the top's sign-off run). Both runs started
-from random flop and memory contents (seed 1), and the RTL bench of the same checkout
-ran beside each.
+release's clone, after its record was written, 6 threads), of release 1.7 (run T3
+of record "Release 1.7", 4 threads, beside the top's sign-off run) and of release 1.8
+(run G1 of record "Release 1.8", commit cd2cc33, 4 threads, beside the top's sign-off
+run and flat timing). Every run started from random flop and memory contents (seed 1),
+and the RTL bench of the same checkout ran beside each.
 
 =========== ===================== ===================== ======= ======= =============
 Release     Top netlist (sha256)  Partition (sha256)    Build   Run     Verdict
 =========== ===================== ===================== ======= ======= =============
 1.6         2fe21c16f1c7          824581ff3c7c          1,818 s 146.2 s GLSIM PASS
 1.7         a4e6952c74c7          824581ff3c7c          2,257 s 141.9 s GLSIM PASS
+1.8         3e13e72bf792          824581ff3c7c          2,221 s 127.1 s GLSIM PASS
 =========== ===================== ===================== ======= ======= =============
 
-Both gave 1,222, 10,076, 5, 0 and 5 cycles on the netlists, equal to the RTL, over
-30,917 cycles. The memory calls after the first reset equal the RTL's (42,240,
+All three gave 1,222, 10,076, 5, 0 and 5 cycles on the netlists, equal to the RTL,
+over 30,917 cycles. The memory calls after the first reset equal the RTL's (42,240,
 480,532 and 3,192), as in section 2. The limits of section 4 hold for these runs too.

@@ -21,16 +21,16 @@ fme_top,bench_cu32_cycles,1222
 fme_top,bench_pixel_latency_cycles,5
 fme_top,bench_pixel_latency_spread_cycles,0
 fme_top,bench_result_latency_cycles,5
-fme_top,cell_area_um2,8330.53
+fme_top,cell_area_um2,8327.99
 fme_top,core_area_um2,188305
 fme_top,die_area_um2,192081
 fme_top,excepted_endpoints,8
 fme_top,exceptions,6
-fme_top,hold_slack_ns,0.009049
+fme_top,hold_slack_ns,0.002155
 fme_top,max_delays_ns,0.5
 fme_top,period_ns,1
-fme_top,power_mw,298.653
-fme_top,setup_slack_ns,0.002146
+fme_top,power_mw,298.667
+fme_top,setup_slack_ns,0.007453
 fme_top,synth_cells,33209
 fme_top,timed_endpoints,44116
-fme_top,wire_length_um,512760
+fme_top,wire_length_um,511957
