@@ -10,24 +10,27 @@ It contains four copies of the hardened partition ``fme_refine`` (``u_refine_0``
 ``u_refine_3``, one per AMP shape), four SRAMs of its own and six in every partition.
 Its ports, links and registers are specified in the interface document (Fanlight-FME
 interface), and its floorplan and clocking in the design plan (Fanlight-FME design
-plan). In release 1.7 neither level is signed off. The partition synthesizes to 65,691
+plan). In release 1.8 neither level is signed off. The partition synthesizes to 65,691
 cells (62,621 with buffers and ties aside) against the specification's 26,000, and the
 top's own logic to 33,209 (31,040) against 15,000, so the ``size`` check is open at
 both levels and both rows stand in ``signoff/pending``. Section 12 gives the sign-off
-results and everything else that stays open. Every figure below comes from release 1.7
-(commit 201394b, record "Release 1.7") and names the run of that release that produced
-it (section 13). The partition is that of releases 1.3 to 1.6 (netlist sha256
-824581ff3c7c). Its layout was built at commit 259d121 and taken over by the release's
-build through content stamps. Release 1.7 builds the top again from its clock-tree
-stage on, with each partition's clock pin fed from the register tree's root and
-balanced at SS and FF together (section 5). Flat timing across both levels passes in
-every context (run F1). The top's sign-off run (S1) ends with ``SIGNOFF FAIL``. Besides
-``size``, it fails its clocks check on one port register of ``clk`` that stands 52.9 ps
-after the mean at SS, against 50 ps. It fails its slack check only on a row of
-``signoff/pending`` under which nothing fails. That row has been removed, and the slack
-check run again without it (run S2) passes. The partition's open verdict leaves the
-top's ``levels`` check open. The hand-off (run H1) ends with exit 0 and collects 13
-files (section 11). A figure that release 1.7 did not measure says so.
+results and everything else that stays open. Every figure below comes from release 1.8
+(commit cd2cc33, record "Release 1.8") and names the run of that release that produced
+it (section 13), unless it is marked as release 1.7's. The partition is that of
+releases 1.3 to 1.7 (netlist sha256 824581ff3c7c). Its layout was built at commit
+259d121 and taken over by the release's build through content stamps, and its sign-off
+run is that of release 1.7. Release 1.8 builds the top again from its clock-tree stage
+on (run U1). The tree stage now builds the partitions' clock feeds before it balances
+the gated branches, and it drives the far register leaf of ``axi_phase_q_reg`` from two
+levels higher up its branch (section 5). This mends the port register skew that failed
+release 1.7's clocks check. The top's floorplan, pins, grid, bumps and scan chains are
+those of release 1.7, kept by content stamps. Flat timing across both levels passes in
+every context (run F1). The top's sign-off run (S1) ends with ``SIGNOFF OPEN``. Every
+check that ran passes except ``size`` and ``levels``, which the partition's open verdict
+leaves open. The slack check passes in S1 itself. The clocks check passes with a
+port register skew of 49.0 ps at SS against 50 ps, a thin margin (section 12). The
+hand-off (run H1) ends with exit 0 and collects 13 files (section 11). A figure that
+release 1.8 did not measure says so.
 
 ``make handoff`` builds every view that chip integration takes and collects them with
 a manifest in ``build/handoff/`` (section 11).
@@ -36,7 +39,8 @@ a manifest in ``build/handoff/`` (section 11).
 =======================
 
 The die is the L itself. Its corners are given in the following table, in um from the
-block's origin, taken from the top's floorplan report (run T1).
+block's origin, taken from the top's floorplan report (release 1.7's run T1, kept by
+content stamps).
 
 ====== =========== ===========
 Corner x (um)      y (um)
@@ -56,8 +60,8 @@ edge of the L. The engine uses every layer from M1 to M9 over the whole L (M8 an
 for its supply straps), so the SoC routes around it, and it has no placement or
 routing of its own inside the notch.
 
-The hard instances inside the block are given in the following table (run T1). Their
-boxes are the placed outlines in um.
+The hard instances inside the block are given in the following table (release 1.7's
+run T1, kept by content stamps). Their boxes are the placed outlines in um.
 
 =========================================== ================== ===================== ===================== ====== ========
 Instance                                    Master             Lower left            Upper right           Orient Pin edge
@@ -83,8 +87,9 @@ columns of three along its west and east sides.
 
 Every signal pin is a 0.240 x 0.024 um shape on M4 (vertical edges) or 0.024 x
 0.240 um on M5 (horizontal edges), lying just inside the die edge. The pins of each
-interface are given in the following table, from the routed DEF (run T1). The span
-runs between the centres of the first and the last pin of the group.
+interface are given in the following table, from the routed DEF of run U1, whose pins
+are those of release 1.7's run T1, kept by content stamps. The span runs between the
+centres of the first and the last pin of the group.
 
 ================================================ ===== =================================== ===== ==================================
 Ports                                            Pins  Edge                                Layer Span (um)
@@ -117,7 +122,8 @@ section 4.
 ------------------
 
 The block has one supply, VDD and VSS, and no power switch. The straps of its grid are
-given in the following table (``flow/top/pdn.tcl``, as built in run T1). Outside the
+given in the following table (``flow/top/pdn.tcl``, as built in release 1.7's run T1,
+kept by content stamps). Outside the
 partitions and the SRAMs, M5 to M7 also carry signals, so their straps are sparse
 there. No signal crosses a partition, so M6 and M7 over each partition form a dense
 grid of their own, and each SRAM of the top has its own M5 to M7.
@@ -151,8 +157,8 @@ grid with this offset. Each bump's 16 um square pad covers two or three M9 strap
 its net, and every piece of M9 strap under a pad is a supply pin of the block.
 Sign-off feeds the grid at points about 4 um apart along each pin. A pad that lands
 only partly on the die feeds the straps under that part, and a pad that lies wholly
-over the notch feeds nothing. The bumps and feed points of run T1 are given in the
-following table.
+over the notch feeds nothing. The bumps and feed points of release 1.7's run T1, kept
+by content stamps, are given in the following table.
 
 ===== ============================= ===== =========== ========================================
 Rail  Bump centres (um)             Bumps Feed points Notes
@@ -192,7 +198,7 @@ the 65.61 mW of its own run. Its analysis reads the drops of the table on the tw
 its ir check passes on both rails (``build/signoff_steps/top.log``). The check gives
 each rail's worst place as an instance and a point in um
 (``build/signoff/fme_top/report.json``). Per rail the worst drops of the two levels add
-to 1.20% on VDD and 1.61% on VSS against 3%.
+to 1.19% on VDD and 1.61% on VSS against 3%.
 
 4.3 Power
 ---------
@@ -206,13 +212,13 @@ Figure                                Power (mW) Run
 ===================================== ========== ==============
 One ``fme_refine``                    65.6       R2
 ``fme_top``, its own cells and SRAMs  36.2       S1
-Engine, with four partitions at 65.6  298.65     S1
+Engine, with four partitions at 65.6  298.67     S1
 ===================================== ========== ==============
 
 The top's power check in run S1 passes. The engine's figure is the run's total power,
-298.65 mW (``build/signoff/fme_top/report.json``). It counts each partition at the
+298.67 mW (``build/signoff/fme_top/report.json``). It counts each partition at the
 65.61 mW of its own run (R2). The top's own share is that total less the four
-partitions: 298.65 - 4 x 65.61 = 36.2 mW.
+partitions: 298.67 - 4 x 65.61 = 36.2 mW.
 
 5 Clocks
 ========
@@ -245,8 +251,8 @@ Clock pins                       SS (ps)   TT (ps)   FF (ps)   Run
 ================================ ========= ========= ========= ====
 Partition registers, from the    397.1     286.3     224.6     R2
 partition's own ``clk`` pin
-Top registers, ``clk``           684.3     499.9     397.3     S1
-Top registers, ``clk_axi``       758.6     557.4     445.0     S1
+Top registers, ``clk``           686.3     501.4     398.8     S1
+Top registers, ``clk_axi``       756.9     556.5     444.9     S1
 ================================ ========= ========= ========= ====
 
 The top's figures are the means of the register clock arrivals that the sign-off timing
@@ -271,9 +277,10 @@ FF     189.5          210.6          201.4          199.9
 ====== ============== ============== ============== ================
 
 The top balances each partition against these views. Its clock-tree stage builds the
-register tree and the gated branches, and then feeds each partition's clock pin from
-the register tree's root chain, the row of buffers between the ``clk`` port and the
-register tree's first buffer (``flow/top/cts.tcl``). The feed leaves the chain at a
+register tree, feeds each partition's clock pin from the register tree's root chain,
+the row of buffers between the ``clk`` port and the register tree's first buffer, and
+only then balances the gated branches, so that they are balanced on the macro tree's
+final load (``flow/top/cts.tcl``). The feed leaves the chain at a
 tap and runs through BUFx12 repeaters at most 30 um apart to a last BUFx12 that stands
 1 um outside the partition's edge beside its clock pin. The tap is the latest net of
 the chain from which the feed, counted at 24 ps a repeater, still brings the
@@ -296,7 +303,7 @@ for each whole step of drift.
 The feeds, the delay buffers and the change at global route are given in the following
 table, from the tree stage's reports (``6_cts_partition_feeds.txt`` and
 ``6_cts_partition_balance.txt``) and the global-route stage's report
-(``7_grt_partition_balance.txt``) of run T1. The tap's arrival is at SS on placement
+(``7_grt_partition_balance.txt``) of run U1. The tap's arrival is at SS on placement
 parasitics. The feed's cells count the buffer beside the pin, and its length is the
 Manhattan distance from the tap's driver to that buffer.
 
@@ -311,16 +318,23 @@ u_refine_2  ``delaynet_76_clk`` 196.1    6     176.1    0       0
 u_refine_3  ``delaynet_80_clk`` 299.1    1     18.1     2       0
 =========== =================== ======== ===== ======== ======= ==========
 
-After the two rounds the port registers of instances 0 to 3 stand +4.2, -3.5, -1.1 and
-+2.6 ps from their stations' mean at SS and +2.5, +2.5, -0.1 and +1.0 ps at FF, on
+After the two rounds the port registers of instances 0 to 3 stand +4.2, -3.5, -5.0 and
++2.6 ps from their stations' mean at SS and +2.5, +2.5, -2.5 and +1.0 ps at FF, on
 placement parasitics (a positive figure is late). On global-route parasitics the drift
-at SS was -0.9, -0.5, -0.8 and -4.0 ps, less than half a step, so no clock pin changed.
-After the second route the four instances stand +6.3, -0.9, -2.3 and -0.4 ps from their
+at SS was -1.0, -1.2, -2.9 and -3.9 ps, less than half a step, so no clock pin changed.
+After the second route the four instances stand +2.2, -4.3, -7.7 and -1.1 ps from their
 stations at SS.
+
+The same stage drives a register leaf whose input wire is longer than 100 um from one
+level higher up its branch, while that brings its flops nearer their branch's mean at
+SS, at most three levels (``6_cts_far_leaves.txt``). In run U1 this moved the leaf of
+``axi_phase_q_reg`` and its two neighbours at the west edge, in the channel between
+``u_refine_2`` and ``u_refine_3``, two levels up, from +60.5 to -2.5 ps against the
+ungated flops' mean; the one other far leaf, ``clksplit_1_buf``, stayed.
 
 On extracted parasitics the arrival at each partition's clock pin, midway between the
 early and the late arrival, is given in the following table from the final stage's
-clock reports (``9_final_clock_SS.txt`` and ``9_final_clock_FF.txt``, run T3). The
+clock reports (``9_final_clock_SS.txt`` and ``9_final_clock_FF.txt``, run U1). The
 mean clock latency of each partition's registers, less that of the top's registers,
 comes from flat timing of both levels (run F1). All figures are in ps.
 
@@ -328,31 +342,37 @@ comes from flat timing of both levels (run F1). All figures are in ps.
 Instance    Pin, SS   Pin, FF   Registers     Registers
                                 less top, SS  less top, FF
 =========== ========= ========= ============= =============
-u_refine_0  369.1     204.0     +14.7         +7.0
-u_refine_1  356.8     199.2     +2.1          +2.1
-u_refine_2  340.1     185.7     -14.6         -11.5
-u_refine_3  346.1     186.8     -8.3          -10.0
+u_refine_0  366.8     203.5     +10.3         +5.1
+u_refine_1  354.1     198.6     -2.6          +0.1
+u_refine_2  337.1     184.8     -19.6         -13.8
+u_refine_3  344.0     186.5     -12.3         -11.8
 =========== ========= ========= ============= =============
 
-The top's registers have a mean latency of 684.3 ps at SS and 397.4 ps at FF in run F1,
-so every partition's registers stand within 14.7 ps of the top's at SS and within
-11.5 ps at FF.
+The top's registers have a mean latency of 686.3 ps at SS and 398.8 ps at FF in run F1,
+so every partition's registers stand within 19.6 ps of the top's at SS and within
+13.8 ps at FF. The largest offset is that of ``u_refine_2``, whose registers come
+early at both corners.
 
 The skew across the levels is judged at SS on the worst pair of registers at the two
 ends of a path across a partition's pins, against 60 ps. Run C1
-reads 33.1, 22.3, 27.7 and 30.0 ps for instances 0 to 3, so every instance passes. At
-FF, where the check does not judge, it reads 22.9, 20.2, 28.0 and 17.4 ps.
+reads 33.0, 21.7, 47.2 and 30.9 ps for instances 0 to 3, so every instance passes,
+``u_refine_2`` with the least margin. At FF, where the check does not judge, it reads
+21.3, 19.4, 40.6 and 17.6 ps.
 
 The top's tree gives each SRAM a clock buffer of its own and takes the registers off
 the nets of its upper levels onto leaf buffers. When it splits a long leaf, the split
 buffer hangs beside the leaf buffer and not below it (commit 3dda77d). The start-vector
 buffer in front of ``sv_`` in ``u_cost_rank`` holds its ten entries in plain-enable
 registers without clock gates (commit 780730c).
-In the top's clocks check (run S1) one port register of ``clk``, ``axi_phase_q_reg``,
-stands 52.9 ps after the mean arrival of ``clk`` at SS (737.2 against 684.3 ps), over
-the limit of 50 ps, so the check fails on that item, 1 of 1,239 port registers
-(section 12). Its other 15 items pass. Its worst clock slew is 44.7 ps at TT, against
-60 ps.
+
+Every item of the top's clocks check (run S1) passes. At SS the port registers of
+``clk`` stand within 49.0 ps of the mean arrival of ``clk``, against the limit of
+50 ps. The earliest is ``res_data[120]_reg``, at 637.3 against 686.3 ps, one of the
+result registers behind the clock gate ``u_decision.u_output_gate`` (section 12). The
+same register is the earliest at TT (34.9 ps) and at FF (27.0 ps). ``axi_phase_q_reg``,
+52.9 ps late in release 1.7, now stands 17.0 ps before the mean at SS. The port
+registers of ``clk_axi`` stand within 3.7 ps of their mean at SS, against 100 ps. The
+worst clock slew is 40.5 ps at TT, against 60 ps.
 
 6 Resets
 ========
@@ -380,7 +400,8 @@ left out of the scan chains.
 
 Scan is full, with 20 chains shifted at 100 MHz. ``scan_en`` is 1 in shift and 0 in
 functional operation, and it drives the test enable of every clock gate directly. The
-chains are given in the following table.
+chains are given in the following table. The top's chains are those of release 1.7's
+run T1, kept by content stamps with the top's placement.
 
 =========== ========================== ================== ==================== ====
 Chains      Ports                      Flops per chain    Lies in              Run
@@ -396,9 +417,10 @@ Chains 0 to 15 run straight from the top's ports to the partition's chain of the
 index modulo 4. The longest chain needs 2,576 shift cycles, 25.76 us at 100 MHz. The
 lengths are read from the scan reports of each level's placement, and the chains are
 stitched by location after placement, so a new placement can change the top's four
-lengths. Run T1 gives each of the top's four chains 2,576 flops. The shift simulation
-of the partition's four chains passes (run C1, 8,120 shift cycles), and so does that of
-all 20 chains through the partitions' netlists (run C1, 10,416 shift cycles). Only the ``func``
+lengths. Release 1.7's run T1 gives each of the top's four chains 2,576 flops, and run
+U1 did not place the top again. The shift simulation of the partition's four chains
+passes (run C1, 8,120 shift cycles), and so does that of all 20 chains through the
+final netlists of U1 and the partitions (run C1, 10,416 shift cycles). Only the ``func``
 and ``shift`` modes are constrained. Capture is not timed at speed. ``scan_en`` is held
 constant in both modes, so its delay to the scan flops and clock gates is not timed.
 
@@ -428,14 +450,17 @@ Ports                                                       Clock        Externa
 =========================================================== ============ =========================
 
 In ``shift`` the functional ports keep their ``func`` budgets at the 10 ns clock. In
-release 1.7 (run S1) the top's worst setup path runs from the input port ``nbr_valid``
-to ``nbr_vector[40]_reg`` (+2.1 ps at SS), and the worst inside the block lies in
-``u_cost_rank`` (+6.1 ps at SS). Its worst hold paths lie inside the block, +9.0 ps at
-FF in both modes (``u_ctu_buffer.launch_address[0]_reg`` into the odd CTU buffer SRAM)
-and +25.0 ps at SS. The input ports keep at least +21.9 ps of hold at FF
-(``nbr_data[2]``), and in ``shift`` the AXI inputs keep at least +25.8 ps
-(``s_axi_araddr[2]``). These figures come from the sign-off timing of each mode and
-corner (``build/signoff/fme_top/timing/*/*/sta.tsv``).
+release 1.8 (run S1) the top's worst setup path lies inside the block, in
+``u_cost_rank`` (+7.5 ps at SS, ``u_cost_rank.rank_data_q[65]_reg`` to
+``u_cost_rank.g_sum[4].g_half[1].sum_q[21]_reg``). The worst from an input port runs
+from ``nbr_valid`` to ``nbr_vector[40]_reg`` (+17.0 ps at SS). The worst hold paths
+also lie inside the block, +2.2 ps at FF in both modes (from the transposer's column
+registers ``u_ctu_buffer.u_transposer.g_column[*].column_q[*]_reg`` into the pixel
+hub's ``u_pixel_hub.steer_data[*]_reg``) and +14.7 ps at SS on paths of the same kind.
+The input ports keep at least +22.3 ps of hold at FF (``pix_data[3]``), and in
+``shift`` the AXI inputs keep at least +24.8 ps at FF (``s_axi_araddr[3]``). These
+figures come from the sign-off timing of each mode and corner
+(``build/signoff/fme_top/timing/*/*/sta.tsv``).
 
 8.2 Partition ports
 -------------------
@@ -470,7 +495,8 @@ The figures are derived as follows.
 * Output minimum. The return stations need an output held up to 38.5 ps after the
   partition's mean clock at FF without the top's hold cells (release 1.4, flat run,
   ``u_refine_3``), and the budget asks 50 ps, so the partition pads its own outputs.
-  Release 1.7 did not measure the outputs without the top's hold cells.
+  Neither release 1.7 nor release 1.8 measured the outputs without the top's hold
+  cells.
 * Drive and load. Each input is driven from a BUFx2 or stronger through at most 15 fF
   of the top's wire, and each output drives at most 20 fF. The partition's timing views
   carry both as pin limits: ``max_transition`` on every input, the slew that the
@@ -478,8 +504,8 @@ The figures are derived as follows.
   ``scan_in``), and ``max_capacitance`` of 20 fF on every output. The top's repair
   works to them with its 30% slew margin at SS, and its sign-off checks them as
   Liberty limits at every corner. The top's ECO also resizes the drivers of inputs
-  within 5% of their FF limit (commit 10bb729). In release 1.7 the ECO of the final
-  top made 22 such driver changes in four rounds (run T3).
+  within 5% of their FF limit (commit 10bb729). In release 1.8 the ECO made 23 such
+  driver changes in four rounds (run U1).
 
 The top meets the functional budgets with two bus stations on every write, job and
 reset bus and one on every return bus. Its placement stage reports how much of the
@@ -492,9 +518,12 @@ a path from a top input port 24 ps, one on a path from a partition's output 31 p
 and 46 ps at SS, and every other endpoint 9 ps. Before it looks for hold, each session
 adds to the ``func`` SDC the ``shift`` reference of the AXI inputs, which count from the
 mean arrival of ``clk`` and land on ``clk_axi`` registers, so that the hold cells cover
-both modes. In run T3 the ECO put in 771 hold cells. One endpoint stayed inside its
-margin, ``nbr_vector[2]_reg/D`` at 21.7 ps, because its setup slack at SS (19.5 ps)
-could not pay a cell.
+both modes. In run U1 the ECO put in 618 hold cells in three rounds, and no endpoint
+was left inside its margin. The ECO judges the margins on its own extraction, before
+its new nets are routed, and its report reads hold +9.0 ps at FF there. It had left
+the three paths from the transposer's column registers into the pixel hub's
+``steer_data`` registers at 9 ps or more (record "Release 1.8", section 4), and the
+final top reads +2.2 ps at FF on them (section 8.1).
 
 ``make port-budgets`` compares the budgets with both levels linked flat. The top side
 of an input runs from the launching register to the partition's first cell, and that
@@ -509,7 +538,7 @@ Release 1.4 was built against the first set of budgets (600 ps both ways with a 
 minimum, 600 ps and 5,000 ps on the scan ports, a BUFx2 at the pin and 5 fF) and missed
 it at 54 margins (record "Release 1.4", section 6). The set above restates each class
 of those misses, and every release from 1.5 on is built against it.
-In release 1.7 ``make port-budgets`` ends ``PORT BUDGETS FAIL: 1 margins below zero``
+In release 1.8 ``make port-budgets`` ends ``PORT BUDGETS FAIL: 1 margins below zero``
 (``build/flat/port_budgets.txt``). The worst margin of each class is given in the
 following table (run P1). Maximums are judged at SS, minimums at FF and the drive as
 the slew at SS.
@@ -517,25 +546,27 @@ the slew at SS.
 ======================== ===== ========= ================================
 Class                    Mode  Margin    Worst place
 ======================== ===== ========= ================================
-Input maximum            both  +287.4 ps ``wr_*`` of ``u_refine_1``
-Output maximum           both  +363.1 ps ``out_*`` of ``u_refine_1``
-Scan input maximum       func  -53.9 ps  ``scan_in`` of ``u_refine_2``
-Scan output maximum      func  +65.9 ps  ``scan_out`` of ``u_refine_2``
-Scan input maximum       shift +193.9 ps ``scan_in`` of ``u_refine_2``
-Scan output maximum      shift +318.1 ps ``scan_out`` of ``u_refine_2``
-Input minimum            func  +18.7 ps  ``scan_in`` of ``u_refine_0``
-Output minimum           both  +36.8 ps  ``out_*`` of ``u_refine_0``
-Input drive              both  +61.7 ps  ``wr_data[121]`` of ``u_refine_2``
-Output load              both  +4.87 fF  ``out_data[70]`` of ``u_refine_2``
+Input maximum            both  +284.8 ps ``wr_*`` of ``u_refine_1``
+Output maximum           both  +355.7 ps ``out_*`` of ``u_refine_1``
+Scan input maximum       func  -54.7 ps  ``scan_in`` of ``u_refine_2``
+Scan output maximum      func  +63.1 ps  ``scan_out`` of ``u_refine_2``
+Scan input maximum       shift +194.7 ps ``scan_in`` of ``u_refine_2``
+Scan output maximum      shift +313.7 ps ``scan_out`` of ``u_refine_2``
+Input minimum            func  +18.8 ps  ``scan_in`` of ``u_refine_0``
+Output minimum           both  +22.5 ps  ``buf_*`` of ``u_refine_2``
+Input drive              both  +56.7 ps  ``job_data[26]`` of ``u_refine_1``
+Output load              both  +4.97 fF  ``out_data[11]`` of ``u_refine_3``
 ======================== ===== ========= ================================
 
 The one margin below zero comes from the floorplan. The top's scan ports of
 ``u_refine_2`` are still on the north edge (section 3), and the top side of its
-``scan_in`` takes 703.9 ps in ``func`` against 650 ps, while flat timing of the same
-path passes. Every input meets its minimum at FF in both modes: ``scan_in`` of
-``u_refine_0`` keeps 18.7 ps in ``func`` and 20.0 ps in ``shift``, and the functional
-inputs keep at least 21.3 ps (``wr_*`` of ``u_refine_0``). The item stays in
-``signoff/pending``.
+``scan_in`` takes 704.7 ps in ``func`` against 650 ps, while flat timing of the same
+path passes. Release 1.7 read -53.9 ps on the same margin. Every input meets its
+minimum at FF in both modes. ``scan_in`` of ``u_refine_0`` keeps 18.8 ps in ``func``
+and 20.3 ps in ``shift``, and the functional inputs keep at least 22.4 ps (``wr_*`` of
+``u_refine_0``). The outputs' minimum is least at ``buf_*`` of ``u_refine_2``
+(22.5 ps), where release 1.7 read 39.2 ps, and the other outputs keep at least 35.3 ps.
+The item stays in ``signoff/pending``.
 
 9 SRAM views
 ============
@@ -658,13 +689,15 @@ of section 5 in its place, is needed to read them. The hand-off has no LEF abstr
 Liberty model of the whole block. Its outline and pins are those of sections 2 and 3,
 and of the GDS.
 
-The hand-off of release 1.7 (run H1) ends with exit 0. Its manifest records the 13
-files of the table above, 445,866,642 bytes in all, and the kit's 6 SRAM files, and
-``sha256sum --check`` passes on ``SHA256SUMS``. The manifest names commit 0b21c55, and
-its ``tree_clean`` is false: the checkout then held uncommitted text changes only. The
-top netlist has sha256 a4e6952c74c7 and the top SPEF b47d07531b04. The partition
-netlist has sha256 824581ff3c7c and the partition SPEF 87431f2eca10. The manifest gives
-the top's sign-off verdict as FAIL and the partition's as OPEN.
+The hand-off of release 1.8 (run H1) ends with exit 0. Its manifest records the 13
+files of the table above, 444,884,476 bytes in all, and the kit's 6 SRAM files, and
+``sha256sum --check`` passes on ``SHA256SUMS``. The manifest names commit bce889c, and
+its ``tree_clean`` is false, because the checkout then held uncommitted changes to
+documents and run records only. The top netlist has sha256 3e13e72bf792 and the top
+SPEF 05b41f3583b4. The partition netlist has sha256 824581ff3c7c and the partition SPEF
+87431f2eca10. The manifest gives the sign-off verdict of both levels as OPEN and lists
+no handed-off file whose SHA-256 differs from the one its sign-off run read. Its
+``open_items`` are the three rows of ``signoff/pending`` (section 12).
 
 12 Open items
 =============
@@ -681,7 +714,7 @@ ties aside, against the specification's 26,000 and the check's bar of 39,000.
 
 The top's sign-off run (S1) ended as follows, so ``fme_top`` is not signed off::
 
-    SIGNOFF FAIL fme_top (not signed off): 25 passed; failed: slack, clocks; open: size, levels; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN fme_top (not signed off): 27 passed; open: size, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 The checks that did not pass are given in the following table, from the run's log
 (``build/signoff_steps/top.log``).
@@ -692,29 +725,30 @@ Check          Result Figure
 ``size``       OPEN   31,040 cells of the top's own logic with buffers and ties aside,
                       against the check's bar of 22,500
 ``levels``     OPEN   the partition's sign-off run (R2) reports OPEN
-``slack``      FAIL   nothing fails under the row ``fme_top:slack:hold/shift/FF`` of
-                      ``signoff/pending``, and the run asks for the row to be removed
-``clocks``     FAIL   ``port_skew/func/SS/clk``, 52.9 ps against 50 ps:
-                      ``axi_phase_q_reg`` at 737.2 ps against the mean of 684.3 ps, 1 of
-                      1,239 port registers
 ============== ====== ===================================================================
 
-Every other check that ran passed: ``lock``, ``design``, ``structure``,
-``bench``, ``crossings``, ``equiv``, ``coverage``, ``placement``, ``gatesim``, ``grid``,
-``parasitics``, ``electrical``, ``corners``, ``rtl``, ``macros``, ``power``,
-``mutants``, ``lvs``, ``exceptions``, ``constrained``, ``sdc``, ``ir``, ``routing``,
-``drc`` and ``goals``. ``drc`` passes 3 of 3 items in 4,471 s, with its deck run on 395
+Every other check that ran passed: ``lock``, ``design``, ``structure``, ``bench``,
+``equiv``, ``crossings``, ``coverage``, ``grid``, ``gatesim``, ``placement``,
+``electrical``, ``parasitics``, ``slack``, ``corners``, ``rtl``, ``power``,
+``mutants``, ``lvs``, ``exceptions``, ``clocks``, ``constrained``, ``sdc``,
+``macros``, ``ir``, ``routing``, ``drc`` and ``goals``. ``slack`` passes 36 of 36
+items in S1 itself, so no separate slack run is needed in this release. ``clocks``
+passes 16 of 16 items. ``drc`` passes 3 of 3 items in 4,177 s, with its deck run on 395
 of the die's 1,974 windows. ``mutants`` catches 28 of 30 mutants in its set ``all``
 (one set aside) and 17 of 20 in its set ``control``. ``coverage`` reads 99.5% of lines
-and 98.8% of branches. ``gatesim`` passes 22 of 22 items. The row
-``fme_top:slack:hold/shift/FF`` has since been removed from ``signoff/pending``. The
-slack check run alone without it (run S2) ends with ``PASS slack 36 of 36 items
-passed``, with the same slacks as S1. No partition input
-pin exceeds its FF slew limit. The run's timing reads setup +2.1 ps at SS (from the
-input port ``nbr_valid``), hold +9.0 ps at FF in both modes and +25.0 ps at SS
-(section 8.1), and its IR analysis a static drop of 1.10% at worst (section 4.2). The
-port register over the skew limit, ``axi_phase_q_reg``, captures the ``axi_phase``
-input. Its lateness has not been traced in release 1.7.
+and 98.8% of branches. ``gatesim`` passes 22 of 22 items. No partition input pin
+exceeds its FF slew limit. The run's timing reads setup +7.5 ps at SS (inside
+``u_cost_rank``), hold +2.2 ps at FF in both modes and +14.7 ps at SS (section 8.1),
+and its IR analysis a static drop of 1.10% at worst (section 4.2). The gate-level
+workload run (G1) ends with ``GLSIM PASS``, and its five figures (1,222, 10,076, 5, 0
+and 5 cycles) are equal on the final netlists and on the RTL (record "Gate-level
+testbench workload", section 5).
+
+Release 1.7's port register over the skew limit, ``axi_phase_q_reg``, captures the
+``axi_phase`` input. Its lateness came from one long leaf wire that the tree builder
+drew from the hub strip to the three registers at the west edge (record "Release 1.8",
+section 1). Run U1 drives that leaf from two levels higher up its branch, and S1 puts
+``axi_phase_q_reg`` 17.0 ps before the mean at SS.
 
 Flat timing across both levels (run F1) ends with ``FLAT TIMING PASS: no negative slack
 and no unconstrained endpoint in any context``. The worst slack of each context is given
@@ -724,92 +758,102 @@ in the following table (ps).
 Context                   ``func``  ``func`` ``shift`` ``shift``
                           setup, SS hold, FF setup, SS hold, FF
 ========================= ========= ======== ========= ========
-``u_refine_0`` inputs     +269.8    +14.9    +4,667.6  +16.2
-``u_refine_0`` outputs    +304.8    +15.4    +4,707.0  +15.4
+``u_refine_0`` inputs     +268.4    +15.0    +4,667.8  +16.6
+``u_refine_0`` outputs    +306.2    +17.5    +4,706.8  +17.5
 inside ``u_refine_0``     +32.2     +6.2     +9,032.2  +6.2
-``u_refine_1`` inputs     +204.9    +17.0    +4,602.7  +17.0
-``u_refine_1`` outputs    +271.2    +25.6    +4,673.4  +25.6
+``u_refine_1`` inputs     +208.0    +17.4    +4,607.4  +17.4
+``u_refine_1`` outputs    +268.3    +24.5    +4,668.9  +24.5
 inside ``u_refine_1``     +32.2     +6.2     +9,032.2  +6.2
-``u_refine_2`` inputs     +106.2    +46.6    +4,504.0  +46.6
-``u_refine_2`` outputs    +180.0    +22.2    +4,582.2  +22.2
+``u_refine_2`` inputs     +105.7    +45.5    +4,505.1  +45.5
+``u_refine_2`` outputs    +176.4    +17.3    +4,577.0  +17.3
 inside ``u_refine_2``     +32.2     +6.2     +9,032.2  +6.2
-``u_refine_3`` inputs     +269.8    +28.2    +4,667.6  +29.5
-``u_refine_3`` outputs    +303.7    +25.7    +4,705.9  +25.7
+``u_refine_3`` inputs     +264.5    +28.1    +4,663.9  +29.6
+``u_refine_3`` outputs    +306.3    +24.3    +4,706.9  +24.3
 inside ``u_refine_3``     +32.2     +6.2     +9,032.2  +6.2
-the top's own logic       +4.0      +9.0     +445.9    +9.0
+the top's own logic       +7.5      +2.2     +446.1    +2.2
 ========================= ========= ======== ========= ========
 
-Hold at SS keeps at least 20.7 ps and setup at FF at least 193.7 ps. The worst hold at
-FF is +6.2 ps inside every partition in both modes, the figure of the partition's own
-sign-off run (R2). The partitions' inputs keep at least 14.9 ps of hold at FF
-(``scan_in[0]`` into ``u_refine_0``), and their outputs at least 15.4 ps
-(``u_refine_0/out_data[76]_reg`` into its return station). The worst setup path is in
-the top's own logic, +4.0 ps at SS from the input port ``nbr_valid`` to
-``nbr_vector[40]_reg``. The worst paths of every context are kept in
-``runs/flat_worst_paths.txt``.
+Hold at SS keeps at least 14.7 ps and setup at FF at least 194.9 ps. The worst hold at
+FF is +2.2 ps in the top's own logic in both modes, on the paths from the transposer's
+column registers into the pixel hub's ``steer_data`` registers that S1 reports. Inside
+every partition it is +6.2 ps in both modes, the figure of the partition's own sign-off
+run (R2). The partitions' inputs keep at least 15.0 ps of hold at FF (``scan_in[0]``
+into ``u_refine_0``), and their outputs at least 17.3 ps
+(``u_refine_2/out_data[7]_reg`` into its return station). The worst setup path is in
+the top's own logic, +7.5 ps at SS from ``u_cost_rank.rank_data_q[65]_reg`` to
+``u_cost_rank.g_sum[4].g_half[1].sum_q[21]_reg``, the same path as in S1. The worst
+paths of every context are kept in ``runs/flat_worst_paths.txt``.
 
-Four items stand in ``signoff/pending``. They are given with release 1.7's figures in
+Three items stand in ``signoff/pending``. They are given with release 1.8's figures in
 the following table.
 
-============================================ ================================================================ ====
-Item                                         Figure                                                           Run
-============================================ ================================================================ ====
-``fme_refine:size``                          62,621 cells with buffers and ties aside (65,691 synthesized),   R2
-                                             against the specification's 26,000 and the check's bar of 39,000
-``fme_top:size``                             31,040 cells of the top's own logic with buffers and ties aside  S1
-                                             (33,209 synthesized), against the specification's 15,000 and
-                                             the check's bar of 22,500
-``port_budgets``                             ``PORT BUDGETS FAIL: 1 margins below zero``, the ``func``        P1
-                                             maximum of ``scan_in`` of ``u_refine_2`` at SS, -53.9 ps
-                                             (section 8.3)
-``fme_top:clocks:port_skew/func/SS/clk``     52.9 ps against 50 ps, ``axi_phase_q_reg`` at 737.2 ps against    S1
-                                             the mean of 684.3 ps, 1 of 1,239 port registers over
-============================================ ================================================================ ====
+==================== ================================================================ ====
+Item                 Figure                                                           Run
+==================== ================================================================ ====
+``fme_refine:size``  62,621 cells with buffers and ties aside (65,691 synthesized),   R2
+                     against the specification's 26,000 and the check's bar of 39,000
+``fme_top:size``     31,040 cells of the top's own logic with buffers and ties aside  S1
+                     (33,209 synthesized), against the specification's 15,000 and
+                     the check's bar of 22,500
+``port_budgets``     ``PORT BUDGETS FAIL: 1 margins below zero``, the ``func``        P1
+                     maximum of ``scan_in`` of ``u_refine_2`` at SS, -54.7 ps
+                     (section 8.3)
+==================== ================================================================ ====
 
-The rows ``fme_top:slack:hold/shift/FF`` and ``flat_timing`` are no longer in
-``signoff/pending``. Hold in ``shift`` at FF is +9.0 ps (run S2), and flat timing passes
-(run F1). The miss that release 1.7 adds, the port register skew of ``clk`` at SS in
-the top's clocks check, stands in ``signoff/pending`` as
-``fme_top:clocks:port_skew/func/SS/clk``. Most of the partition's cells
-lie in its datapath, 16 pixels a cycle wide, which both throughput targets need, and
-10,308 of the top's are flip-flops that the architecture sets. The ``size`` check is
-open at both levels, and neither level can be signed off while these rows stand.
+The row ``fme_top:clocks:port_skew/func/SS/clk``, which release 1.7 added, is no longer
+in ``signoff/pending``, because the clocks check of S1 passes. Its port skew at SS is
+49.0 ps (``res_data[120]_reg`` at 637.3 ps against the mean of 686.3 ps), only 1.0 ps
+inside the limit of 50 ps, and this margin is thin. The earliest port registers are the
+result registers ``res_data[*]_reg`` behind the clock gate ``u_decision.u_output_gate``.
+The tree stage balances the gated branches on placement parasitics only, and no later
+stage measures them again. From the tree stage to the final database these registers
+lost at least 21 ps against the mean (record "Release 1.8", section 4). This weakness is
+not mended in release 1.8.
+
+The top's worst hold is +2.2 ps at FF in both modes, in S1 and in F1, on the paths from
+the transposer's column registers into the pixel hub's ``steer_data`` registers (section
+8.2). Most of the partition's cells lie in its datapath, 16 pixels a cycle wide, which
+both throughput targets need, and 10,308 of the top's are flip-flops that the
+architecture sets. The ``size`` check is open at both levels, and neither level can be
+signed off while these rows stand.
 
 Noticed and left as they are:
 
 * The top's tree parts the register tree and the gated branches at the clock port, so
   no clock reconvergence credit applies between them and the 5% derates act on the
   whole insertion of about 700 ps at SS. The ECO mends the paths in ``u_cost_rank``
-  that this costs (record "Top ECO", section 1). The top's worst setup path inside the block still
-  lies there (+6.1 ps at SS, run S1). A tree with a shared trunk
-  would give that margin back, and has not been built.
+  that this costs (record "Top ECO", section 1). The top's worst setup path still lies
+  there (+7.5 ps at SS, run S1). A tree with a shared trunk would give that margin
+  back, and has not been built.
 * The top's mirroring runs in a session of its own, so its placement repeats between
   runs at a fixed thread count (record "Top placement: repeats at 8 threads"). Release
-  1.7 keeps the top's placement of release 1.6 through content stamps, so its views do
-  not show the repeat.
+  1.8 keeps the top's placement through content stamps, as release 1.7 did, so its
+  views do not show the repeat.
 * When the ECO's detailed route settles on violations, ``flow/top/eco_reroute.tcl``
-  routes them again in a process of its own. The ECO's route of run T3 ended with no
-  violation, so that script has not yet run on a real case.
+  routes them again in a process of its own. The ECO's route of run U1 ended with no
+  violation, so that script has still not run on a real case.
 * The partition's timing model is written from an SDC without driving cells and loads,
   so its outputs' clock-to-output agrees with its own netlist (record "Port budgets
   restated", section 3). A view has one table for each output, so its early arrival
   equals its late one, and hold at the partition's outputs is judged by flat timing.
   The ECO's hold margin covers it at the top, where the return buses of instances 0 to
-  3 carry 371, 612, 380 and 654 hold buffers (run B1).
+  3 carry 471, 703, 333 and 656 hold buffers (run B1).
 
 13 Runs
 =======
 
-The figures of this document come from the runs of release 1.7 in the following table.
-They were made in one build directory that held release 1.6's build, so content stamps
-kept every stage whose inputs had not changed. They are described in the record
-"Release 1.7", which names the top's runs alike. The partition's inputs are those of
-release 1.5, so its layout is the one built at commit 259d121 in another clone, and its
-netlist equals that of release 1.5. The top's synthesis gave the netlist of release 1.6
-(sha256 76699fd6553a), whose floorplan, grid and placement kept their stamps, so run
-T1 built the top from its tree stage on. Run T3 made the top's ECO stage again on T1's
-route and gives the release's final top. The record's run T2, an ECO of commit 86a7bcd
-that was stopped in its final stage, gives no figure here. The figures of earlier
+The figures of this document come from the runs of release 1.8 in the following table.
+They were made in the working checkout's build directory, which held release 1.7's
+build, so content stamps kept every stage whose inputs had not changed. They are
+described in the record "Release 1.8", which names the top's runs alike. The
+partition's inputs are those of release 1.5, so its layout is the one built at commit
+259d121 in another clone, and its netlist equals that of release 1.5. Its sign-off run
+is that of release 1.7. The top's synthesis gave the netlist of release 1.6 (sha256
+76699fd6553a), whose floorplan, grid and placement kept their stamps, so run U1 built
+the top from its tree stage on, through its route and ECO, and gives the release's
+final top. The floorplan, pin, grid, bump and scan-chain figures are those of release
+1.7's run T1, kept by content stamps. Two earlier starts of the tree stage that the
+record describes were stopped there and give no figure here. The figures of earlier
 releases and runs are kept in their records and in the run table.
 
 ==== ====================================================== =========== ================================================
@@ -821,39 +865,42 @@ R1   partition flow from synthesis to GDS and views, built  259d121     ``build/
 R2   ``signoff run --record -j 4 signoff/fme_refine.toml``  0f3f7ab     ``build/signoff/fme_refine/report.json``,
      on R1, part of ``make -k -j5 THREADS=8 signoff``,                  ``build/signoff_steps/refine.log``
      SIGNOFF OPEN (section 12)
-T1   top flow from its tree stage to GDS on 8 threads,      0f3f7ab     ``build/fme_top/reports/floorplan.json``,
-     with its ECO stage, part of the same ``make signoff``              ``power_sources.txt``, ``scan_chains.txt``,
+T1   release 1.7's top flow, whose floorplan, grid,         0f3f7ab     ``build/fme_top/reports/floorplan.json``,
+     placement and scan chains U1 kept by content stamps                ``power_sources.txt``, ``scan_chains.txt``
+U1   ``make THREADS=8 top-gds``: the top flow from its      cd2cc33     ``build/fme_top/9_final.*``,
+     tree stage to GDS on 8 threads, with its route and                 ``build/fme_top/reports/9_final_*``,
+     ECO, ended 08:31 UTC                                               ``6_cts_far_leaves.txt``,
                                                                         ``6_cts_partition_feeds.txt``,
                                                                         ``6_cts_partition_balance.txt``,
-                                                                        ``7_grt_partition_balance.txt``
-T3   ``make top-gds``: the top's ECO stage again on the     201394b     ``build/fme_top/9_final.*``,
-     route of T1, then its final and GDS stages                         ``build/fme_top/reports/9_final_*``,
+                                                                        ``7_grt_partition_balance.txt``,
                                                                         ``8_eco_drc.rpt``
-S1   ``signoff run --record -j 10 signoff/fme_top.toml``    201394b     ``build/signoff_steps/top.log``,
-     on T3 and R2, 04:00 to 05:15 UTC, SIGNOFF FAIL                     ``build/signoff/fme_top/report.json``,
+S1   ``signoff run --record -j 10 signoff/fme_top.toml``    bce889c     ``build/signoff_steps/top.log``,
+     on U1 and R2, 08:37 to 09:48 UTC, SIGNOFF OPEN                     ``build/signoff/fme_top/report.json``,
      (section 12)                                                       ``build/signoff/fme_top/timing/``,
                                                                         ``build/signoff/fme_top/ir/``
-S2   ``signoff run --only slack -j 4 --out                  -           ``build/signoff_slack/report.json``
-     build/signoff_slack signoff/fme_top.toml`` on T3,
-     without the row ``fme_top:slack:hold/shift/FF``,
-     PASS slack
-F1   ``make flat-timing`` on the final netlists and SPEF    493bca9     ``build/flat/summary.txt``,
-     of R1 and T3, FLAT TIMING PASS                                     ``runs/flat_worst_paths.txt``
-B1   ``make bus-plan`` on R1 and T3                         493bca9     ``build/flat/bus_plan.txt``
-P1   ``make port-budgets`` on F1, PORT BUDGETS FAIL         493bca9     ``build/flat/port_budgets.txt``
-C1   ``make -k checks checks-bad`` and ``make -k            201394b     ``build/checks/``, ``build/scan/``,
+F1   ``make flat-timing`` on the final netlists and SPEF    bce889c     ``build/flat/summary.txt``,
+     of R1 and U1, 08:31 to 09:05 UTC, FLAT TIMING PASS                 ``runs/flat_worst_paths.txt``
+B1   ``make bus-plan`` on R1 and U1                         bce889c     ``build/flat/bus_plan.txt``,
+                                                                        ``runs/bus_plan_release_1.8.txt``
+P1   ``make port-budgets`` on F1, PORT BUDGETS FAIL         bce889c     ``build/flat/port_budgets.txt``,
+                                                                        ``runs/port_budgets_release_1.8.txt``
+C1   ``make -k checks checks-bad`` and ``make -k            cd2cc33     ``build/checks/``, ``build/scan/``,
      scan-sim-refine scan-sim-refine-bad scan-sim-top``                 ``build/signoff_steps/checks.log``,
-     on R1 and T3                                                       ``scan.log``
-H1   ``make handoff`` on R1, R2, T3 and S1, ended 05:15     0b21c55     ``build/handoff/manifest.json``,
-     UTC with exit 0                                                    ``build/handoff/SHA256SUMS``
+     on R1 and U1, both with exit 0                                     ``scan.log``
+G1   ``make glsim-workload`` on the final netlists of R1    cd2cc33     ``build/glsim/summary.txt``
+     and U1, GLSIM PASS
+H1   ``make -k THREADS=8 handoff`` on R1, R2, U1 and S1,    bce889c     ``build/handoff/manifest.json``,
+     ended 09:48 UTC with exit 0                                        ``build/handoff/SHA256SUMS``
 ==== ====================================================== =========== ================================================
 
-S1, F1 and C1 were started once T3 had written its final top, and B1 and P1 once F1
-had ended. The reports of F1, B1 and P1 name commit 493bca9, which followed 201394b
-while these runs were under way. S2 read the same top database, partition timing
-models and constraints as S1, by their checksums, and its report names no commit. H1
-ended at 05:15 UTC. Its manifest names commit 0b21c55, with uncommitted text changes
-only in the checkout. Section 12 gives the checks of S1.
+S1, F1, C1 and G1 read the final top of U1, and B1 and P1 ran once F1 had ended. The
+reports of F1, B1 and P1 name commit bce889c, which followed cd2cc33 while these runs
+were under way, and S1 ran on bce889c with ``signoff/pending`` as committed there. No
+separate slack run was made, because the slack check passed in S1. H1 collected its
+files at 09:48 UTC, once S1 had written its verdict. Its manifest names commit bce889c,
+with uncommitted changes to documents and run records only in the checkout. Section 12
+gives the checks of S1.
 
-The partition's sign-off run is the one recorded in ``runs/signoff.csv``. The partition
-netlist of R1 has sha256 824581ff3c7c, and the top netlist of T3 a4e6952c74c7.
+The sign-off runs R2 and S1 are the ones recorded in ``runs/signoff.csv``. The
+partition netlist of R1 has sha256 824581ff3c7c, and the top netlist of U1
+3e13e72bf792.

@@ -190,7 +190,7 @@ context.
 
 The partition was not signed off again: its sign-off run of release 1.7 (commit
 0f3f7ab) stands, SIGNOFF OPEN with ``size`` open, setup +22.1 ps at SS and hold
-+6.1 ps at FF. The top's sign-off run S1 (08:37 to 09:50 UTC, with ``signoff/pending``
++6.1 ps at FF. The top's sign-off run S1 (08:37 to 09:48 UTC, with ``signoff/pending``
 as committed in bce889c) gave::
 
     OPEN  size         1 of 2 items passed, 73 s
