@@ -590,7 +590,7 @@ partition's outline every last forward segment has 2.4 um of wire and every firs
 return segment 1.2 um, at the pins. The top's detailed route and its ECO route in run
 U1 ended with no violation (``build/fme_top/reports/8_route_drc.rpt`` and
 ``8_eco_drc.rpt`` are empty). The drc check of the top's sign-off run S1 passes
-(``build/signoff_steps/top.log``). In release 1.7 it passed 3 of 3 items in 4,471 s.
+3 of 3 items in 4,177 s (``build/signoff_steps/top.log``).
 
 5 Partition port budgets
 ========================
@@ -822,8 +822,9 @@ with up to 14.7 fF and ``scan_out`` with up to 10.1 fF. ``scan_en`` has no budge
 left out of the table.
 
 The table covers SS only. The top's sign-off run checks the same pin limits at every
-corner. In release 1.7 its electrical check passed, so no input was over its limit at
-FF. The electrical result of run S1 is given in the record "Release 1.8", section 6.
+corner. The electrical check of run S1 passes, so no input is over its limit at any
+corner. The closest at FF is ``wr_data[15]`` of ``u_refine_1``, 44.5 ps against
+44.9 ps.
 
 6 Runs
 ======
@@ -905,8 +906,7 @@ sign-off run, which tests the partition through this testbench, read
 simulations, with the partition's final netlist in the top's RTL, reported the same
 three figures and passed from four start states (three seeds and all ones,
 ``build/signoff/fme_refine/gatesim/final``). These are release 1.7's figures, not
-measured again, because release 1.8 keeps the partition and the RTL. In release 1.7 the
-top's sign-off run reported the same three figures on the RTL, and again in its
-gate-level simulations from the same four start states on the top's final netlist
-flattened with the partition's (``build/signoff/fme_top/gatesim/final``), which passed.
-The results of run S1 are given in the record "Release 1.8", section 6.
+measured again, because release 1.8 keeps the partition and the RTL. The top's
+sign-off run S1 reported the same three figures on the RTL, and its gate-level
+simulations passed every test from the same four start states on the top's final
+netlist flattened with the partition's (``build/signoff/fme_top/gatesim/final``).
