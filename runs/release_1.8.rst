@@ -240,7 +240,9 @@ with exit 0 and its manifest of 13 files (444,884,476 bytes) checked. The manife
 names commit bce889c with uncommitted changes in the checkout, which were text only.
 
 CI (``bash .ci/run`` on a fresh clone with an empty ``HOME``) ended ``13 passed, 0
-failed`` in 1,418 s on cd2cc33, beside U1's route.
+failed`` in 1,418 s on cd2cc33, beside U1's route, and in 1,751 s on 996f1fc, the last
+commit of the documents, whose first ten minutes shared the machine with an earlier CI
+run that had been stopped. Later commits change only text.
 
 7 Not run or open
 =================
