@@ -244,6 +244,29 @@ check-floorplan-refine-bad:
 
 ci-flow: refine-gpl check-floorplan-refine check-floorplan-refine-bad
 
+# One-line RTL faults that the top-level testbench must catch, each in the runs
+# that its file in tests/cases/bench_faults names.
+BENCH_FAULT_JOBS ?= 4
+.PHONY: bench-faults bench-faults-bad
+bench-faults:
+	$(PYTHON) scripts/bench_faults.py --faults tests/cases/bench_faults --out build/bench_faults \
+	  --jobs $(BENCH_FAULT_JOBS)
+
+# Passes only when the script fails on a fault that changes no output.
+bench-faults-bad:
+	@mkdir -p build/bench_faults
+	@if $(PYTHON) scripts/bench_faults.py --faults tests/cases/bench_faults_bad --out build/bench_faults \
+	  --jobs $(BENCH_FAULT_JOBS) >build/bench_faults/bad.log 2>&1; then \
+	  cat build/bench_faults/bad.log; \
+	  echo "bench_faults.py passed on tests/cases/bench_faults_bad"; exit 1; \
+	elif grep -q "^BENCH FAULTS FAIL: 0 of 1 faults caught" build/bench_faults/bad.log; then \
+	  cat build/bench_faults/bad.log; \
+	  echo "bench_faults.py rejected tests/cases/bench_faults_bad as expected"; \
+	else \
+	  cat build/bench_faults/bad.log; \
+	  echo "bench_faults.py failed on tests/cases/bench_faults_bad for another reason"; exit 1; \
+	fi
+
 # -----------------------------------------------------------------------------
 # Clean
 # -----------------------------------------------------------------------------

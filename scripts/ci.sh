@@ -65,6 +65,14 @@ top_early() {
 }
 group refine_flow refine_early top_synth top_early
 
+# One-line RTL faults that the top-level testbench must catch, and the script
+# that shows it failing on a fault that no run can catch
+bench_faults() {
+  step bench_catches_faults make BENCH_FAULT_JOBS=2 bench-faults
+  step bench_faults_check_catches_bad make BENCH_FAULT_JOBS=2 bench-faults-bad
+}
+group bench_catches_faults bench_faults_check_catches_bad
+
 # The platform is built once, before the groups share it.
 step platform make platform
 
@@ -73,6 +81,7 @@ top_function &
 refine_function &
 refine_flow &
 top_early &
+bench_faults &
 wait
 
 passed=0

@@ -16,6 +16,7 @@ module fme_tb;
   localparam longint WATCHDOG_IDLE_CYCLES   = 6000;
   localparam longint WATCHDOG_CTU_CYCLES    = 60000;
   localparam longint LONG_STALL_CYCLES      = 2200;
+  localparam longint RESET_HEADER_DELAY     = 24;
   localparam longint NEVER                  = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // ==========================================================================
@@ -459,15 +460,20 @@ module fme_tb;
       error($sformatf("STATUS %08h during core reset, bit 8 expected high", status));
     u_axi.unlock();
 
-    // the new stream is offered while the core is still in reset
+    // The new stream is offered while the core is still in reset, all but the
+    // first header, which follows RESET_HEADER_DELAY cycles after the release.
+    // Its refill beats are offered the whole time and must not be taken before
+    // it (send_pix), so a refill that starts from the context of the CTU
+    // before the reset fails.
     #(skew_ns);
     stream_abort = 1'b0;
+    header_hold  = 1'b1;
     u_search.start_pass();
     u_decision.start_pass();
     fork
       run_pass(1'b1);
       begin
-        while (cycle < fall_edge + 40 || !cost_valid || !pix_valid || !nbr_valid)
+        while (cycle < fall_edge + 40 || !pix_valid || pix_dest !== 3'd4 || !nbr_valid)
           @(posedge clk);
         reset_point();
         rst_n        = 1'b1;
@@ -478,6 +484,12 @@ module fme_tb;
         hold_checks_off = 1'b0;
         progress_cycle  = cycle;
         $display("core reset released at cycle %0d", release_edge);
+        while (cycle < release_edge + RESET_HEADER_DELAY)
+          @(posedge clk);
+        if (u_search.pix_taken != 0)
+          error($sformatf("%0d pixel beats taken after the core reset before the first header was offered",
+                          u_search.pix_taken));
+        header_hold = 1'b0;
       end
     join
     wait_done();
@@ -542,6 +554,8 @@ module fme_tb;
     logic [31:0] previous_count;
     logic [1:0]  read_response;
     logic [1:0]  write_response;
+    logic [1:0]  first_response;
+    logic [1:0]  second_response;
     bit          same_edge;
     bit          busy_seen;
     longint      gap_read_edge;
@@ -635,6 +649,21 @@ module fme_tb;
           error($sformatf("same-edge read returned %08h (%b), write %b; expected 00000055, OKAY, OKAY",
                           data, read_response, write_response));
         reg_expect(REG_LAMBDA, 32'h0000_0033);
+
+        // one write at a time: the second write's data, then its address,
+        // offered before the first write is answered
+        u_axi.write_pair(1'b1, REG_LAMBDA, 32'h0000_0066, REG_CONTROL, 32'h0000_0402, first_response,
+                         second_response);
+        if (first_response !== RESP_OKAY || second_response !== RESP_OKAY)
+          error($sformatf("data-first pair answered %b and %b, OKAY expected", first_response, second_response));
+        reg_expect(REG_LAMBDA, 32'h0000_0066);
+        reg_expect(REG_CONTROL, 32'h0000_0402);
+        u_axi.write_pair(1'b0, REG_CONTROL, 32'h0000_0115, REG_LAMBDA, 32'h0000_0077, first_response,
+                         second_response);
+        if (first_response !== RESP_OKAY || second_response !== RESP_OKAY)
+          error($sformatf("address-first pair answered %b and %b, OKAY expected", first_response, second_response));
+        reg_expect(REG_LAMBDA, 32'h0000_0077);
+        reg_expect(REG_CONTROL, 32'h0000_0115);
         u_axi.unlock();
 
         // counters and status in mid-traffic
@@ -864,6 +893,7 @@ module fme_tb;
     stream_abort    = 1'b0;
     hold_checks_off = 1'b0;
     sinks_armed     = 1'b0;
+    header_hold     = 1'b0;
     jitter          = 1'b0;
     fme_mem_log_pkg::clear();
 

@@ -42,6 +42,7 @@ module fme_tb_axi_master (
   int unsigned axi_random;
 
   int          writes_open;
+  int          data_open;
   int          reads_open;
   bit          b_waiting;
   logic [1:0]  b_waiting_resp;
@@ -68,6 +69,7 @@ module fme_tb_axi_master (
     locked         = 1'b0;
     axi_random     = 32'h3C5A_9617;
     writes_open    = 0;
+    data_open      = 0;
     reads_open     = 0;
     b_waiting      = 1'b0;
     b_waiting_resp = 2'd0;
@@ -230,6 +232,46 @@ module fme_tb_axi_master (
     jitter = save_jitter;
   endtask
 
+  // Two writes whose second half is offered before the first write is
+  // answered: the data of the second write right after the data of the first
+  // (data_first), or its address right after the address of the first. The
+  // port takes one write at a time (interface specification, section 10), so
+  // the second half must wait for the first write's response; the monitor
+  // fails a second one taken earlier.
+  task automatic write_pair(input bit data_first,
+                            input logic [7:0] address_0, input logic [31:0] data_0,
+                            input logic [7:0] address_1, input logic [31:0] data_1,
+                            output logic [1:0] response_0, output logic [1:0] response_1);
+    longint first_response_edge;
+    drive_point();
+    if (data_first)
+      data_write(data_0, 4'hF, 0);
+    else
+      address_write(address_0, 0);
+    fork
+      if (data_first)
+        data_write(data_1, 4'hF, 0);
+      else
+        address_write(address_1, 0);
+      begin
+        if (data_first)
+          address_write(address_0, 3);
+        else
+          data_write(data_0, 4'hF, 3);
+        write_response(response_0);
+        first_response_edge = b_edge;
+      end
+    join
+    if ((data_first ? w_edge : aw_edge) <= first_response_edge)
+      error($sformatf("second write's %0s taken on edge %0d, the first write answered on edge %0d",
+                      data_first ? "data" : "address", data_first ? w_edge : aw_edge, first_response_edge));
+    if (data_first)
+      address_write(address_1, 0);
+    else
+      data_write(data_1, 4'hF, 0);
+    write_response(response_1);
+  endtask
+
   // ==========================================================================
   // Monitor
   // ==========================================================================
@@ -241,6 +283,7 @@ module fme_tb_axi_master (
       b_waiting   = 1'b0;
       r_waiting   = 1'b0;
       writes_open = 0;
+      data_open   = 0;
       reads_open  = 0;
     end
     else begin
@@ -248,12 +291,22 @@ module fme_tb_axi_master (
         error("s_axi_bvalid or s_axi_bresp changed before the response was taken");
       if (r_waiting && !(s_axi_rvalid && {s_axi_rresp, s_axi_rdata} === r_waiting_beat))
         error("s_axi_rvalid, s_axi_rdata or s_axi_rresp changed before the response was taken");
+      // one write at a time: no address or data of another write is taken
+      // while an earlier write is unanswered
+      if (s_axi_awvalid && s_axi_awready && writes_open - int'(s_axi_bvalid && s_axi_bready) > 0)
+        error("s_axi_awready took the address of a second write before the first was answered");
+      if (s_axi_wvalid && s_axi_wready && data_open - int'(s_axi_bvalid && s_axi_bready) > 0)
+        error("s_axi_wready took the data of a second write before the first was answered");
       if (s_axi_awvalid && s_axi_awready)
         writes_open++;
-      if (s_axi_bvalid && writes_open == 0)
+      if (s_axi_wvalid && s_axi_wready)
+        data_open++;
+      if (s_axi_bvalid && (writes_open == 0 || data_open == 0))
         error("s_axi_bvalid without an open write");
-      if (s_axi_bvalid && s_axi_bready)
+      if (s_axi_bvalid && s_axi_bready) begin
         writes_open--;
+        data_open--;
+      end
       if (s_axi_arvalid && s_axi_arready)
         reads_open++;
       if (s_axi_rvalid && reads_open == 0)

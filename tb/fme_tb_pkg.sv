@@ -51,6 +51,7 @@ package fme_tb_pkg;
   bit      stream_abort;
   bit      hold_checks_off;
   bit      sinks_armed;
+  bit      header_hold;
 
   longint  cycle;
   longint  progress_cycle;

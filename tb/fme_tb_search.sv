@@ -179,8 +179,11 @@ module fme_tb_search (
       cost_idle();
   endtask
 
-  // Called at a drive point; returns with valid low.
+  // Called at a drive point; returns with valid low. The header waits while
+  // header_hold is set, and the pixel link goes on without it.
   task automatic send_cost_header(input int ctu, output bit taken);
+    while (header_hold && !stream_abort)
+      drive_point();
     send_cost(cost_memory[header_beat[ctu]], taken);
     cost_idle();
     if (taken) begin
